@@ -1,0 +1,465 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# gen_cases.py
+# Test cases and expected stamps from the model
+# ------------------------------------------------------------------------------
+
+import os
+import random
+import sys
+
+import rast_model as model
+from rast_model import Config, Setup, Triangle
+
+TRIANGLE_DIGITS = 28
+REGISTER_DIGITS = 8
+RECORD_DIGITS   = 20
+GENERATED       = ("triangles.hex", "config_", "readback_", "expect_", "summary_")
+
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+
+def fixed(pixels):
+    value = pixels * 16
+    if value != int(value):
+        raise ValueError("%r is not a multiple of 1/16 pixel" % pixels)
+    return int(value)
+
+
+def raw_view_word(x_units, y_units):
+    return (model.pack_signed(y_units, 16) << 16) | model.pack_signed(x_units, 16)
+
+
+def view_word(x_pixels, y_pixels):
+    return raw_view_word(fixed(x_pixels), fixed(y_pixels))
+
+
+def shape(points, tag, view_mask):
+    coordinates = []
+    for x, y in points:
+        coordinates += [fixed(x), fixed(y)]
+    return Triangle(*coordinates, tag & 0x3FF, view_mask)
+
+
+def units_shape(points, tag, view_mask):
+    coordinates = [value for point in points for value in point]
+    return Triangle(*coordinates, tag & 0x3FF, view_mask)
+
+
+def kite(block_x, block_y, variant, tag, view_mask):
+    corners = [[(0, 0), (8, 4), (4, 8)],
+               [(8, 0), (0, 4), (4, 8)],
+               [(0, 8), (8, 4), (4, 0)],
+               [(8, 8), (4, 0), (0, 4)]][variant]
+    return shape([(8 * block_x + x, 8 * block_y + y) for x, y in corners], tag, view_mask)
+
+
+def clamp(value):
+    return min(max(value, 0), 65535)
+
+
+# ------------------------------------------------------------------------------
+# Writers
+# ------------------------------------------------------------------------------
+
+def hex_line(value, digits):
+    if value >> (4 * digits):
+        raise ValueError("%X does not fit %d digits" % (value, digits))
+    return "%0*X" % (digits, value)
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def write_case(root, name, triangles, configs, phases=()):
+    directory = os.path.join(root, name)
+    os.makedirs(directory, exist_ok=True)
+    for entry in os.listdir(directory):
+        if entry.startswith(GENERATED):
+            os.remove(os.path.join(directory, entry))
+
+    write_lines(os.path.join(directory, "triangles.hex"),
+                [hex_line(len(triangles), TRIANGLE_DIGITS)]
+                + [hex_line(model.triangle_word(triangle), TRIANGLE_DIGITS)
+                   for triangle in triangles])
+
+    counts = []
+    for index, written in enumerate(configs):
+        config = Config.from_registers(written[0], written[1], written[2:])
+        setups, streams = model.rasterize(triangles, config)
+        records = []
+        for tile in range(model.TILES):
+            for triangle_index, stamp in streams[tile]:
+                records.append((triangle_index << 64) | (tile << 48) | model.stamp_word(stamp))
+        write_lines(os.path.join(directory, "config_%d.hex" % index),
+                    [hex_line(word, REGISTER_DIGITS) for word in written])
+        write_lines(os.path.join(directory, "readback_%d.hex" % index),
+                    [hex_line(word, REGISTER_DIGITS) for word in config.registers()])
+        write_lines(os.path.join(directory, "expect_%d.hex" % index),
+                    [hex_line(len(records), RECORD_DIGITS)]
+                    + [hex_line(record, RECORD_DIGITS) for record in records])
+        phase_lines = [(label, first, last) for label, first, last, phase_config in phases
+                       if phase_config == index]
+        write_lines(os.path.join(directory, "summary_%d.txt" % index),
+                    summary(name, index, written, config, triangles, setups, streams,
+                            phase_lines))
+        counts.append(len(records))
+    return counts
+
+
+def summary(name, index, written, config, triangles, setups, streams, phases):
+    cull_names = ["none", "back-facing", "front-facing", "both"]
+    lines = ["Case %s, configuration %d" % (name, index), ""]
+    lines.append("Registers written  " + "  ".join(
+        "%s %08X" % (label, word) for label, word in
+        zip(["CONTROL", "VIEW_SCALE", "VIEW0", "VIEW1", "VIEW2", "VIEW3"], written)))
+    lines.append("Views              %d" % config.view_count)
+    lines.append("Cull mode          %d (%s)" % (config.cull, cull_names[config.cull]))
+    lines.append("")
+    lines.append("View  Scale  Offset x (px)  Offset y (px)")
+    for view in range(config.view_count):
+        offset_x, offset_y = config.offsets[view]
+        lines.append("%-4d  1/%-3d  %13.4f  %13.4f" % (view, 1 << config.scales[view],
+                                                      offset_x / 16.0, offset_y / 16.0))
+    lines.append("")
+
+    culled = [(position, setup.cull_reason) for position, setup in enumerate(setups)
+              if setup.culled]
+    total = sum(len(stream) for stream in streams)
+    lines.append("Triangles          %d (%d culled)" % (len(triangles), len(culled)))
+    lines.append("Stamps             %d" % total)
+    lines.append("")
+    lines.append("Tile  View  Triangles  Stamps")
+    for tile in range(model.TILES):
+        if not config.tile_active(tile):
+            lines.append("%-4d  idle" % tile)
+            continue
+        taken = sum(1 for setup in setups if setup.tile_mask >> tile & 1)
+        lines.append("%-4d  %-4d  %9d  %6d" % (tile, config.tile_view(tile), taken,
+                                              len(streams[tile])))
+    lines.append("")
+
+    lines.append("Ideal rate, all triangles   %7.1f per 1000 cycles"
+                 % model.ideal_throughput(triangles, config))
+    for label, first, last in phases:
+        rate = model.ideal_throughput(triangles[first:last + 1], config)
+        lines.append("Ideal rate, %-15s %7.1f per 1000 cycles (triangles %d to %d)"
+                     % (label, rate, first, last))
+    lines.append("")
+
+    lines.append("Culled triangles")
+    if not culled:
+        lines.append("none")
+    for position, reason in culled:
+        lines.append("%5d  %s" % (position, reason))
+    return lines
+
+
+# ------------------------------------------------------------------------------
+# smoke
+# ------------------------------------------------------------------------------
+
+def smoke_case():
+    triangles = [
+        shape([(24, 24), (32, 28), (28, 32)], 0x001, 0x3),
+        shape([(40, 10), (52, 14), (44, 22)], 0x002, 0x3),
+        shape([(70.5, 40.25), (61, 52), (80.75, 55)], 0x003, 0x1),
+        shape([(100, 100), (96, 120), (112, 110)], 0x004, 0x2),
+        shape([(30, 60), (39, 60), (30, 69)], 0x3FF, 0xF),
+        shape([(120, 20), (140, 30), (126, 44)], 0x000, 0xF),
+        shape([(200, 200), (216, 200), (208, 208)], 0x155, 0xF),
+        shape([(10, 10), (20, 20), (30, 30)], 0x2AA, 0x3),
+    ]
+    configs = [
+        [0x00000001, 0x00000000, 0, 0, 0, 0],
+        [0x00000013, 0x00000024, view_word(0, 0), view_word(-16, 8),
+         view_word(40.5, -3.25), view_word(-100, 20)],
+    ]
+    return triangles, configs, ()
+
+
+# ------------------------------------------------------------------------------
+# workload
+# ------------------------------------------------------------------------------
+
+WORKLOAD_PHASE = 600
+
+
+def workload_case():
+    generator = random.Random(1001)
+    triangles = []
+    for index in range(2 * WORKLOAD_PHASE):
+        four_views = index >= WORKLOAD_PHASE
+        while True:
+            bin_x = generator.randrange(4, 120)
+            bin_y = generator.randrange(4, 120)
+            if four_views and (bin_x + bin_y) % 2 == index % 2:
+                break
+            if not four_views and (bin_x % 2, bin_y % 2) == (index % 2, (index >> 1) % 2):
+                break
+        block_x = 4 * bin_x + generator.randrange(4)
+        block_y = 4 * bin_y + generator.randrange(4)
+        triangles.append(kite(block_x, block_y, generator.randrange(4), index,
+                              0xF if four_views else 0x3))
+
+    configs = [
+        [0x00000001, 0x00000000, view_word(0, 0), view_word(32, -64), 0, 0],
+        [0x00000003, 0x00000000, view_word(0, 0), view_word(32, 0),
+         view_word(-64, 32), view_word(96, -32)],
+    ]
+    phases = [("two views", 0, WORKLOAD_PHASE - 1, 0),
+              ("four views", WORKLOAD_PHASE, 2 * WORKLOAD_PHASE - 1, 1)]
+
+    # every benchmark triangle takes one tile per view, four stamps each, tiles in turn
+    for label, first, last, index in phases:
+        written = configs[index]
+        config = Config.from_registers(written[0], written[1], written[2:])
+        history = [[] for _ in range(config.view_count)]
+        for position in range(first, last + 1):
+            setup = Setup(triangles[position], config)
+            for view in range(config.view_count):
+                tiles = [tile for tile in range(model.TILES)
+                         if setup.tile_mask >> tile & 1 and config.tile_view(tile) == view]
+                if len(tiles) != 1:
+                    raise AssertionError("workload triangle %d view %d tiles %r"
+                                         % (position, view, tiles))
+                if len(model.tile_stamps(setup, config, tiles[0])) != 4:
+                    raise AssertionError("workload triangle %d not four stamps" % position)
+                share = 4 if config.view_count == 2 else 2
+                history[view].append(tiles[0])
+                recent = history[view][-share - 1:]
+                if len(recent) > share and (recent[0] != recent[-1]
+                                            or len(set(recent[1:])) != share):
+                    raise AssertionError("workload triangle %d out of turn" % position)
+    return triangles, configs, phases
+
+
+# ------------------------------------------------------------------------------
+# random
+# ------------------------------------------------------------------------------
+
+def random_case():
+    generator = random.Random(2002)
+    triangles = []
+    for index in range(240):
+        kind = generator.random()
+        if kind < 0.70:
+            extent = generator.randrange(16, 14 * 16)
+        elif kind < 0.90:
+            extent = generator.randrange(14 * 16, 44 * 16)
+        else:
+            extent = generator.randrange(44 * 16, 100 * 16)
+        if generator.random() < 0.8:
+            base_x = generator.randrange(0, 560 * 16)
+            base_y = generator.randrange(0, 560 * 16)
+        else:
+            base_x = generator.randrange(0, 65536 - extent)
+            base_y = generator.randrange(0, 65536 - extent)
+        tall = generator.random() < 0.15
+        width = max(extent // 5, 24) if tall else extent
+        points = [(clamp(base_x + generator.randrange(width)),
+                   clamp(base_y + generator.randrange(extent))) for _ in range(3)]
+        view_mask = generator.choice([1, 2, 3, 3, 3, 3, 5, 7, 0xF, 0xC, 0])
+        triangles.append(units_shape(points, generator.randrange(1024), view_mask))
+
+    configs = [
+        [0x00000001, 0x00000004, view_word(37.5625, -12.25), view_word(100, 60.5), 0, 0],
+        [0x00000001, 0x00000000, 0, 0, 0, 0],
+    ]
+    return triangles, configs, ()
+
+
+# ------------------------------------------------------------------------------
+# views
+# ------------------------------------------------------------------------------
+
+def views_case():
+    generator = random.Random(3003)
+    triangles = []
+
+    def add(points, view_mask=0xF):
+        triangles.append(shape(points, len(triangles), view_mask))
+
+    def add_units(points, view_mask=0xF):
+        triangles.append(units_shape(points, len(triangles), view_mask))
+
+    # view edges
+    add([(0, 0), (20, 0), (0, 14)])
+    add([(0, 0), (0, 18), (12, 9)])
+    add_units([(65535, 65535), (65535 - 16 * 20, 65535), (65535, 65535 - 16 * 16)])
+    add_units([(65535, 0), (65535, 16 * 22), (65535 - 16 * 12, 16 * 6)])
+    add_units([(0, 65535), (16 * 18, 65535), (0, 65535 - 16 * 15)])
+    add_units([(65527, 65527), (65535, 65527), (65527, 65535)])
+    add([(2040, 0), (2100, 0), (2070, 6)])
+    add([(0, 3000), (5, 3020), (0, 3040)])
+
+    # degenerate
+    add([(100, 100), (110, 110), (120, 120)])
+    add([(300, 40), (300, 40), (340, 90)])
+    add([(512, 512), (512, 512), (512, 512)])
+    add_units([(0, 0), (65535, 65535), (32767, 32767)])
+
+    # back-facing and their front-facing twins
+    for index in range(6):
+        x = 40 + 150 * index
+        y = 300 + 37 * index
+        add([(x, y), (x + 6 + 2 * index, y + 10), (x + 14, y + 1)])
+        add([(x + 20, y), (x + 34, y + 1), (x + 26 + 2 * index, y + 10)])
+
+    # no pixel centre covered
+    add_units([(9, 9), (23, 9), (9, 23)])
+    add_units([(16 * 600 + 1, 16 * 700 + 1), (16 * 600 + 14, 16 * 700 + 1),
+               (16 * 600 + 1, 16 * 700 + 14)])
+    add_units([(16 * 700 + 17, 16 * 700 + 17), (16 * 700 + 30, 16 * 700 + 17),
+               (16 * 700 + 17, 16 * 700 + 30)])
+    add_units([(16 * 800, 16 * 800 + 9), (16 * 860, 16 * 800 + 10), (16 * 800, 16 * 800 + 11)])
+
+    # several block rows in one bin
+    add([(66, 64.5), (72, 64), (70, 95.5)])
+    add([(97, 96), (127.5, 100), (100, 127)])
+    add([(3500, 1600), (3504, 1631), (3499, 1630)])
+    add([(2050.25, 2080.75), (2056, 2111), (2051, 2110)])
+
+    # across the view edges of each configuration
+    for x, y in ((202, 900), (1024, 1500), (2048, 2600), (3000, 2048), (2048, 2048),
+                 (2500, 500), (3972, 1200), (3972, 4095)):
+        add([(x - 9, y - 7), (x + 6, y - 3), (x - 2, min(y + 10, 4095.9375))])
+        add([(x - 1.5, y - 20), (x + 2.25, y - 18), (x + 0.5, min(y + 17, 4095.9375))])
+
+    # scattered small and medium triangles
+    for index in range(100):
+        extent = 16 * generator.choice([3, 5, 8, 12, 20, 28, 40, 64])
+        base_x = generator.randrange(0, 65536 - extent)
+        base_y = generator.randrange(0, 65536 - extent)
+        points = [(base_x + generator.randrange(extent), base_y + generator.randrange(extent))
+                  for _ in range(3)]
+        add_units(points, generator.choice([1, 2, 4, 8, 3, 12, 0xF, 0xF, 0xF]))
+
+    configs = [
+        [0x00000000, 0x00000001, view_word(-100.5, -20.25), 0x12345678, 0x9ABCDEF0,
+         0x0F0F0F0F],
+        [0x00000011, 0x00000002, view_word(2000, 1000.5), raw_view_word(-32768, -8000),
+         0, 0],
+        [0x00000022, 0x0000000D, view_word(-3.5, 7.25), raw_view_word(32767, 32767),
+         view_word(123.4375, -0.0625), view_word(1, 1)],
+        [0x000000C3, 0x000000E4, raw_view_word(-32768, -32768), view_word(-512, 256),
+         raw_view_word(32767, 0), view_word(8, 8)],
+        [0x00000033, 0x00000000, 0, 0, 0, 0],
+    ]
+    return triangles, configs, ()
+
+
+# ------------------------------------------------------------------------------
+# reviewcases
+# ------------------------------------------------------------------------------
+
+def review_case():
+    triangles = []
+
+    def add(points, view_mask):
+        triangles.append(shape(points, len(triangles), view_mask))
+        return len(triangles) - 1
+
+    # DR-3
+    benchmark = add([(24, 24), (32, 28), (28, 32)], 0xF)
+    add([(1024, 512), (1032, 516), (1028, 520)], 0xF)
+
+    # DR-2
+    add([(1000, 600), (1016, 600), (1000, 616)], 0xF)
+    add([(3900, 3700), (3916, 3716), (3900, 3716)], 0xF)
+    add([(4000, 100), (4016, 108), (4004, 116)], 0x3)
+    add([(100, 4000), (116, 4006), (108, 4016)], 0x3)
+    add([(2040, 2040), (2056, 2044), (2044, 2056)], 0xF)
+
+    # DR-1
+    add([(100, 100), (612, 100), (100, 612)], 0x2)
+    add([(0, 4095.9375), (4095.9375, 0), (4095.9375, 1.5)], 0x2)
+    add([(4060, 4060), (4095.9375, 4070), (4070, 4095.9375)], 0xF)
+    add([(0, 4080), (30, 4095.9375), (0, 4095.9375)], 0xF)
+    add([(2500, 2600), (3011, 2620), (2520, 2622)], 0x2)
+    add([(3000, 2000), (3030, 2010), (3004, 2036)], 0xF)
+
+    # DR-4
+    for index in range(6):
+        x = 98 + 4 * index
+        add([(x, 64.5), (x + 3, 64), (x + 1.5, 95.5)], 0x3)
+    add([(65, 129), (94, 131), (70, 159)], 0x3)
+    add([(200.5, 32), (206, 63.5), (201, 62)], 0x3)
+
+    # DR-5
+    for index in range(24):
+        x = 260 + (index % 3) * 2
+        y = 260 + (index % 4) * 3
+        add([(x, y), (x + 14, y + 3), (x + 4, y + 15)], 0x1)
+
+    configs = [
+        [0x00000001, 0x00000008, 0, raw_view_word(32767, 32767), 0, 0],
+        [0x00000003, 0x00000098, raw_view_word(-32768, -32768), raw_view_word(32767, 0),
+         raw_view_word(32767, -16384), raw_view_word(-8192, -8192)],
+    ]
+
+    for index, written in enumerate(configs):
+        config = Config.from_registers(written[0], written[1], written[2:])
+        setup = Setup(triangles[benchmark], config)
+        for view in range(config.view_count):
+            tiles = [tile for tile in range(model.TILES)
+                     if setup.tile_mask >> tile & 1 and config.tile_view(tile) == view]
+            if len(tiles) > 1:
+                raise AssertionError("benchmark triangle takes tiles %r" % tiles)
+    return triangles, configs, ()
+
+
+# ------------------------------------------------------------------------------
+# commit
+# ------------------------------------------------------------------------------
+
+def commit_case():
+    generator = random.Random(4004)
+    triangles = []
+    for index in range(120):
+        extent = generator.randrange(4 * 16, 22 * 16)
+        base_x = generator.randrange(0, 700 * 16)
+        base_y = generator.randrange(0, 700 * 16)
+        points = [(base_x + generator.randrange(extent), base_y + generator.randrange(extent))
+                  for _ in range(3)]
+        triangles.append(units_shape(points, index, 0xF))
+    configs = [
+        [0x00000001, 0x00000000, 0, view_word(8, 0), 0, 0],
+        [0x00000013, 0x00000064, view_word(-16, -16), view_word(48.5, 0),
+         view_word(20, 30.25), view_word(-200, 100)],
+    ]
+    return triangles, configs, ()
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+CASES = [
+    ("smoke", smoke_case),
+    ("workload", workload_case),
+    ("random", random_case),
+    ("views", views_case),
+    ("reviewcases", review_case),
+    ("commit", commit_case),
+]
+
+
+def main(arguments):
+    here = os.path.dirname(os.path.abspath(__file__))
+    root = arguments[0] if arguments else os.path.join(here, "..", "tests", "cases")
+    for name, build in CASES:
+        triangles, configs, phases = build()
+        counts = write_case(root, name, triangles, configs, phases)
+        print("%-12s %5d triangles  stamps %s" % (name, len(triangles),
+                                                  " ".join(str(count) for count in counts)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
