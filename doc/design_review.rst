@@ -1,0 +1,95 @@
+==========================
+Riberry-RAST design review
+==========================
+
+1 Method
+========
+
+The plan was reviewed before any design work. Engineers who had no part in it
+were given only the requirements and the plan, and they worked concrete cases
+through it step by step. They covered area and pin counts against the
+floorplan, timing budgets across the boundaries and corners, the clock and
+power plans, and the hazards of the design. They recomputed its budgets and
+reported only faults that they could show with a failing case. The plan was
+then fixed, and the specification gives the fixed design. Later work that
+changes the architecture is reviewed in the same way.
+
+2 Findings
+==========
+
+Table 1 lists each finding with its failing case, its severity, the fix and
+the testbench run or flow run that covers it. All fifteen findings were fixed.
+
+.. table:: Table 1. Findings
+
+   =====  ==================================================  ========  ============================================  ==================================
+   ID     Failing case                                        Severity  Fix                                           Covered by
+   =====  ==================================================  ========  ============================================  ==================================
+   DR-1   Scaled steps and edge values of three edges took    serious   Steps of edges 0 and 1 are stored unscaled    synthesis report (230 flip-flops
+          19, 19 and 38 bits each, 228 bits, and with the               at 17 bits, edge 2 is formed from the zero    per entry), views run at quarter
+          tag and a 36-bit box the register-file entry came             sums, and the reader applies the scale as a   scale with extreme offsets
+          to 274 bits against 230.                                      shift. The entry is 230 bits.
+   DR-2   A 16x16 triangle at pixel (1000, 600) starts at     serious   View adjust forms the edge values at the      placed timing of the tile at SS,
+          block (125, 75), and the walker had to multiply               first block with 17x20 products over two      views run and reviewcases run with
+          the steps by the block position (six 19x9                     stages, and the walker only adds shifted      boxes far from the view origin
+          products) in the cycle after a 230-bit read.                  steps.
+   DR-3   The triangle (24, 24), (32, 28), (28, 32) covers    serious   The box is formed from the pixel centres      workload run (both figures),
+          only block (3, 3), but a box rounded from the                 that the triangle can cover, and the model    reviewcases run with this triangle
+          vertices reached block 4 and so bins 0 and 1 in               targets tiles by the same rule.
+          x and y. All eight tiles took a credit, each saw
+          0.39 triangles per cycle, and two views fell to
+          about 750 triangles per 1000 cycles.
+   DR-4   W1 rewrote the row-start edge values while the      serious   W1 writes only the box, tag and scale at      reviewcases run with boxes of
+          evaluator still worked on row 0, and eight stamps             ingress and W0 only the steps and edge        several block rows in one bin,
+          were evaluated with the values of row 1.                      values. No field changes while the entry is   bit-exact against the model
+                                                                        allocated, and values and positions travel
+                                                                        with each block.
+   DR-5   Stream 3 stalls with stamp 4 of triangle T in the   serious   An entry is freed only after its last read    random run with stalls on all
+          mask stage. The credit of T returned after the                by any port, R2 and R3 read the last stamp    streams
+          last R2 read, the next triangle took the same                 together, and the tag and position travel
+          entry, and stamp 4 left with the wrong tag.                   with the stamp.
+   DR-6   The top sees a transfer only through the            serious   Each stream has a four-entry prefetch FIFO,   workload run, random run with
+          registered ``stamp_ready``, and a queue read                  three entries for the round trip and one for  ``stamp_ready`` toggled each cycle
+          returns a cycle after its address. A two-entry                the pipeline stage on the run east.
+          output slice allowed two reads in three cycles,
+          and each tile fell to a triangle every six cycles
+          (667 and 333 per 1000 cycles).
+   DR-7   With ``fabric_rst_n`` passed through a two-flop     serious   ``fabric_rst_n`` is used directly as the      fabric reset run, with a write and
+          synchronizer, a write to VIEW0 in the first cycle             synchronous reset of the fabric domain and    read-back in the first cycle after
+          after the release got OKAY but was not stored.                is timed as an AHB input.                     each fabric reset
+   DR-8   A second COMMIT 5 ns after the first rewrote the    serious   COMMIT gets ERROR while a commit is pending,  commits run (back-to-back commits,
+          holding register while the core sampled it. The               and the core applies a capture only if the    commit during traffic), fabric
+          core applied a mix of two configurations and one              request still stands three cycles later.      reset run (reset during a commit),
+          commit was lost. A fabric reset could do the same.                                                          AHB errors run
+   DR-9   Both planned uses of the 5-cycle latency reserve,   serious   With four entries at most one stage may be    workload run at the chosen
+          a broadcast repeater and a registered                         added inside the credit loop, and a second    ``RF_ENTRIES``, latency test for
+          register-file read, lie inside the 15-cycle                   needs ``RF_ENTRIES`` = 5. The loop length is  the loop length
+          credit loop. Together they make 17 cycles, and                stated from simulation.
+          four entries then give 941 and 470 triangles per
+          1000 cycles.
+   DR-10  M6 runs east to west and M7 north to south, so      serious   The broadcast runs as one trunk in the        global-route congestion of the
+          only the M6 band carries top wires east over a                spine, the band carries only the stamp        top, floorplan check (band)
+          tile. The broadcast and the stamp bus of tile 0               streams of the outer tiles, and M7 is not
+          over tile 1 needed 307 wires against about 265                counted for east-west wiring.
+          usable tracks.
+   DR-11  With feed points every 40 um the drop reaches       serious   The limit is split as 0.5% in the tile and    IR check of each level with the
+          about 1.7% at 1.6 W/mm2, and the SRAMs alone                  2.5% at the top, the feed is modelled over    stated sources
+          draw about 1.4 W/mm2 over the spine, 12 mW of it              pad-width strap segments, and the buffer
+          in the triangle buffer. A 2% share for the top was            macros are spread along the spine.
+          used up at the buffer.
+   DR-12  ``tri_ready`` came from a flip-flop with a          minor     ``tri_ready`` and ``stamp_valid`` are ANDed   core reset run with the reset
+          synchronous reset, and it was still high at the               with the reset synchronizer output, which     asserted between edges and the
+          first edge after ``core_rst_n`` fell, and a                   falls at once.                                link busy, four-state simulation
+          triangle transferred then was lost.
+   DR-13  The configuration had to be reloaded over the       minor     A core reset returns the active               core reset run, checking
+          fabric after a core reset, and the time to                    configuration to its defaults, and a          ``tri_ready`` a fixed count after
+          ``tri_ready`` varied and stopped while the fabric             pending commit completes after the core       each core reset with the fabric in
+          was in reset.                                                 leaves reset.                                 and out of reset
+   DR-14  An outline at 54% of the scan netlist lands at 58   minor     The outline is 54% of 1.16 times the          utilization script on the routed
+          to 67% once the cells grow by 8 to 24% through                synthesized area, and the factor is           tile
+          routing.                                                      corrected after the first full pass.
+   DR-15  Both fakeregfile macros have all signal pins at     minor     Macros stand at R0 or MY with their pins      floorplan check (macro
+          x = 0 on a long side and supply stripes on                    facing their logic.                           orientation), sign-off grid and
+          horizontal M4. Turned R90, the stripes would run                                                            macro checks
+          parallel to the M5 straps and not connect.   
+   =====  ==================================================  ========  ============================================  ==================================

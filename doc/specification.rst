@@ -1,0 +1,1024 @@
+==========================
+Riberry-RAST specification
+==========================
+
+1 Design
+========
+
+Riberry-RAST is the multiview rasterizer of one shader slice of a mobile
+headset GPU. The GPU contains two of them. Each block takes triangles from the
+geometry front end, sets up each triangle once, holds up to 64 set-up
+triangles and broadcasts them to eight tiles. A tile serves one view and an
+interleaved share of that view's 32x32-pixel bins. It adjusts the broadcast
+edge functions to its view, walks its bins, rejects empty 8x8 blocks and
+covers one 4x4 stamp per cycle. The stamps of each tile pass through a
+128-entry stamp queue to a valid/ready stream for that tile. Coverage is
+bit-exact to the reference model.
+
+The block has two levels. The tile (``rast_tile``) is hardened once and placed
+eight times. The top (``rast_top``) contains setup, the triangle buffer,
+dispatch, the configuration registers, the eight stamp queues and the port
+logic. The core runs on ``core_clk`` at 1.1 GHz. The AHB-Lite configuration
+slave runs on ``fabric_clk`` at 400 MHz, asynchronous to the core. The design
+is implemented on ASAP7 with an estimated 238,000 placed cells (eight tiles of
+28,000 and a top of 14,000) and twelve SRAM macros. The ports and registers
+are specified in the interface specification.
+
+2 Units
+=======
+
+Table 1 lists the units in data-flow order.
+
+.. table:: Table 1. Units
+
+   ================  =====  ==========================================================
+   Unit              Level  Function
+   ================  =====  ==========================================================
+   link input        top    Input register at the west edge.
+   setup             top    Stages S1 to S4. Edge coefficients, area, culling, fill-rule
+                            bias, bounding box and tile mask.
+   triangle buffer   top    64 entries of 256 bits in four 64x64 1R1W SRAMs. One write
+                            and one read per cycle.
+   dispatch          top    Issues the oldest triangle when each tile in its tile mask
+                            holds a credit, and takes one credit from each.
+   broadcast         top    Root register at the spine centre with a trunk to all eight
+                            tiles and one valid per tile.
+   view adjust       tile   Forms the view box, the first block of the walk and the three
+                            edge values at that block.
+   register file     tile   ``RF_ENTRIES`` entries of 230 bits, two write and four read
+                            ports, flip-flops and standard-cell multiplexers.
+   bin walker        tile   Steps through the blocks of the owned bins in walk order by
+                            shifted adds.
+   block rejecter    tile   Drops 8x8 blocks that no edge test can pass, one block per
+                            cycle.
+   stamp evaluator   tile   Tests the 16 pixel centres of one 4x4 stamp against three
+                            edges per cycle and drops empty stamps.
+   stamp queue       top    One 128x64 1R1W SRAM per tile, beside the stamp pins of that
+                            tile, with a credit return to the tile.
+   stream output     top    Per stream a pipeline register, a four-entry prefetch FIFO
+                            and an output register at the east edge.
+   ================  =====  ==========================================================
+
+2.1 Register file
+-----------------
+
+The register file holds one entry per triangle in flight in the tile. Its
+ports are assigned as shown in Table 2. W0 and W1 write disjoint fields, and no
+field changes while the entry is allocated. Edge values and positions travel
+down the pipeline with each block and stamp, and no reader depends on a field
+that could be rewritten. Because the walker can run one triangle ahead of the
+evaluator, the four read ports can address different entries in the same
+cycle. Each read multiplexer tree is placed beside the unit that it feeds.
+
+.. table:: Table 2. Register-file ports
+
+   ====  ====================================  ==================
+   Port  Fields                                Unit
+   ====  ====================================  ==================
+   W1    box, tag, scale                       tile ingress
+   W0    steps A0, A1, B0, B1 and E0, E1, E2   view adjust
+   R0    all fields but the tag                bin walker
+   R1    steps and scale                       block rejecter
+   R2    steps and scale                       stamp evaluator
+   R3    tag                                   stamp evaluator
+   ====  ====================================  ==================
+
+Each read port has an address register. The addressed entry is valid from the
+rising edge that loads the address until the next edge. A write is made at a
+rising edge and is returned by any read whose address is loaded at that edge or
+later. An entry is allocated when its triangle leaves the ingress register,
+and it is freed in the cycle after its last read by any port. For a triangle
+with stamps in the tile, the last read is R2 and R3 reading its last stamp
+together. For a triangle without stamps in the tile, it is the last read by
+the walker or the rejecter. The tag is read with each stamp and travels with
+it to the output register.
+
+3 Pipeline
+==========
+
+Table 3 gives the planned cycle of each stage for a triangle that meets no
+contention. Cycle 0 is the period that begins with the rising edge at which
+the triangle is transferred on the link. A row at cycle n means that the
+stage register, SRAM or register-file entry captures the triangle at the edge
+that begins cycle n.
+
+.. table:: Table 3. Planned pipeline
+
+   =====  =====  ================================================================
+   Cycle  Level  Stage
+   =====  =====  ================================================================
+   0      top    link input register
+   1      top    S1 (vertex differences, bounding box, effective view mask)
+   2      top    S2 (six 16x16 cross products in carry-save form)
+   3      top    S3 (final adds of C and of the area, orientation)
+   4      top    S4 (culling, negation, fill-rule bias, tile mask)
+   5      top    triangle buffer write
+   6      top    triangle buffer read
+   7      top    dispatch register, credit check
+   8      top    broadcast root register
+   9      tile   ingress register
+   10     tile   view box, first block of the walk, W1 write
+   11     tile   view-adjust products, first stage
+   12     tile   view-adjust products, second stage
+   13     tile   final adds of E0, E1, E2, W0 write
+   14     tile   walker holds the first block (R0)
+   15     tile   block rejecter (R1)
+   16     tile   stamp edge values (R2, R3)
+   17     tile   stamp coverage mask
+   18     tile   stamp output register (``st_*``)
+   19     top    stamp queue write
+   =====  =====  ================================================================
+
+The planned latency from the transfer to the first stamp in its queue is 19
+cycles against a limit of 24. The 5 spare cycles can hold a repeater stage on
+the broadcast or a registered register-file read, but both lie inside the
+credit loop of Section 6.2, which bounds how many of them the entry count
+allows. Because the sign-off testbench sees only the block ports, the latency
+is measured at the stamp-queue write port by the project's latency test, and
+its figure replaces the planned one.
+
+From a queue the stamp is read into a pipeline register, runs east to the
+prefetch FIFO of its stream and leaves from the output register. The
+``stamp_*`` outputs come from flip-flops.
+
+4 Arithmetic
+============
+
+4.1 Edge functions
+------------------
+
+Canonical coordinates are unsigned 12.4 values, integers in 1/16 pixel from 0
+to 65535. Vertex k is (x_k, y_k) for k = 0, 1, 2. Edge k joins vertex k to
+vertex k+1 (modulo 3). Setup forms the following in two's complement::
+
+   A_k   = y_k - y_(k+1)                            17 bits
+   B_k   = x_(k+1) - x_k                            17 bits
+   C_k   = x_k * y_(k+1) - x_(k+1) * y_k            33 bits
+   area2 = C_0 + C_1 + C_2                          34 bits
+   E_k(X, Y) = A_k * X + B_k * Y + C_k
+
+The six unsigned 16x16 products in C are the setup cross products. area2 is
+twice the signed area, formed from C before the fill-rule bias. E is evaluated
+at integer points X, Y in 1/16 pixel, and all values are exact integers.
+
+4.2 Orientation, negation and fill rule
+---------------------------------------
+
+A triangle with area2 > 0 is front-facing and one with area2 < 0 is
+back-facing, with y growing downward. When area2 < 0, setup negates A, B and C
+of all three edges. After this step a point is inside the triangle when
+E_k >= 0 for each edge. The sums A_0 + A_1 + A_2 and B_0 + B_1 + B_2 are zero
+before and after negation.
+
+After negation, edge k is a top-left edge when A_k > 0, or when A_k = 0 and
+B_k > 0. Setup subtracts 1 from C_k of each edge that is not top-left. Because
+E is an integer, this turns the strict test of those edges into E_k >= 0, and
+a pixel centre is covered when E_0 >= 0, E_1 >= 0 and E_2 >= 0 with the biased
+C. The broadcast carries A, B and C after negation and bias.
+
+4.3 Bounding box
+----------------
+
+The box is formed from the pixel centres that the triangle can cover. With
+xmin and xmax the least and greatest vertex x in 1/16 pixel, the first and
+last pixel columns are::
+
+   pc0 = ceil((xmin - 8) / 16)
+   pc1 = floor((xmax - 8) / 16)
+
+with exact integer division (floor rounds toward minus infinity). Rows pr0 and
+pr1 follow from y in the same way. pc0 lies between 0 and 4096 and pc1
+between -1 and 4095. The box is empty when pc1 < pc0 or pr1 < pr0. A
+non-empty box is stored in canonical 8x8 blocks::
+
+   cb0 = pc0 >> 3    cb1 = pc1 >> 3    rb0 = pr0 >> 3    rb1 = pr1 >> 3
+
+Each of the four values lies between 0 and 511 (9 bits). The box covers the
+canonical region X in [128 cb0, 128 (cb1 + 1)) and Y in
+[128 rb0, 128 (rb1 + 1)). A triangle with an aligned 8x8 box names one block.
+
+4.4 Views
+---------
+
+View v (0 to 3) has an offset (ox_v, oy_v) in signed 12.4 and a scale code k_v
+of 0, 1 or 2 (full, half or quarter scale). View pixel (px, py), with px and
+py from 0 to 4095, samples the canonical point::
+
+   X = (16 px + 8 - ox) << k
+   Y = (16 py + 8 - oy) << k
+
+One view pixel step in x changes E_k by A_k << (4 + k), and one step in y by
+B_k << (4 + k).
+
+The view box of a triangle is the set of view pixels whose sample lies in the
+canonical region of Section 4.3. It is computed the same way in setup for the
+tile mask and in the tile for the walk::
+
+   px_min = ceil((((128 cb0) >> k) + ox - 8) / 16)
+   px_max = ceil((((128 (cb1 + 1)) >> k) + ox - 8) / 16) - 1
+
+The shift is exact because 128 cb0 is a multiple of 4. px_min is clipped to 0
+or more and px_max to 4095 or less. Rows follow with rb0, rb1 and oy. The view
+box is empty when px_max < px_min or py_max < py_min after clipping. The view
+block box runs from block column vc0 = px_min >> 3 to vc1 = px_max >> 3 and
+from block row vr0 = py_min >> 3 to vr1 = py_max >> 3, which widens the view
+box to whole view blocks. Each view pixel inside the view block box is
+sampled, and no other pixel is. At full scale with an offset that is a
+multiple of 8 pixels the view block box is the canonical box moved by the
+offset.
+
+Note the two limitations that follow from forming the box once in canonical
+coordinates. A triangle whose box contains no canonical pixel centre is
+culled at setup in every view, even where an offset or a reduced scale would
+place a sample of another view inside it. A sample of a view that falls
+outside the widened view block box is not evaluated. The reference model
+applies the same rules.
+
+4.5 Culling
+-----------
+
+Setup culls a triangle by the tests below, in this order. A culled triangle
+is dropped before the buffer and produces no stamps.
+
+1. The effective view mask, ``tri_view_mask`` AND ((1 << N) - 1) for N
+   configured views, is zero.
+2. area2 is zero.
+3. The cull mode removes it. Mode 0 culls nothing, mode 1 culls back-facing
+   triangles, mode 2 front-facing ones and mode 3 both.
+4. The box of Section 4.3 is empty.
+5. The tile mask of Section 4.6 is zero.
+
+4.6 Bins and tile ownership
+---------------------------
+
+A bin is 32x32 view pixels. Bin (bx, by) = (px >> 5, py >> 5) holds 4x4 blocks
+of 8x8 pixels, and a block holds 2x2 stamps of 4x4 pixels. Tiles 0 to 3 form
+the north row and tiles 4 to 7 the south row. The view count N selects the
+arrangement in Table 4. With three views, tiles 6 and 7 would serve view 3,
+which the effective mask then excludes, and they are idle. The layer of a
+stamp is the view of its tile.
+
+.. table:: Table 4. Tile arrangement
+
+   =====  =========  ===========  =======  ==================================
+   N      cfg_mode   View         Slot     Tile t owns bin (bx, by) when
+   =====  =========  ===========  =======  ==================================
+   1      0          0            t        4 (by mod 2) + (bx mod 4) = slot
+   2      1          t >> 2       t & 3    2 (by mod 2) + (bx mod 2) = slot
+   3, 4   2          t >> 1       t & 1    (bx + by) mod 2 = slot
+   =====  =========  ===========  =======  ==================================
+
+Bit t of the tile mask is set when the view of tile t is in the effective
+mask, the view box of that view is not empty, and tile t owns at least one
+bin with bx from vc0 >> 2 to vc1 >> 2 and by from vr0 >> 2 to vr1 >> 2. Setup
+completes the mask in S4, and the reference model targets tiles by the same
+rule. A tile that receives a triangle without any
+covered pixel emits nothing and returns the credit.
+
+4.7 Walk order and stamp mask
+-----------------------------
+
+A tile takes triangles in dispatch order and emits the stamps of each triangle
+in the order below, which is the order of its stream.
+
+1. Owned bins that meet the view block box, bin rows from top to bottom
+   (ascending by) and within a row from left to right (ascending bx).
+2. Within a bin, the blocks of the view block box in row-major order.
+3. Within a block, the stamps (0, 0), (1, 0), (0, 1), (1, 1) as (sx, sy), each
+   at the block origin plus 4 (sx, sy) pixels.
+4. A stamp is emitted only when its mask is not zero.
+
+The first block of the walk is the first block in this order, the top-left
+block of the first owned bin within the view block box. Bit 4 j + i of the
+mask covers pixel (4 x + i, 4 y + j) of the stamp at stamp column x and row y,
+with i and j from 0 to 3. Because the view is 4096 = 512 x 8 pixels square, no
+block extends past it.
+
+The block rejecter evaluates each edge at the pixel centre of the block where
+E is greatest, which is column px0 + 7 when A_k > 0 (px0 otherwise) and row
+py0 + 7 when B_k > 0 (py0 otherwise). A block is rejected when E_k < 0 there
+for any edge. The test rejects only blocks without a covered pixel, and the
+evaluator drops only empty stamps. The stream therefore holds the non-empty
+stamps of the walk order and nothing else.
+
+4.8 Widths
+----------
+
+The widths follow from exact bounds, as Table 5 shows. View adjust stores
+E_k(X0, Y0), where (X0, Y0) is the sample point of the top-left pixel of the
+first block of the walk. Steps and edge values stay in canonical units, and
+the reader applies the scale as a shift.
+
+.. table:: Table 5. Widths
+
+   ===========  =====  ==============================================================
+   Value        Bits   Bound
+   ===========  =====  ==============================================================
+   A_k, B_k     17     Differences of two values in [0, 65535] lie in [-65535, 65535],
+                       and negation keeps that range.
+   C_k          33     Each product is at most 65535^2 = 4,294,836,225 < 2^32, so
+                       \|C_k\| <= 65535^2. The bias lowers the least value to
+                       -65535^2 - 1, which is still above -2^32.
+   area2        34     \|C_0 + C_1\| <= 2 x 65535^2 < 2^33, so the partial sum fits in
+                       34 bits. The total is twice the triangle area, at most 65535^2.
+   X0, Y0       20     16 px + 8 - ox lies in [-32759, 98296] for px in [0, 4095] and
+                       ox in [-32768, 32767]. After the shift by k <= 2 the magnitude is
+                       below 2^19.
+   E_k          38     \|A X\| < 2^16 x 2^19 = 2^35, likewise \|B Y\|, and \|C\| <= 2^32,
+                       so \|E\| < 2^36 + 2^32 < 2^37 at any view pixel.
+   ===========  =====  ==============================================================
+
+The bound on X holds for px up to 6143, and a walker step that lands one bin
+past the view edge therefore also stays within 38 bits. The view-adjust
+multiplies are 17x20 signed products of 37 bits.
+
+5 Formats
+=========
+
+All formats are given least significant bit first.
+
+5.1 Link triangle
+-----------------
+
+A link triangle has 110 bits on the ``tri_*`` ports. Table 6 gives the packed
+order used by the reference model.
+
+.. table:: Table 6. Link triangle
+
+   ==========  ========================================
+   Bits        Field
+   ==========  ========================================
+   [15:0]      x0, unsigned 12.4
+   [31:16]     y0
+   [47:32]     x1
+   [63:48]     y1
+   [79:64]     x2
+   [95:80]     y2
+   [105:96]    tag
+   [109:106]   view mask, bit v for view v
+   ==========  ========================================
+
+5.2 Buffer entry and broadcast
+------------------------------
+
+The broadcast word ``bc_data`` has 247 bits, laid out in Table 7. A and B are
+17 bits and C is 33 bits, after negation and bias.
+
+.. table:: Table 7. Broadcast word
+
+   ==========  ============================================
+   Bits        Field
+   ==========  ============================================
+   [16:0]      A0
+   [33:17]     B0
+   [66:34]     C0
+   [83:67]     A1
+   [100:84]    B1
+   [133:101]   C1
+   [150:134]   A2
+   [167:151]   B2
+   [200:168]   C2
+   [209:201]   cb0, first canonical block column
+   [218:210]   cb1, last canonical block column
+   [227:219]   rb0, first canonical block row
+   [236:228]   rb1, last canonical block row
+   [246:237]   tag
+   ==========  ============================================
+
+A triangle buffer entry has 256 bits. Bits [246:0] hold the broadcast word,
+bits [254:247] the tile mask (bit t for tile t) and bit 255 is 0. Slice s (0
+to 3), bits [64 s + 63 : 64 s], is held in buffer macro s. The trunk carries
+the broadcast word and one valid for each tile, 255 wires in all.
+
+5.3 Register-file entry
+-----------------------
+
+A register-file entry has 230 bits, laid out in Table 8. E0 to E2 are the
+unscaled edge values of Section 4.8. The steps of edge 2 are not stored,
+because A2 = -A0 - A1 and B2 = -B0 - B1 hold exactly. The bias touches only C.
+
+.. table:: Table 8. Register-file entry
+
+   ==========  =========================================  ====
+   Bits        Field                                      Port
+   ==========  =========================================  ====
+   [16:0]      A0                                         W0
+   [33:17]     A1                                         W0
+   [50:34]     B0                                         W0
+   [67:51]     B1                                         W0
+   [105:68]    E0, 38 bits signed                         W0
+   [143:106]   E1                                         W0
+   [181:144]   E2                                         W0
+   [190:182]   view block box, first block column         W1
+   [199:191]   view block box, last block column          W1
+   [208:200]   view block box, first block row            W1
+   [217:209]   view block box, last block row             W1
+   [227:218]   tag                                        W1
+   [229:228]   scale code k                               W1
+   ==========  =========================================  ====
+
+The fields add up to 68 + 114 + 36 + 10 + 2 = 230 bits.
+
+5.4 Stamp
+---------
+
+A stamp has 48 bits, laid out in Table 9. The same layout is used on the
+``st_*`` ports of the tile, in the stamp queue word and on the ``stamp_*``
+ports. Queue word bits [63:48] are written as 0.
+
+.. table:: Table 9. Stamp
+
+   ========  ==============================================
+   Bits      Field
+   ========  ==============================================
+   [15:0]    coverage mask, bit 4 j + i for pixel (i, j)
+   [25:16]   stamp column, view pixel x / 4 (0 to 1023)
+   [35:26]   stamp row, view pixel y / 4
+   [45:36]   tag
+   [47:46]   layer (view)
+   ========  ==============================================
+
+6 Flow control
+==============
+
+6.1 Link and buffer
+-------------------
+
+The link input reserves a buffer entry for each triangle that it accepts.
+``tri_ready`` is high only when the core is out of reset, no commit holds the
+link, and the count of used buffer entries plus the triangles in the link
+register and in setup is less than 64. A culled triangle frees its reservation
+in S4. Each accepted triangle therefore has a buffer entry, and setup does not
+stall.
+
+6.2 Register-file credits
+-------------------------
+
+The top keeps one credit counter per tile, set to ``RF_ENTRIES`` at reset.
+Dispatch issues the buffer head when each tile in its tile mask has a credit,
+and takes one credit from each. The tile pulses ``bc_credit`` once for each
+freed entry. The credit loop runs from the dispatch decision to the cycle in
+which the returned credit can be used again. Table 10 gives its planned
+length for a triangle of four stamps.
+
+.. table:: Table 10. Planned credit loop
+
+   =====  ==============================================
+   Cycle  Event
+   =====  ==============================================
+   7      dispatch decision, credit taken
+   19     R2 and R3 read the last stamp
+   20     entry freed, ``bc_credit`` high
+   21     credit registered in the top
+   22     credit counted and available to dispatch
+   =====  ==============================================
+
+The planned loop L is 15 cycles. In the throughput case each tile receives one
+triangle in four cycles and spends four cycles on it. Throughput therefore
+holds while L <= 4 x ``RF_ENTRIES``. Four entries allow L up to 16, which
+leaves room for one added stage between dispatch and the credit return. A
+second stage (for example a broadcast repeater together with a registered
+register-file read) needs five entries. Three entries would need L <= 12 and
+are not planned. The project's latency test measures L, and its figure
+replaces the planned one.
+
+6.3 Queue credits and stream output
+-----------------------------------
+
+Each tile holds a queue credit count, set to 128 at reset. A stamp leaves the
+tile output register only with a credit in hand, and each ``st_valid`` takes
+one. The top pulses ``st_credit`` once for each queue entry that it reads out.
+A stamp therefore always finds room in its queue. The loop takes a few cycles
+against 128 entries and does not limit throughput.
+
+The queue read logic sees ``stamp_ready`` through a register, and the stamp
+read from the queue passes a pipeline register before it reaches the FIFO. A
+read therefore follows a transfer three cycles later, and the pipeline stage
+on the run east adds one more. With the four-entry prefetch FIFO covering this
+round trip, a stream sustains one stamp per cycle while ``stamp_ready`` is
+high.
+
+6.4 Throughput and entry count
+------------------------------
+
+The throughput case uses triangles with aligned 8x8 boxes that cover at least
+one pixel in each of the four stamps of their block. Consecutive triangles
+move to the next bin so that the tiles of each view are visited in turn. Each
+view is at full scale with zero offset, the input is always valid and each
+stream is always ready. The rate is counted at the stamp outputs in steady
+state as triangles per 1000 core cycles. The workload run of the testbench
+prints it as ``FIGURE triangles_per_kcycle_two_views`` and
+``FIGURE triangles_per_kcycle_four_views``. The targets are 1000 and 500.
+
+``RF_ENTRIES`` is the sizing parameter of the tile. Each entry adds about 600
+cells (230 flip-flops and about 370 two-input multiplexers on the read ports,
+an estimate). The planned value is 4, from the loop of Section 6.2. Trial
+synthesis sets the final value, between 3 and 5, as the one nearest 28,000
+tile cells that still holds the throughput of both cases.
+
+7 Memories
+==========
+
+The block contains twelve SRAM macros and no other memory macro, as listed in
+Table 11. Each macro sits behind a wrapper (``rast_sram_64x64``,
+``rast_sram_128x64``). The project provides a simulation model with the
+kit pin names. A write on a rising ``wclk`` with ``wen_in`` stores
+(mem AND NOT wmask) OR (wdata AND wmask). A read on a rising ``rclk`` with
+``ren_in`` loads ``rdata_out`` with the old contents when the same address is
+written at that edge, and ``rdata_out`` holds while ``ren_in`` is low.
+
+.. table:: Table 11. Memories
+
+   ================  ====================  =====  ==============================
+   Memory            Macro                 Count  Use
+   ================  ====================  =====  ==============================
+   triangle buffer   fakeregfile_64x64     4      one 64-bit slice each
+   stamp queue       fakeregfile_128x64    8      128 stamps per tile
+   register file     flip-flops            8      ``RF_ENTRIES`` x 230 per tile
+   ================  ====================  =====  ==============================
+
+The kit has only a typical Liberty view of each macro. Macro timing therefore
+carries a 10% derate. Timing figures of paths that start or end at a macro,
+and all IR-drop figures, are estimates.
+
+8 Clocks, resets, test and configuration
+========================================
+
+8.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Table 12 gives their periods
+and uncertainties in each mode. Setup is checked at SS (0.63 V, 100 C) and
+hold at SS and FF, with a 5% derate on cells and nets.
+
+.. table:: Table 12. Clocks
+
+   ==============  ==========  ===========  ===============  =============
+   Clock           Functional  Scan shift   Setup            Hold
+                                            uncertainty      uncertainty
+   ==============  ==========  ===========  ===============  =============
+   ``core_clk``    909 ps      10 ns        27 ps            8 ps
+   ``fabric_clk``  2.5 ns      10 ns        75 ps            8 ps
+   ==============  ==========  ===========  ===============  =============
+
+Clock gates are the kit ICG cell (``ICGx1_ASAP7_75t_R``) behind the
+``rast_clock_gate`` wrapper, with the test enable tied to ``scan_en``.
+Register-file entries, pipeline registers with a valid bit, and the write
+paths of the buffer and the queues are gated. Each signal that crosses between
+the clocks passes a two-flop synchronizer (``rast_sync``), except the holding
+register, which is a held-data crossing qualified by the synchronized request.
+
+8.2 Resets
+----------
+
+Each clock domain has a separate active-low reset. ``core_rst_n`` is asserted
+asynchronously and released through a two-flop reset synchronizer. The top
+pipelines the synchronized reset to its core logic and to the tiles, which
+leave reset at the same edge. ``tri_ready`` and ``stamp_valid`` are ANDed with
+the synchronizer output and fall as soon as ``core_rst_n`` falls.
+``fabric_rst_n`` is the AHB-Lite HRESETn, released by the system synchronously
+to ``fabric_clk``. The fabric logic uses it directly as a synchronous reset,
+and it is timed as an AHB input. All flip-flops other than the synchronizers
+have a synchronous reset.
+
+A core reset alone clears the whole core domain. The active configuration
+returns to its defaults, and all triangles and stamps inside the block are
+lost. The fabric domain keeps working, and AHB transfers complete as usual. A
+fabric reset alone clears the staging registers, the holding register, the
+commit request and the AHB slave. The core keeps running with its active
+configuration, and no triangle or stamp is lost. The reset rules seen at the
+ports are given in the interface specification, Section 6.
+
+8.3 Scan
+--------
+
+The modes are ``func`` and ``shift``. In ``shift`` mode ``scan_en`` is 1 and
+both clocks run at 100 MHz. Each tile has one chain, and the top has one core
+chain and one fabric chain, ten in all, as listed in Table 13. No chain
+mixes clocks, and synchronizer flip-flops stay out of the chains. In the RTL
+``scan_out`` is driven 0, and the chains are stitched after placement.
+
+.. table:: Table 13. Scan chains
+
+   ==========  ===========  ====================================
+   Chain       Clock        Contents
+   ==========  ===========  ====================================
+   0 to 7      core_clk     tile i, through its ``scan_*`` pins
+   8           core_clk     core-domain flip-flops of the top
+   9           fabric_clk   fabric-domain flip-flops of the top
+   ==========  ===========  ====================================
+
+8.4 Configuration
+-----------------
+
+The AHB-Lite slave holds staging registers, which software writes and reads
+back. The core works from an active configuration, which only a commit or a
+core reset changes. Table 14 gives the use of each register. Addresses,
+fields, access and reset values are given in the interface specification,
+Section 5.
+
+.. table:: Table 14. Register use
+
+   ===============  ===========================================================
+   Register         Use of the active value
+   ===============  ===========================================================
+   CONTROL          view count N (Table 4, effective view mask) and cull mode
+                    (Section 4.5)
+   VIEW_SCALE       scale code k of each view (Section 4.4)
+   VIEW0 to VIEW3   offset (ox, oy) of each view (Section 4.4)
+   COMMIT           starts a commit
+   STATUS           commit pending, core in reset, core idle
+   ===============  ===========================================================
+
+The top derives the ``cfg_*`` inputs of tile t from the active configuration
+and registers them. ``cfg_mode``, ``cfg_slot`` and ``cfg_layer`` (the view)
+follow Table 4, and ``cfg_offset_x``, ``cfg_offset_y`` and ``cfg_scale`` are
+the values of that view. They change only while all tiles are idle.
+
+8.5 Commit handshake
+--------------------
+
+A commit moves the staging registers into the active configuration at a point
+where no triangle is inside the core. It runs as follows.
+
+1. A COMMIT write copies the staging registers into the holding register at
+   the end of its data phase and sets the request flip-flop in the fabric
+   domain, unless the request is held back after a fabric reset as described
+   below.
+2. The core sees the synchronized request rise and holds ``tri_ready`` low.
+3. The core waits until the link register, setup, buffer and dispatch are
+   empty, all credits have returned and each tile shows ``bc_idle``. The
+   stamp queues and stream outputs need not be empty.
+4. The core captures the holding register.
+5. Three cycles later the core applies the captured value to the active
+   configuration if the synchronized request is still high, and then sets the
+   acknowledge. If the request has fallen at any point before this, the core
+   drops the capture, leaves the old configuration in force and does not
+   acknowledge.
+6. ``tri_ready`` is released when the acknowledge is set or the commit is
+   dropped.
+7. The fabric sees the synchronized acknowledge and clears the request. The
+   core sees the request fall and clears the acknowledge.
+
+STATUS.PENDING is the request OR the synchronized acknowledge. Because a
+COMMIT written while it is 1 is refused (interface specification, Table 2),
+the holding register is stable for the whole handshake, except through a
+fabric reset. A fabric reset clears the request at the same edge at which it
+resets the holding register, and the synchronized request follows within three
+core cycles. The check in step 5 therefore drops any capture that may have
+seen the holding register change. The core applies either the old or the
+committed configuration, not a mix of the two.
+
+After a fabric reset the core can still raise, for a few cycles, the
+acknowledge of a commit that the reset dropped, and its synchronized copy
+reaches the fabric late. A COMMIT accepted in the first seven fabric cycles
+after the release therefore holds back its request until that window has
+passed and no acknowledge is seen, so that a late acknowledge cannot retire
+it. STATUS.PENDING reads 1 while the request is held back. A commit takes
+effect between two triangles on the link, and the switch point is given in
+the interface specification, Section 8.
+
+8.6 Reset and commit outcomes
+-----------------------------
+
+Table 15 gives the outcome of each combination of a commit with the resets.
+Defaults are the reset values of the staging registers.
+
+.. table:: Table 15. Reset and commit outcomes
+
+   +------------------------------------+----------------------+--------------------------------------+
+   | Event                              | Active configuration | Commit                               |
+   +====================================+======================+======================================+
+   | commit, no reset                   | committed values     | completes                            |
+   +------------------------------------+----------------------+--------------------------------------+
+   | fabric reset, no commit            | unchanged            | none, staging set to defaults        |
+   +------------------------------------+----------------------+--------------------------------------+
+   | fabric reset before the core       | unchanged            | dropped, ``tri_ready`` released      |
+   | applies the commit                 |                      |                                      |
+   +------------------------------------+----------------------+--------------------------------------+
+   | fabric reset after the core        | committed values     | stands, the acknowledge is dropped   |
+   | applies the commit                 |                      |                                      |
+   +------------------------------------+----------------------+--------------------------------------+
+   | core reset, no commit              | defaults             | none                                 |
+   +------------------------------------+----------------------+--------------------------------------+
+   | core reset during a commit, before | committed values     | completes after the core leaves      |
+   | the acknowledge is set             |                      | reset, ``tri_ready`` stays low until |
+   |                                    |                      | it is applied                        |
+   +------------------------------------+----------------------+--------------------------------------+
+   | core reset after the acknowledge   | defaults or          | order is free, the commit is applied |
+   | is set, before the fabric clears   | committed values     | again if the request is still high   |
+   | the request                        |                      | when the core leaves reset           |
+   +------------------------------------+----------------------+--------------------------------------+
+   | core reset after the fabric clears | defaults             | complete, software must commit again |
+   | the request                        |                      |                                      |
+   +------------------------------------+----------------------+--------------------------------------+
+   | COMMIT written during a core reset | committed values     | completes after the core leaves      |
+   |                                    |                      | reset                                |
+   +------------------------------------+----------------------+--------------------------------------+
+   | fabric reset during a core reset   | defaults             | dropped                              |
+   | with a commit pending              |                      |                                      |
+   +------------------------------------+----------------------+--------------------------------------+
+   | both resets together               | defaults             | none, staging set to defaults        |
+   +------------------------------------+----------------------+--------------------------------------+
+
+9 Floorplan
+===========
+
+9.1 Tile outline
+----------------
+
+The tile outline is set so that the routed tile, with scan, repair and clock
+tree, is at 54% utilization. Because cell area grows by about 16% from the
+scan netlist to the routed design, the outline is sized so that 1.16 times
+the synthesized area fills 54% of it. Table 16 derives the planned outline
+from the planned cell count and a mean cell area of 0.14 um2. Trial synthesis
+replaces the cell area, and the first full pass corrects the growth factor.
+
+.. table:: Table 16. Planned tile outline
+
+   ========================  ==================  ================================
+   Quantity                  Planned             Derivation
+   ========================  ==================  ================================
+   synthesized cell area     3,920 um2           28,000 x 0.14 um2
+   routed cell area          4,547 um2           x 1.16
+   core area                 8,421 um2           / 0.54
+   outline at 1.6:1          116.07 x 72.55 um   width = sqrt(1.6 x area)
+   outline on the grid       116.64 x 72.90 um   2,160 sites of 0.054 um, 270 rows
+                                                 of 0.27 um
+   utilization               53.5%               4,547 / 8,503
+   ========================  ==================  ================================
+
+9.2 Tile pins and the M6 band
+-----------------------------
+
+The tile is 1.6:1 with the long side on the spine and all pins on that edge.
+The south row is placed R0 and the north row MX, which turns the pin edge of
+each tile toward the spine. Pins are on M5, on one track in three (0.144 um).
+Broadcast and configuration pins take the west half and the stamp and credit
+pins the east half, and data crosses the tile from west to east. The clock pin
+sits at the middle of the edge. Table 17 gives the pin budget.
+
+.. table:: Table 17. Tile pins
+
+   ===========  ================================================  =====  ==========
+   Part         Pins                                              Count  M5 slots
+   ===========  ================================================  =====  ==========
+   west half    ``bc_valid``, ``bc_data``, ``cfg_*``,             290    405
+                ``core_rst_n``
+   middle       ``core_clk``                                      1
+   east half    ``st_*``, ``bc_credit``, ``bc_idle``,             55     405
+                ``scan_*``
+   total                                                          346
+   ===========  ================================================  =====  ==========
+
+One third of the M6 tracks of the tile, as a band along the spine edge, is
+kept free of tile wiring and power. At 72.90 um the tile has 1,139 M6 tracks
+(pitch 0.064 um), and the band is 380 tracks and 24.32 um high. M6 is the only
+horizontal layer that the top has over a tile, because M7 runs north to south.
+The band carries the stamp streams of the outer tiles east over the inner
+ones. The worst band, over the tile next to the east edge, carries three
+streams of 50 wires (48 stamp bits, a valid and a returned read), 150 wires
+in 380 tracks. The broadcast stays in the spine. Under the band the tile cells
+are fed by M5 straps from the M6 straps outside it.
+
+9.3 Die
+-------
+
+Two rows of four tiles face a central spine of top logic and SRAMs, as shown
+below. The spine runs west to east. Triangles enter at the west end, are set up
+west of the centre and wait in the buffer near the centre. From there the
+broadcast leaves on one 255-wire trunk along the spine, with a short tap to
+each tile. Stamps enter the two queues of each tile column, which are placed
+in the spine next to the stamp pins of those tiles, and run east to the stream
+outputs.
+
+::
+
+     west                                                           east
+        +--------+   +--------+   +--------+   +--------+
+        | tile 0 |   | tile 1 |   | tile 2 |   | tile 3 |    north row, MX
+        +--------+   +--------+   +--------+   +--------+
+   link, AHB | setup | buffer, dispatch, broadcast | queues | stream outputs
+        +--------+   +--------+   +--------+   +--------+
+        | tile 4 |   | tile 5 |   | tile 6 |   | tile 7 |    south row, R0
+        +--------+   +--------+   +--------+   +--------+
+
+Channels between tiles are 10.80 um wide (at most 12 um is allowed) and hold
+only top repeaters. The spine height is set by the horizontal wiring at its
+busiest cut, which lies west of the buffer and passes a standing macro. Table
+18 counts that cut.
+
+.. table:: Table 18. Spine cut west of the buffer
+
+   ===================================================  =====
+   Bus                                                  Wires
+   ===================================================  =====
+   setup to buffer, bits [254:0]                        255
+   broadcast trunk to four tiles, 247 data and 4 valid  251
+   view settings to the tile configuration registers    138
+   credits and idle of four tiles                       8
+   scan, ``scan_en`` and reset of four tiles            10
+   total                                                662
+   ===================================================  =====
+
+The plan counts half of the M4 and M6 tracks as usable, the rest going to
+power, local wiring and repeater access. M4 is blocked over a macro. With a
+33.60 um macro in the cut, the 662 wires need a spine of at least 55.5 um.
+The plan takes 64.80 um (240 rows), which offers 1,012 M6 and 650 M4 tracks,
+831 of them usable, and the cut uses 80% of them. Table 19 derives the die.
+
+.. table:: Table 19. Planned die
+
+   ========  ===========  ========================================
+   Quantity  Planned      Derivation
+   ========  ===========  ========================================
+   width     498.96 um    4 x 116.64 + 3 x 10.80
+   height    210.60 um    2 x 72.90 + 64.80
+   area      0.1051 mm2   498.96 x 210.60 um
+   ========  ===========  ========================================
+
+9.4 Top pins
+------------
+
+Top pins are placed by edge within the height of the spine, on M4 and M6 in
+turn, with 0.192 um between pins on one layer. Table 20 gives the budget.
+
+.. table:: Table 20. Top pins
+
+   =====  ====================================================  =====  =====
+   Edge   Pins                                                  Count  Slots
+   =====  ====================================================  =====  =====
+   west   ``tri_*`` (112), ``ahb_*`` (86), ``scan_*`` (21),     223    674
+          clocks and resets (4)
+   east   ``stamp_*``                                           400    674
+   =====  ====================================================  =====  =====
+
+9.5 Macros
+----------
+
+The signal pins of both fakeregfile macros lie on one long side (x = 0) on
+M4, and their supply stripes run horizontally on M4. Each macro therefore
+stands upright, R0 with its pins facing west or MY with its pins facing east,
+so that the vertical M5 straps cross its supply stripes. Macros sit flush with
+the rows, in the spine and outside the tile channels. Table 21 gives the
+placement.
+
+.. table:: Table 21. Macro placement
+
+   +--------------------+--------------------+----------------------------------------------+
+   | Macros             | Size               | Placement                                    |
+   +====================+====================+==============================================+
+   | queues of tiles c  | 8.36 x 33.60 um    | side by side in the spine beside the east    |
+   | and c + 4          | each               | half of column c. The queue of tile c stands |
+   |                    |                    | west at R0 and the queue of tile c + 4 east  |
+   |                    |                    | at MY, each facing its logic.                |
+   +--------------------+--------------------+----------------------------------------------+
+   | triangle buffer    | 8.36 x 28.00 um    | spread along the spine between the queue     |
+   |                    | each               | pairs of columns 1 and 2, about 16 um apart. |
+   |                    |                    | The western two stand at MY and the eastern  |
+   |                    |                    | two at R0, facing the dispatch logic between |
+   |                    |                    | them.                                        |
+   +--------------------+--------------------+----------------------------------------------+
+
+The buffer macros are spread rather than stacked because together they draw
+12 mW in the middle of the spine.
+
+10 Power grid and IR drop
+=========================
+
+The tile grid has M1 and M2 rails along the rows, with M5 and M6 straps. The
+tile power pins are its M6 straps. The top adds a mesh on M8 and M9 over the
+whole die. It reaches the M6 straps of the tiles through M7 and the supply
+stripes of the SRAMs from M5. The block is fed from the bump array of the
+slice. Each rail has bump pads 16 um wide every 40 um, modelled as source
+points along the M9 strap segment under each pad.
+
+The static IR-drop limit of 3% of 0.63 V per rail is shared between the
+levels, because their drops add. Table 22 gives the split. The top takes the
+larger share because the SRAMs draw 44 mW in the spine, about 1.36 W/mm2 over
+its area (an estimate).
+
+.. table:: Table 22. IR-drop split
+
+   =====  =====  ========  ==============================================
+   Level  Share  Drop      Sources of current
+   =====  =====  ========  ==============================================
+   tile   0.5%   3.15 mV   tile cells, from the workload activity
+   top    2.5%   15.75 mV  top cells and tiles, 4 mW per 128x64 macro and
+                           3 mW per 64x64 macro (44 mW in all)
+   =====  =====  ========  ==============================================
+
+11 Clock tree
+=============
+
+``core_clk`` enters at the west edge, runs along the spine to the centre and
+branches to each tile column. Each column branch feeds the clock pins of its
+two tiles and the register tree of the column, which carries the top
+registers and the SRAM clock pins. The tree inside each tile starts at its
+clock pin in the middle of the spine edge. The top balances the insertion
+delay of the tiles, taken from their Liberty views. ``fabric_clk`` enters at
+the west edge and drives only the AHB slave, the staging and holding
+registers and the fabric side of the synchronizers, all at the west end of
+the spine. In ``shift`` mode both trees run at 100 MHz through the same gates,
+which ``scan_en`` holds open.
+
+12 Budgets
+==========
+
+12.1 Stage timing
+-----------------
+
+A core stage has 909 ps less 27 ps of uncertainty, about 90 ps of clock to
+output and about 25 ps of setup for a ``DFFHQNx1_ASAP7_75t_R`` at SS, which
+leaves about 767 ps, or about 730 ps of logic and wire after the 5% derate.
+The full adder of the kit takes about 40 to 60 ps at SS. Table 23 gives the
+plan for the long stages. These are estimates from the SS Liberty, and placed
+timing replaces them.
+
+.. table:: Table 23. Long stages
+
+   ==============  =============================================  ==============================
+   Stage           Path                                           Plan
+   ==============  =============================================  ==============================
+   S2              six 16x16 unsigned products to carry-save      partial products and six
+                   form                                           3:2 levels, about 350 ps
+   S3              C (33 bits) and area2 (34 bits)                two 3:2 levels and a 34-bit
+                                                                  prefix adder
+   buffer read     SRAM clock to output, then the dispatch        218 ps typical, 240 ps
+                   register                                       derated (estimate)
+   broadcast       root register to the farthest ingress          about 250 um of repeated
+                   register                                       trunk and tap in the spine
+   view adjust     17x20 signed products, reduced over cycles     radix-4 recoding, about 21
+                   11 and 12, 38-bit add in cycle 13              rows to 2 in seven 3:2 levels
+   walker          R0 read, 4:1 over 220 bits, and a 38-bit step  multiplexer tree beside the
+                   add                                            walker
+   rejecter        corner value per edge, a three-input 38-bit    one 3:2 level and an adder
+                   add and its sign
+   evaluator       48 signs of 38-bit sums                        comparators only
+   stream output   queue read into the pipeline register, then    240 ps derated for the read
+                   up to about 450 um east to the FIFO            (estimate), repeaters in the
+                                                                  channels
+   ==============  =============================================  ==============================
+
+Table 24 gives the port budgets. The inside budget is the period less the
+uncertainty and the external delay. The minimum external delay is 0 on all
+ports.
+
+.. table:: Table 24. Port budgets
+
+   +--------------------------------+----------------+--------------------+--------------------------+
+   | Ports                          | Clock          | Outside            | Inside                   |
+   +================================+================+====================+==========================+
+   | ``tri_*``                      | ``core_clk``   | 370 ps             | 512 ps                   |
+   +--------------------------------+----------------+--------------------+--------------------------+
+   | ``stamp_*``                    | ``core_clk``   | 410 ps             | 472 ps                   |
+   +--------------------------------+----------------+--------------------+--------------------------+
+   | ``ahb_*``, ``fabric_rst_n``    | ``fabric_clk`` | 1.25 ns            | 1.175 ns                 |
+   +--------------------------------+----------------+--------------------+--------------------------+
+   | ``scan_*``, and all ports in   | both           | 25% of the period  | 75% of the period less   |
+   | ``shift``                      |                |                    | the uncertainty          |
+   +--------------------------------+----------------+--------------------+--------------------------+
+
+12.2 Area and cells
+-------------------
+
+Table 25 gives the planned cell counts and the ceilings. All cell counts are
+estimates until trial synthesis. SLVT cells are at most 32% of the cells at
+each level.
+
+.. table:: Table 25. Cells
+
+   ====================  =========  ========  ==================================
+   Item                  Planned    Ceiling   Note
+   ====================  =========  ========  ==================================
+   tile                  28,000     56,000    register file about 2,000 at four
+                                              entries (estimate)
+   top                   14,000     28,000
+   block                 238,000              eight tiles and the top
+   macros                12                   3,183 um2 (8 x 280.9 and
+                                              4 x 234.1 um2)
+   ====================  =========  ========  ==================================
+
+12.3 Figures that runs replace
+------------------------------
+
+The figures in Table 26 are planned values. Each is replaced by the figure of
+the run named, and the outline joins the locked limits as a die-area goal at
+RTL freeze.
+
+.. table:: Table 26. Planned figures and their runs
+
+   ============================  =========  =====================================
+   Figure                        Section    Replaced by
+   ============================  =========  =====================================
+   tile and top cell counts      12.2       trial synthesis
+   ``RF_ENTRIES``                6.4        trial synthesis and the workload run
+   tile outline, die outline     9.1, 9.3   trial synthesis and the first full
+                                            pass (growth factor)
+   latency                       3          latency test at the queue write port
+   credit loop length            6.2        latency test at the queue write port
+   throughput                    6.4        workload run
+   stage timing                  12.1       placed timing at SS
+   spine and band use            9.2, 9.3   global-route congestion of the top
+   IR drop                       10         IR check of each level (estimate)
+   ============================  =========  =====================================
