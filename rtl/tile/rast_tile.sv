@@ -4,7 +4,7 @@
 // ============================================================================
 
 module rast_tile #(
-  parameter int RF_ENTRIES = 4
+  parameter int RF_ENTRIES = rast_pkg::RF_ENTRIES
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,
