@@ -18,7 +18,7 @@ changes the architecture is reviewed in the same way.
 ==========
 
 Table 1 lists each finding with its failing case, its severity, the fix and
-the testbench run or flow run that covers it. All fifteen findings were fixed.
+the testbench run or flow run that covers it. All sixteen findings were fixed.
 
 .. table:: Table 1. Findings
 
@@ -33,9 +33,9 @@ the testbench run or flow run that covers it. All fifteen findings were fixed.
           block (125, 75), and the walker had to multiply               first block with 17x20 products over two      views run and reviewcases run with
           the steps by the block position (six 19x9                     stages, and the walker only adds shifted      boxes far from the view origin
           products) in the cycle after a 230-bit read.                  steps.
-   DR-3   The triangle (24, 24), (32, 28), (28, 32) covers    serious   The box is formed from the pixel centres      workload run (both figures),
-          only block (3, 3), but a box rounded from the                 that the triangle can cover, and the model    reviewcases run with this triangle
-          vertices reached block 4 and so bins 0 and 1 in               targets tiles by the same rule.
+   DR-3   The triangle (24, 24), (32, 28), (28, 32) covers    serious   The box leaves out the greatest vertex x      workload run (both figures),
+          only block (3, 3), but a box rounded from the                 and y (DR-16), so the triangle names one      reviewcases run with this triangle
+          vertices reached block 4 and so bins 0 and 1 in               block, and the model targets tiles alike.
           x and y. All eight tiles took a credit, each saw
           0.39 triangles per cycle, and two views fell to
           about 750 triangles per 1000 cycles.
@@ -92,4 +92,12 @@ the testbench run or flow run that covers it. All fifteen findings were fixed.
           x = 0 on a long side and supply stripes on                    facing their logic.                           orientation), sign-off grid and
           horizontal M4. Turned R90, the stripes would run                                                            macro checks
           parallel to the M5 straps and not connect.   
+   DR-16  The box formed from coverable canonical pixel       serious   The box is the half-open vertex extent in     views run at half and quarter scale
+          centres missed samples of other views. With the               blocks, cb0 = xmin >> 7 to cb1 =              with fractional offsets, model
+          offset (7, 39) in 1/16 pixel, view pixel (120,                (xmax - 1) >> 7. A sample on the greatest x   self-test against a brute force
+          123) of the triangle (1925, 1945), (1863, 1873),              or y of a triangle is never covered, so the   over the whole view, reviewcases
+          (1905, 1898) samples a point inside the triangle              box holds every covered sample of every       run (the DR-3 triangle still names
+          but outside the widened view block box, and a                 view, and an aligned 8x8 triangle still       one block)
+          hole opened between neighbouring triangles at                 names one block.
+          reduced scale or with a fractional offset.
    =====  ==================================================  ========  ============================================  ==================================

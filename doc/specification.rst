@@ -179,23 +179,25 @@ C. The broadcast carries A, B and C after negation and bias.
 4.3 Bounding box
 ----------------
 
-The box is formed from the pixel centres that the triangle can cover. With
-xmin and xmax the least and greatest vertex x in 1/16 pixel, the first and
-last pixel columns are::
+The box is formed from the half-open extent of the vertices. With xmin and
+xmax the least and greatest vertex x in 1/16 pixel, and ymin and ymax likewise,
+it is stored in canonical 8x8 blocks (128 units)::
 
-   pc0 = ceil((xmin - 8) / 16)
-   pc1 = floor((xmax - 8) / 16)
+   cb0 = xmin >> 7    cb1 = (xmax - 1) >> 7
+   rb0 = ymin >> 7    rb1 = (ymax - 1) >> 7
 
-with exact integer division (floor rounds toward minus infinity). Rows pr0 and
-pr1 follow from y in the same way. pc0 lies between 0 and 4096 and pc1
-between -1 and 4095. The box is empty when pc1 < pc0 or pr1 < pr0. A
-non-empty box is stored in canonical 8x8 blocks::
+Each of the four values lies between 0 and 511 (9 bits). A triangle that
+passes the zero-area test has xmax > xmin and ymax > ymin, so the box is never
+empty. The box covers the canonical region X in [128 cb0, 128 (cb1 + 1)) and
+Y in [128 rb0, 128 (rb1 + 1)).
 
-   cb0 = pc0 >> 3    cb1 = pc1 >> 3    rb0 = pr0 >> 3    rb1 = pr1 >> 3
-
-Each of the four values lies between 0 and 511 (9 bits). The box covers the
-canonical region X in [128 cb0, 128 (cb1 + 1)) and Y in
-[128 rb0, 128 (rb1 + 1)). A triangle with an aligned 8x8 box names one block.
+The maximum is left out because a point on the greatest x or y of a triangle
+is never covered under the top-left rule. If it were, a small step in +x would
+keep every biased edge value non-negative, since every top-left edge has
+A > 0, or A = 0 and B > 0, and so the triangle would reach further. Every
+sample that can be covered, in any view, therefore lies in the region, and a
+triangle with its vertices on block corners (an aligned 8x8 box) names exactly
+one block.
 
 4.4 Views
 ---------
@@ -227,12 +229,9 @@ sampled, and no other pixel is. At full scale with an offset that is a
 multiple of 8 pixels the view block box is the canonical box moved by the
 offset.
 
-Note the two limitations that follow from forming the box once in canonical
-coordinates. A triangle whose box contains no canonical pixel centre is
-culled at setup in every view, even where an offset or a reduced scale would
-place a sample of another view inside it. A sample of a view that falls
-outside the widened view block box is not evaluated. The reference model
-applies the same rules.
+The widening to whole view blocks costs walk and reject cycles at reduced
+scale or with an offset that is not a multiple of 8 pixels, but never
+coverage, because every covered sample lies in the canonical region.
 
 4.5 Culling
 -----------
@@ -245,8 +244,7 @@ is dropped before the buffer and produces no stamps.
 2. area2 is zero.
 3. The cull mode removes it. Mode 0 culls nothing, mode 1 culls back-facing
    triangles, mode 2 front-facing ones and mode 3 both.
-4. The box of Section 4.3 is empty.
-5. The tile mask of Section 4.6 is zero.
+4. The tile mask of Section 4.6 is zero.
 
 4.6 Bins and tile ownership
 ---------------------------
