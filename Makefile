@@ -1,0 +1,180 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Riberry-RAST build from RTL to placed tile
+# ----------------------------------------------------------------------------
+# Each stage has a key listing the content hash of its inputs (key.sh). The
+# key is rewritten only when that content changes, so a fresh checkout reuses
+# the build under build/ and a changed script, constraint, RTL file or
+# upstream database reruns exactly the stages after it.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+# ============================================================================
+# Settings
+# ============================================================================
+THREADS        ?= 4
+BUILD          ?= build
+FLOW_HOME      ?= /opt/orfs/flow
+RTL_PARAMETERS ?=
+ABC_SCRIPT     ?= $(FLOW_HOME)/scripts/abc_speed.script
+
+YOSYS    := yosys
+OPENROAD := openroad -no_init -no_splash -exit
+KEY      := flow/common/key.sh
+
+export FLOW_HOME THREADS ABC_SCRIPT
+
+# ============================================================================
+# Sources
+# ============================================================================
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_TILE   := $(sort $(wildcard rtl/tile/*.sv))
+RTL_TOP    := $(sort $(wildcard rtl/top/*.sv))
+
+SYNTH_SCRIPTS := flow/common/kit.tcl flow/synth/synth.tcl
+FLOW_SCRIPTS  := flow/common/kit.tcl flow/common/openroad.tcl flow/common/settings.tcl
+TILE_SDC      := constraints/rast_tile.func.sdc constraints/rast_tile.shift.sdc \
+                 constraints/rast_tile.ports.sdc constraints/derates.sdc
+TOP_SDC       := constraints/rast_top.func.sdc constraints/rast_top.shift.sdc \
+                 constraints/rast_top.ports.sdc constraints/derates.sdc
+
+TILE := $(BUILD)/rast_tile
+TOP  := $(BUILD)/rast_top
+
+# Run one tool with its log in the level's logs folder
+# $(call run,LEVEL_DIR,STAGE,COMMAND)
+define run
+@mkdir -p $(1)/logs
+@echo "$(notdir $(1)) $(2)"
+@if ! /usr/bin/time -f '$(2): %e s, %M kB peak' env $(3) > $(1)/logs/$(2).log 2>&1; then \
+	    tail -n 30 $(1)/logs/$(2).log; echo "$(2) failed, log in $(1)/logs/$(2).log"; exit 1; \
+	fi; \
+	tail -n 1 $(1)/logs/$(2).log
+endef
+
+.PHONY: all tile synth-tile floorplan-tile pdn-tile place-tile views-tile \
+        synth-top synth lint check-floorplan check-floorplan-negative ci FORCE
+
+all: place-tile views-tile synth-top
+
+FORCE:
+
+# ============================================================================
+# Tile
+# ============================================================================
+synth-tile:     $(TILE)/1_synth.v
+floorplan-tile: $(TILE)/2_floorplan.odb
+pdn-tile:       $(TILE)/2_pdn.odb
+place-tile:     $(TILE)/3_place.odb
+views-tile:     $(TILE)/views/rast_tile.lef \
+                $(TILE)/views/rast_tile.ss.lib \
+                $(TILE)/views/rast_tile.tt.lib \
+                $(TILE)/views/rast_tile.ff.lib
+tile: place-tile views-tile
+
+TILE_ENV := LEVEL=rast_tile BUILD_DIR=$(TILE)
+
+$(TILE)/1_synth.key: FORCE
+	@mkdir -p $(@D)
+	@$(KEY) $@ $(SYNTH_SCRIPTS) $(ABC_SCRIPT) $(RTL_COMMON) $(RTL_TILE) -- \
+	    "files $(RTL_COMMON) $(RTL_TILE)" "parameters $(RTL_PARAMETERS)" "abc $(ABC_SCRIPT)"
+
+$(TILE)/1_synth.v: $(TILE)/1_synth.key
+	$(call run,$(TILE),1_synth,LEVEL=rast_tile OUT_DIR=$(TILE) \
+	    RTL_FILES="$(RTL_COMMON) $(RTL_TILE)" RTL_PARAMETERS="$(RTL_PARAMETERS)" \
+	    $(YOSYS) -c flow/synth/synth.tcl)
+	@cat $(TILE)/1_synth.vt.txt
+
+$(TILE)/2_floorplan.key: $(TILE)/1_synth.v FORCE
+	@$(KEY) $@ $(FLOW_SCRIPTS) flow/tile/floorplan.tcl $(TILE_SDC) $<
+
+$(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.key
+	$(call run,$(TILE),2_floorplan,$(TILE_ENV) $(OPENROAD) flow/tile/floorplan.tcl)
+	@grep -E '^(synthesized|scan|core|die|M6 band)' $(TILE)/logs/2_floorplan.log
+
+$(TILE)/2_pdn.key: $(TILE)/2_floorplan.odb FORCE
+	@$(KEY) $@ $(FLOW_SCRIPTS) flow/tile/pdn.tcl $<
+
+$(TILE)/2_pdn.odb: $(TILE)/2_pdn.key
+	$(call run,$(TILE),2_pdn,$(TILE_ENV) $(OPENROAD) flow/tile/pdn.tcl)
+
+$(TILE)/3_place.key: $(TILE)/2_pdn.odb FORCE
+	@$(KEY) $@ $(FLOW_SCRIPTS) flow/tile/place.tcl $(TILE_SDC) $<
+
+$(TILE)/3_place.odb: $(TILE)/3_place.key
+	$(call run,$(TILE),3_place,$(TILE_ENV) $(OPENROAD) flow/tile/place.tcl)
+	@cat $(TILE)/reports/3_place.summary.txt
+
+# Views for the top, one corner a session
+$(TILE)/views/rast_tile.%.key: $(TILE)/3_place.odb FORCE
+	@mkdir -p $(@D)
+	@$(KEY) $@ $(FLOW_SCRIPTS) flow/tile/views.tcl $(TILE_SDC) $< -- "corner $*"
+
+$(TILE)/views/rast_tile.%.lib: $(TILE)/views/rast_tile.%.key
+	$(call run,$(TILE),views_$*,$(TILE_ENV) CORNERS=$* VIEW=liberty \
+	    $(OPENROAD) flow/tile/views.tcl)
+
+$(TILE)/views/rast_tile.lef: $(TILE)/views/rast_tile.abstract.key
+	$(call run,$(TILE),views_lef,$(TILE_ENV) CORNERS=ss VIEW=lef \
+	    $(OPENROAD) flow/tile/views.tcl)
+
+# ============================================================================
+# Top
+# ============================================================================
+# Synthesis of the top is here. Its floorplan, grid and placement are in
+# flow/top/top.mk, which builds on $(TOP)/1_synth.v, the tile views, TOP_ENV,
+# TOP_SDC and the run macro above.
+synth-top: $(TOP)/1_synth.v
+
+TOP_ENV := LEVEL=rast_top BUILD_DIR=$(TOP) TILE_VIEWS=$(TILE)/views
+
+$(TOP)/1_synth.key: FORCE
+	@mkdir -p $(@D)
+	@$(KEY) $@ $(SYNTH_SCRIPTS) $(ABC_SCRIPT) $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP) -- \
+	    "files $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)" "parameters $(RTL_PARAMETERS)" "abc $(ABC_SCRIPT)"
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.key
+	$(call run,$(TOP),1_synth,LEVEL=rast_top OUT_DIR=$(TOP) \
+	    RTL_FILES="$(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)" RTL_PARAMETERS="$(RTL_PARAMETERS)" \
+	    $(YOSYS) -c flow/synth/synth.tcl)
+	@cat $(TOP)/1_synth.vt.txt
+
+-include flow/top/top.mk
+
+synth: synth-tile synth-top
+
+# ============================================================================
+# Checks
+# ============================================================================
+check-floorplan: $(TILE)/3_place.odb
+	$(call run,$(TILE),check_floorplan,$(TILE_ENV) \
+	    $(OPENROAD) flow/check/floorplan_check.tcl)
+	@grep -E "^(PASS|FAIL)|^floorplan check" $(TILE)/logs/check_floorplan.log
+
+# A copy of the placed tile with one pin moved to the south edge must fail
+check-floorplan-negative: $(TILE)/3_place.odb
+	$(call run,$(TILE),check_negative_prepare,$(TILE_ENV) \
+	    $(OPENROAD) flow/check/move_pin.tcl)
+	@if $(TILE_ENV) CHECK_DB=$(TILE)/check/moved_pin.odb \
+	        $(OPENROAD) flow/check/floorplan_check.tcl \
+	        > $(TILE)/logs/check_negative.log 2>&1; then \
+	    cat $(TILE)/logs/check_negative.log; \
+	    echo "floorplan check passed a tile with a pin on the south edge"; exit 1; \
+	fi
+	@grep -E '^FAIL  pin_sides .*bc_valid' $(TILE)/logs/check_negative.log
+	@echo "floorplan check rejected the moved pin"
+
+lint:
+	$(call run,$(BUILD)/lint,rast_tile,LEVEL=rast_tile RTL_FILES="$(RTL_COMMON) $(RTL_TILE)" \
+	    $(YOSYS) -c flow/synth/lint.tcl)
+	@grep -E ': (warning|error):|^Build ' $(BUILD)/lint/logs/rast_tile.log || true
+	$(call run,$(BUILD)/lint,rast_top,LEVEL=rast_top RTL_FILES="$(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)" \
+	    $(YOSYS) -c flow/synth/lint.tcl)
+	@grep -E ': (warning|error):|^Build ' $(BUILD)/lint/logs/rast_top.log || true
+
+ci:
+	bash flow/ci/ci.sh

@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# rast_top.func.sdc
+# Top constraints in functional mode
+# ----------------------------------------------------------------------------
+# Times in ps and loads in fF, as the ASAP7 Liberty files use them.
+
+# ============================================================================
+# Clocks
+# ============================================================================
+create_clock -name core_clk   -period 909  [get_ports core_clk]
+create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
+set_clock_uncertainty -hold  8  [get_clocks {core_clk fabric_clk}]
+
+# ============================================================================
+# Drivers, loads and derates
+# ============================================================================
+source [file dirname [info script]]/rast_top.ports.sdc
+source [file dirname [info script]]/derates.sdc
+
+# The SRAMs have only a typical view, so their delays carry 10% either way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+source /opt/signoff/sdc.tcl
+set core   [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fabric_clk]
+
+# Triangle link
+set_input_delay  {*}$core -max 370 [get_ports tri_* -filter "direction == input"]
+set_input_delay  {*}$core -min 0   [get_ports tri_* -filter "direction == input"]
+set_output_delay {*}$core -max 370 [get_ports tri_ready]
+set_output_delay {*}$core -min 0   [get_ports tri_ready]
+
+# Stamp streams
+set_input_delay  {*}$core -max 410 [get_ports stamp_ready*]
+set_input_delay  {*}$core -min 0   [get_ports stamp_ready*]
+set_output_delay {*}$core -max 410 [get_ports stamp_* -filter "direction == output"]
+set_output_delay {*}$core -min 0   [get_ports stamp_* -filter "direction == output"]
+
+# AHB-Lite, with HRESETn released synchronously by the system
+set_input_delay  {*}$fabric -max 1250 [get_ports {ahb_* fabric_rst_n} -filter "direction == input"]
+set_input_delay  {*}$fabric -min 0    [get_ports {ahb_* fabric_rst_n} -filter "direction == input"]
+set_output_delay {*}$fabric -max 1250 [get_ports ahb_* -filter "direction == output"]
+set_output_delay {*}$fabric -min 0    [get_ports ahb_* -filter "direction == output"]
+
+# Scan, a quarter of each chain's clock period
+# Chains 0 to 8 run on core_clk and chain 9 on fabric_clk. scan_en is timed
+# against core_clk alone, so its paths into the fabric chain and the fabric
+# clock gates fall under the crossing bound.
+set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+
+set_input_delay  {*}$core   -max 228 [get_ports scan_en]
+set_input_delay  {*}$core   -min 0   [get_ports scan_en]
+set_input_delay  {*}$core   -max 228 $core_scan_in
+set_input_delay  {*}$core   -min 0   $core_scan_in
+set_input_delay  {*}$fabric -max 625 [get_ports {scan_in[9]}]
+set_input_delay  {*}$fabric -min 0   [get_ports {scan_in[9]}]
+set_output_delay {*}$core   -max 228 $core_scan_out
+set_output_delay {*}$core   -min 0   $core_scan_out
+set_output_delay {*}$fabric -max 625 [get_ports {scan_out[9]}]
+set_output_delay {*}$fabric -min 0   [get_ports {scan_out[9]}]
+
+# ============================================================================
+# Clock crossings
+# ============================================================================
+source [file dirname [info script]]/rast_top.crossings.sdc

@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# views.tcl
+# Tile abstract and timing model for the top
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/../common/openroad.tcl
+
+read_db $build/3_place.odb
+source [file dirname [info script]]/../common/settings.tcl
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+file mkdir $build/views
+
+# ============================================================================
+# Abstract
+# ============================================================================
+# Before routing the tile has few wires of its own, so the abstract claims
+# M1 to M5 over the whole tile and M6 below the band. M5 stops at the core's
+# north edge to leave the pins open from above. The band's routing blockage
+# is the tile's own and is taken out, so the top sees the band free.
+if {$::env(VIEW) eq "lef"} {
+    set band_bottom [$die yMax]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M6"} {
+            set band_bottom [expr {min($band_bottom, [$box yMin])}]
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+    set claims [list \
+        M1 [$die yMax] \
+        M2 [$die yMax] \
+        M3 [$die yMax] \
+        M4 [$die yMax] \
+        M5 [$core yMax] \
+        M6 $band_bottom]
+    foreach {layer top} $claims {
+        odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [$die xMin] [$die yMin] [$die xMax] $top
+    }
+    write_abstract_lef $build/views/rast_tile.lef
+
+    # No M6 obstruction of the abstract may reach into the band
+    set band_um [expr {$band_bottom / double($dbu)}]
+    set file    [open $build/views/rast_tile.lef]
+    set layer   ""
+    set inside  0
+    set blocked 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*OBS} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+            set inside 0
+        } elseif {$inside && [regexp {LAYER\s+(\S+)} $line -> layer]} {
+        } elseif {$inside && $layer eq "M6"
+                && [regexp {RECT\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> y_top]
+                && $y_top > $band_um + 0.001} {
+            incr blocked
+        }
+    }
+    close $file
+    if {$blocked} {
+        error "abstract has $blocked M6 obstructions above $band_um um"
+    }
+    puts [format "abstract: M6 open above %.3f um" $band_um]
+}
+
+# ============================================================================
+# Timing model
+# ============================================================================
+# One corner is loaded in this session, and the constraints leave out the
+# driving cell, which write_timing_model would add to every arc.
+if {$::env(VIEW) eq "liberty"} {
+    set corner [lindex $corners 0]
+    set ::timing_model 1
+    read_sdc constraints/rast_tile.func.sdc
+    estimate_parasitics -placement
+    write_timing_model -library_name rast_tile_$corner -cell_name rast_tile \
+        $build/views/rast_tile.$corner.lib
+}

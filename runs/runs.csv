@@ -1,0 +1,18 @@
+run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,cells,note
+s01a,2026-12-20,rast_tile,synth,,,,,,3672.6,27476,RF_ENTRIES 3; Yosys ABC script
+s01b,2026-12-20,rast_tile,synth,,,,,,3757.0,27826,RF_ENTRIES 4; Yosys ABC script
+s01c,2026-12-20,rast_tile,synth,,,,,,3869.6,28525,RF_ENTRIES 5; Yosys ABC script
+s01d,2026-12-20,rast_top,synth,,,,,,3649.4,26571,tile and SRAMs as black boxes; Yosys ABC script
+t01,2026-12-20,rast_tile,place,-123.4,-1017.6,,,,4391.4,32268,Yosys ABC script; ripple carries into stamp_mask
+t02,2026-12-20,rast_tile,place,17.9,0.0,,,,4504.3,32262,ORFS delay ABC script; RTL snapshot
+t03,2026-12-20,rast_tile,place,-41.0,-123.4,,,,4342.5,31815,Yosys ABC script; same RTL snapshot as t02
+p01,2026-12-20,rast_tile,place,,,,,,,,grid drop study on t02; 7.9 mV in the band with M5 0.312/2.7
+t04,2026-12-20,rast_tile,place,5.2,0.0,,,,4293.5,29354,delay script; M5 0.408/2.16; band 407 of 1223 M6 tracks
+s02,2026-12-20,rast_top,synth,,,,,,3658.3,25591,delay script; tile and SRAMs as black boxes; 102 s
+t04b,2026-12-20,rast_tile,place,5.2,0.0,,,,4293.5,29354,t04 netlist with the band from the M6 track grid (408 of 1223)
+t05,2026-12-20,rast_tile,place,9.2,0.0,,,,4299.7,29463,new RTL; band 411 of 1232; views written
+t06,2026-12-20,rast_tile,place,21.9,0.0,,,,4300.5,29476,RTL edit with equal cell counts; floorplan check passed and rejected the moved pin
+e01,2026-12-20,rast_tile,early,,,,,,,29476,t06 under --early with a stand-in design file; sdc failed on driver and load entries of the configuration
+e02,2026-12-20,rast_top,early,,,,,,,25591,s02 netlist under --early with a stand-in design file and configuration; sdc constrained exceptions passed
+c01,2026-12-20,rast_tile,place,21.9,0.0,,,,4300.5,29476,rebuild from an empty build folder; equals t06; 11 min 49 s with views and top synthesis
+s03,2026-12-20,rast_top,synth,,,,,,3681.0,25656,rebuild of c01; SLVT 25.7%; 98 s
