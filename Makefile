@@ -56,7 +56,7 @@ define run
 	tail -n 1 $(1)/logs/$(2).log
 endef
 
-.PHONY: all tile synth-tile floorplan-tile pdn-tile place-tile views-tile \
+.PHONY: latency all tile synth-tile floorplan-tile pdn-tile place-tile views-tile \
         synth-top synth lint check-floorplan check-floorplan-negative ci FORCE
 
 all: place-tile views-tile synth-top
@@ -175,6 +175,26 @@ lint:
 	$(call run,$(BUILD)/lint,rast_top,LEVEL=rast_top RTL_FILES="$(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)" \
 	    $(YOSYS) -c flow/synth/lint.tcl)
 	@grep -E ': (warning|error):|^Build ' $(BUILD)/lint/logs/rast_top.log || true
+
+# ============================================================================
+# Latency to the first queued stamp and credit loop
+# ============================================================================
+LATENCY := $(BUILD)/latency
+
+latency:
+	@mkdir -p $(LATENCY)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	    --top-module rast_latency_tb --Mdir $(LATENCY)/obj -o latency \
+	    tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeregfile_64x64.v tb/models/fakeregfile_128x64.v \
+	    $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP) tests/latency/rast_latency_tb.sv \
+	    > $(LATENCY)/build.log 2>&1 || (tail -n 30 $(LATENCY)/build.log; exit 1)
+	$(LATENCY)/obj/latency | tee $(LATENCY)/run.log
+	@grep -q '^LATENCY PASS' $(LATENCY)/run.log
+
+# ============================================================================
+# Model, cases and continuous integration
+# ============================================================================
+include model/model.mk
 
 ci:
 	bash flow/ci/ci.sh
