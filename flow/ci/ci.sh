@@ -50,6 +50,7 @@ step tile_place       make --no-print-directory place-tile THREADS="$jobs"
 step floorplan_check  make --no-print-directory check-floorplan
 step floorplan_check_negative make --no-print-directory check-floorplan-negative
 step early_tile       signoff_step build/ci/early_tile signoff/rast_tile.toml --early build/rast_tile/3_place.odb
+step tile_views       make --no-print-directory views-tile THREADS="$jobs"
 step top_synth        make --no-print-directory synth-top
 step early_top        signoff_step build/ci/early_top signoff/rast_top.toml --early build/rast_top/1_synth.v
 

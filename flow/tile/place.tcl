@@ -6,7 +6,13 @@ source [file dirname [info script]]/../common/openroad.tcl
 
 read_db $build/2_pdn.odb
 source [file dirname [info script]]/../common/settings.tcl
-read_sdc constraints/rast_tile.func.sdc
+
+# A constraint whose object is not found stops the stage
+with_output_to_variable sdc_messages { read_sdc constraints/rast_tile.func.sdc }
+puts -nonewline $sdc_messages
+if {[regexp {not found} $sdc_messages]} {
+    error "the SDC names an object that the netlist does not have"
+}
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -72,6 +78,21 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# ============================================================================
+# Preconditions for sign-off
+# ============================================================================
+# Unconstrained or unclocked endpoints and unconnected supplies stop the stage
+with_output_to_variable setup_messages {
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
+if {[string trim $setup_messages] ne ""} {
+    puts $setup_messages
+    error "check_setup reports unconstrained, unclocked or looping logic"
+}
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # ============================================================================
 # Reports
