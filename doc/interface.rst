@@ -207,24 +207,23 @@ offered from the first cycle after the release is transferred at the first
 edge with ``tri_ready`` high. When a commit is pending at the release,
 ``tri_ready`` stays low until the commit has been applied.
 
-The RTL fixes the cycle counts of Table 4. Their values are measured by the
-core reset run and the commits run of the testbench and entered here. The
-commit counts are taken on an idle block, and the PENDING count varies by a
-cycle or two with the phase of the two clocks. The table gives the measured
-range.
+The RTL fixes the cycle counts of Table 4. Their values were measured by the
+core reset run and the commits run of the testbench. The commit counts are
+taken on an idle block, and the PENDING count can move by a cycle or two with
+the phase of the two clocks.
 
 .. table:: Table 4. Cycle counts
 
    +--------------------------------------------------+------------+------------------------+
    | Count                                            | Unit       | Value                  |
    +==================================================+============+========================+
-   | first ``core_clk`` edge with ``core_rst_n`` high | core_clk   | measured by the bench  |
+   | first ``core_clk`` edge with ``core_rst_n`` high | core_clk   | 5                      |
    | to the first edge with ``tri_ready`` high, no    |            |                        |
    | commit pending                                   |            |                        |
    +--------------------------------------------------+------------+------------------------+
-   | ``tri_ready`` low for a COMMIT                   | core_clk   | measured by the bench  |
+   | ``tri_ready`` low for a COMMIT                   | core_clk   | 4                      |
    +--------------------------------------------------+------------+------------------------+
-   | end of the COMMIT data phase to the first read   | fabric_clk | measured by the bench  |
+   | end of the COMMIT data phase to the first read   | fabric_clk | 9                      |
    | of STATUS with PENDING at 0                      |            |                        |
    +--------------------------------------------------+------------+------------------------+
 

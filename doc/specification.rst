@@ -1020,3 +1020,32 @@ RTL freeze.
    spine and band use            9.2, 9.3   global-route congestion of the top
    IR drop                       10         IR check of each level (estimate)
    ============================  =========  =====================================
+
+12.4 Measured figures
+---------------------
+
+Table 27 gives the figures measured so far, with the run that made each one.
+Runs are listed in the run table of the repository. Slack is taken at SS with
+ideal clocks, 5% derates and the 27 ps setup uncertainty.
+
+.. table:: Table 27. Measured figures
+
+   ============================  ===================  ==========================================
+   Figure                        Measured             Run
+   ============================  ===================  ==========================================
+   latency                       19 cycles            latency test
+   credit loop length            9 cycles             latency test
+   throughput, two views         1000 per 1000        workload run
+   throughput, four views        500 per 1000         workload run
+   ``RF_ENTRIES``                4                    s01, nearest 28,000 cells (27,826)
+   tile cells, synthesized       29,900               s03, delay-oriented mapping
+   top cells, synthesized        25,656               s03, tile and SRAMs as black boxes
+   tile outline                  124.092 x 78.840 um  t06, 46.0% placed utilization
+   tile placed worst slack       +21.9 ps             t06
+   top placed worst slack        -43.6 ps             p02
+   ============================  ===================  ==========================================
+
+Four entries are kept although the credit loop of 9 cycles would let three
+entries hold throughput. The first synthesis put four entries nearest the
+28,000-cell plan, and the spare cycles are the reserve for repeater stages on
+the broadcast.
