@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # rast_top.toml : sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include  = "signoff/rast_top.limits.toml"
+include  = ["signoff/rast_top.limits.toml", "flow/top/power_sources.toml"]
 design   = "designs/rast_top.json"
 patience = 6
 

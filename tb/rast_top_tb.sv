@@ -1456,7 +1456,7 @@ module rast_top_tb;
                      reason[1]));
     for (int t = 0; t < 8; t++)
       stamps_checked = stamps_checked + longint'(observed_queue[t].size());
-    $display("%s: %s configuration %s in force", what, outcome ? "new" : "old",
+    $display("%s: %s configuration %s in force", what, outcome != 0 ? "new" : "old",
              config_name(capture_config[outcome]));
     active_config = capture_config[outcome];
     capture_mode  = 0;

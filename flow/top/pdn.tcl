@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl
+# Top power grid from bump mesh to rails
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/../common/openroad.tcl
+source [file dirname [info script]]/settings.tcl
+
+read_db $build/2_floorplan.odb
+source [file dirname [info script]]/../common/settings.tcl
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Strap offsets from the bump lattice
+# ============================================================================
+# VDD pads sit a quarter pitch below and left of the die centre and VSS pads
+# a quarter pitch above and right. With straps at a fifth of the bump pitch,
+# VDD half a strap pitch from its pads' centres, every 16 um pad covers two
+# straps of its own net.
+set die_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set die_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+set core  [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+
+proc strap_offset {centre origin pitch width} {
+    global bump_pitch_um
+    set vdd [expr {$centre - $bump_pitch_um / 4.0 + $pitch / 2.0}]
+    set offset [expr {fmod($vdd - $width / 2.0 - $origin, $pitch)}]
+    if {$offset < 0} {
+        set offset [expr {$offset + $pitch}]
+    }
+    return [format %.3f $offset]
+}
+
+set m7_offset [strap_offset $die_x $core_x $m7_pitch_um $m7_width_um]
+set m8_offset [strap_offset $die_y $core_y $m8_pitch_um $m8_width_um]
+set m9_offset [strap_offset $die_x $core_x $m9_pitch_um $m9_width_um]
+
+# ============================================================================
+# Core grid
+# ============================================================================
+# IR budget at the top: 2.5% of 0.7 V, 17.5 mV a rail. Each pad feeds a
+# 40 um square, about 4.3 mA at the die's average of 2.7 A/mm2, with the
+# tiles at 1.6 W/mm2 and the SRAMs at their 44 mW. M8 and M9 at 1.6 um every
+# 8 um give an effective sheet of 1.8 ohm (0.36 ohm a square), so the mesh
+# spends about 1 mV between pads and the rest of the budget is left to the
+# stacks down to the spine's rails, the SRAMs and the tiles. In the spine the
+# stacks from M5 take the M6 tracks under every M8 strap, about 40% of them,
+# which the spine's lanes make up for.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width $rail_width_um -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width_um -followpins
+
+# The spine's M5 straps carry its cells' current from the rails to M8. The
+# setup and dispatch logic between the buffer slices reaches 0.04 mA/um2 at
+# the default activity, which on straps 0.12 um wide every 4.32 um left
+# 19 mV. At half that pitch, as in the kit's stock grid, the straps take
+# about a sixth of the M5 tracks that the tiles' pins come in on. Their
+# stacks to M8 pass V6 and take its cut pitch.
+add_pdn_stripe -grid top -layer M5 -width $m5_width_um -pitch $m5_pitch_um \
+    -offset [expr {$m5_pitch_um / 4}] -spacing [expr {$m5_pitch_um / 2 - $m5_width_um}]
+
+add_pdn_stripe -grid top -layer M8 -width $m8_width_um -pitch $m8_pitch_um \
+    -offset $m8_offset -spacing [expr {$m8_pitch_um / 2 - $m8_width_um}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width_um -pitch $m9_pitch_um \
+    -offset $m9_offset -spacing [expr {$m9_pitch_um / 2 - $m9_width_um}]
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# ============================================================================
+# Tile feed
+# ============================================================================
+# M7 straps over each tile join its M6 supply pins to the M8 mesh. A tile
+# draws about 20 mA. About 15 straps a net cross it, each joined to every M6
+# supply strap below the band by six V6 cuts, so the joints add about 0.3 mV.
+define_pdn_grid -name tile -macro -cells $tile_master -voltage_domains CORE
+
+add_pdn_stripe -grid tile -layer M7 -width $m7_width_um -pitch $m7_pitch_um \
+    -offset $m7_offset -spacing [expr {$m7_pitch_um / 2 - $m7_width_um}]
+
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid tile -layers {M7 M8}
+
+# ============================================================================
+# SRAM feed
+# ============================================================================
+# Dense M5 straps cross every M4 supply stripe of a macro and stack up to the
+# mesh. A 128x64 draws 5.7 mA, spread over about 16 stacks a net of some
+# 1.4 ohm each, so the stacks add about 0.5 mV.
+define_pdn_grid -name sram -macro -cells [list $queue_master $buffer_master] \
+    -voltage_domains CORE -grid_over_boundary
+
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width_um -pitch $sram_m5_pitch_um \
+    -offset [expr {$sram_m5_pitch_um / 4}] -spacing [expr {$sram_m5_pitch_um / 2 - $sram_m5_width_um}]
+
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch
+
+pdngen
+
+# ============================================================================
+# Checks
+# ============================================================================
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# ============================================================================
+# Checkpoint
+# ============================================================================
+write_db $build/2_pdn.odb
