@@ -39,3 +39,36 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# Clock-domain crossings between core_clk and fabric_clk
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, released through the two core reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["shift"]
+reason = "scan shift holds the reset inactive; the synchronizers stay out of the chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["commit_request"]
+reason = "commit request, a level held until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["commit_ack"]
+reason = "commit acknowledge, a level held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_idle"]
+reason = "STATUS.core_idle, a level read by software"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["holding_config"]
+reason = "holding register, stable while the request is high, captured on the synchronized request"
