@@ -312,9 +312,9 @@ foreach inst [concat $tiles $queues $buffers] {
 # Regions
 # ============================================================================
 # The placer would pull the triangle link's flops toward the buffer whose
-# occupancy they count. A region at the spine's west end keeps them beside
-# their ports, so that the path from tri_valid to the ready register stays
-# short.
+# occupancy they count, and the streams' reset register, which gates every
+# stamp_valid, toward its reset input. Regions at the spine's ends keep them
+# beside their ports.
 foreach entry $spine_regions {
     lassign $entry name pattern side length
     set length [dbu $length]

@@ -37,7 +37,8 @@ set buffer_pitch_max_um 40.0
 
 # Regions at the spine's ends: name, instance pattern, end, length (um)
 set spine_regions {
-    {link_input    u_link_input.*            west 30}
+    {link_input    u_link_input.*                         west 30}
+    {stream_reset  g_tile*.u_stream_output.reset_sync_n*  east 30}
 }
 
 # Pins, west groups from north to south, east in one group a stream
