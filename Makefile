@@ -186,7 +186,7 @@ latency:
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	    --top-module rast_latency_tb --Mdir $(LATENCY)/obj -o latency \
 	    tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeregfile_64x64.v tb/models/fakeregfile_128x64.v \
-	    $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP) tests/latency/rast_latency_tb.sv \
+	    $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP) tb/rast_ahb_master.sv tests/latency/rast_latency_tb.sv \
 	    > $(LATENCY)/build.log 2>&1 || (tail -n 30 $(LATENCY)/build.log; exit 1)
 	$(LATENCY)/obj/latency | tee $(LATENCY)/run.log
 	@grep -q '^LATENCY PASS' $(LATENCY)/run.log

@@ -1034,7 +1034,7 @@ ideal clocks, 5% derates and the 27 ps setup uncertainty.
    Figure                        Measured             Run
    ============================  ===================  ==========================================
    latency                       19 cycles            latency test
-   credit loop length            9 cycles             latency test
+   credit loop length            10 cycles            latency test
    throughput, two views         1000 per 1000        workload run
    throughput, four views        500 per 1000         workload run
    ``RF_ENTRIES``                4                    s01, nearest 28,000 cells (27,826)
@@ -1045,7 +1045,7 @@ ideal clocks, 5% derates and the 27 ps setup uncertainty.
    top placed worst slack        -43.6 ps             p02
    ============================  ===================  ==========================================
 
-Four entries are kept although the credit loop of 9 cycles would let three
+Four entries are kept although the credit loop of 10 cycles would let three
 entries hold throughput. The first synthesis put four entries nearest the
 28,000-cell plan, and the spare cycles are the reserve for repeater stages on
 the broadcast.

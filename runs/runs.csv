@@ -18,7 +18,9 @@ c01,2026-12-20,rast_tile,place,21.9,0.0,,,,4300.5,29476,rebuild from an empty bu
 s03,2026-12-20,rast_tile,synth,,,,,,4052.6,29900,rebuild of c01; delay script; SLVT 23.0% before placement
 s03,2026-12-20,rast_top,synth,,,,,,3681.0,25656,rebuild of c01; SLVT 25.7%; 98 s
 b01,2026-12-20,rast_top,bench,,,,,,,,signoff --only bench: all nine runs pass; 1000 and 500 triangles per 1000 cycles
-l01,2026-12-20,rast_top,rtl,,,,,,,,latency test: first queued stamp after 19 cycles; credit loop 9 cycles at RF_ENTRIES 4
+l01,2026-12-20,rast_top,rtl,,,,,,,,latency test: first queued stamp after 19 cycles; credit loop 9 cycles at RF_ENTRIES 4 (one triangle); 10 cycles worst of eight in the final test
 m01,2026-12-20,both,mutants,,,,,,,,signoff --only mutants passes at both levels; four survivors at each level
 p02,2026-12-20,rast_top,place,-43.6,-296.5,,,,5018.6,39960,top placed over the t06 tile views; 79.7% of the core with the tiles; spine 23.4%
 c02,2026-12-20,rast_tile,place,21.9,0.0,,,,4300.5,29476,CI run from a clean clone: tile synthesized 29900 cells and placed as t06; top synthesized 25060 cells (SLVT 20.3%); 11 steps passed in 19 min
+p03,2026-12-20,rast_top,place,1.8,0.0,,,,4536.4,33266,final RTL; scan_en held low; -2886.9 ps with scan_en free (scan-enable buffer chain)
+c03,2026-12-20,both,ci,,,,,,,,CI from a clean clone of f96d64c's parent: 12 steps passed

@@ -26,7 +26,7 @@ top    4              26,571    3,649.4      7.4%   5,276
 
 An entry costs 230 flops and about 350 to 700 cells, so four entries lie nearest the
 planned 28,000, and ``RF_ENTRIES`` is set to 4. The latency test (l01) later
-measured a credit loop of 9 cycles, so three entries would also hold
+measured a credit loop of at most 10 cycles, so three entries would also hold
 throughput. Four stay, as the count nearest the plan, and the spare cycles
 are the reserve for broadcast repeater stages. With the
 delay-driven mapping of t02 every count rises by about 15%

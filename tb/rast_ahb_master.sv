@@ -98,7 +98,7 @@ module rast_ahb_master #(
     ahb_hsize  = WORD;
   endtask
 
-  // Holds an address phase until HREADY is seen high at an edge.
+  // address phase held until HREADY
   task automatic address_taken_wait(output bit taken);
     int waited;
 

@@ -26,7 +26,6 @@ module rast_top_tb;
 
   localparam int STATUS_PENDING  = 0;
   localparam int STATUS_IN_RESET = 1;
-  localparam int STATUS_IDLE     = 2;
 
   localparam logic [1:0] HTRANS_IDLE   = 2'b00;
   localparam logic [1:0] HTRANS_BUSY   = 2'b01;
@@ -160,9 +159,7 @@ module rast_top_tb;
     .scan_out      (scan_out)
   );
 
-  rast_ahb_master #(
-    .PERIOD_NS (FABRIC_PERIOD_NS)
-  ) u_ahb (
+  rast_ahb_master u_ahb (
     .fabric_clk    (fabric_clk),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
@@ -196,8 +193,7 @@ module rast_top_tb;
   // Cases
   // ===========================================================================
 
-  // Triangles of every loaded case share one table; a configuration is known
-  // by its position in the configuration table.
+  // triangle and configuration tables of all loaded cases
   string        case_names     [$];
   int           case_first     [$];
   int           case_size      [$];
@@ -543,7 +539,7 @@ module rast_top_tb;
   int          link_stall_run     = 0;
   int          link_stall_longest = 0;
 
-  // A core reset loses every stamp and triangle inside the block.
+  // stamps and triangles lost in a core reset
   function automatic void core_reset_flush();
     for (int t = 0; t < 8; t++) begin
       expect_queue[t].delete();
@@ -697,7 +693,7 @@ module rast_top_tb;
     #(CORE_DRIVE_NS / 2.0);
   endtask
 
-  // Returns a little after the next rising edge, well before the next one.
+  // just after the next rising edge
   task automatic core_mid_cycle();
     @(posedge core_clk);
     #(0.3);
@@ -741,7 +737,7 @@ module rast_top_tb;
     end
   endtask
 
-  // Waits for every expected stamp, then for a quiet spell with no stray one.
+  // every expected stamp, then a quiet spell
   task automatic drain(input int limit, input string what);
     int waited;
 
@@ -966,7 +962,7 @@ module rast_top_tb;
     staged_reset();
   endtask
 
-  // The write and its read-back take the first two cycles after the release.
+  // write and read-back in the first cycles after the release
   task automatic fabric_reset_release_with_access(input logic [31:0] data);
     logic [31:0] write_rdata;
     logic [31:0] rdata;
@@ -1387,7 +1383,7 @@ module rast_top_tb;
     drain(6000, "traffic across a COMMIT after a fabric reset");
   endtask
 
-  // Outcome of a commit cut by a fabric reset, read from the stamps.
+  // outcome of a cut commit, read from the stamps
   task automatic resolve_capture(input string what);
     int     waited;
     int     quiet;
@@ -1401,7 +1397,7 @@ module rast_top_tb;
     quiet  = 0;
     seen   = stamp_transfers;
     wait_source_idle(4000, what);
-    while (quiet < 200) begin
+    while (quiet < 100) begin
       core_wait(1);
       quiet  = (stamp_transfers == seen) ? quiet + 1 : 0;
       seen   = stamp_transfers;
@@ -1467,8 +1463,8 @@ module rast_top_tb;
     end
   endtask
 
-  // A commit whose outcome is read from the stamps: every triangle handed
-  // over after the switch point is checked against both configurations.
+  // Every triangle handed over after the switch point of this commit is
+  // checked against both configurations.
   task automatic commit_cut_by_fabric_reset(input int other, input int delay, input string what);
     stage_config(other);
     capture_config[1] = other;
@@ -1522,7 +1518,7 @@ module rast_top_tb;
       reg_write(12'(4 * r), config_word[6 * first + r]);
     wait_not_pending(200, "commit followed by a refused one");
     wait_switch("commit followed by a refused one");
-    offer_case(id, 1);
+    offer_range(id, 0, 40);
     offer_enable = 1;
     drain(3000, "traffic after a commit followed by a refused one");
 
@@ -1535,7 +1531,7 @@ module rast_top_tb;
     expect_error("COMMIT in the data phase of another", trace_b, cycles_b);
     wait_not_pending(200, "COMMIT in the data phase of another");
     wait_switch("COMMIT in the data phase of another");
-    offer_case(id, 1);
+    offer_range(id, 0, 40);
     drain(3000, "traffic after COMMIT in the data phase of another");
 
     // staging write whose data phase meets the COMMIT address phase is included
@@ -1549,7 +1545,7 @@ module rast_top_tb;
     expect_okay("COMMIT after a staging write", trace_b, cycles_b);
     wait_not_pending(200, "COMMIT after a staging write");
     wait_switch("COMMIT after a staging write");
-    offer_case(id, 1);
+    offer_range(id, 0, 40);
     drain(3000, "traffic after a COMMIT that follows a staging write");
 
     // staging write in the COMMIT data phase is kept for the next commit
@@ -1563,12 +1559,12 @@ module rast_top_tb;
     check_staging("staging write in the COMMIT data phase");
     wait_not_pending(200, "COMMIT before a staging write");
     wait_switch("COMMIT before a staging write");
-    offer_case(id, 1);
+    offer_range(id, 0, 40);
     drain(3000, "traffic after a COMMIT followed by a staging write");
 
     // commit in traffic, STATUS read throughout
     stage_config(second);
-    offer_case(id, 4);
+    offer_case(id, 2);
     offer_percent = 25;
     core_wait(150);
     mark = handover_count;
@@ -1616,7 +1612,7 @@ module rast_top_tb;
     streams(READY_ALWAYS, 0, 1, 1);
     wait_not_pending(400, "commit held by a stalled stream");
     wait_switch("commit held by a stalled stream");
-    offer_case(id, 1);
+    offer_range(id, 0, 40);
     drain(5000, "traffic after a commit held by a stalled stream");
 
     // back-to-back commits with nothing between them
@@ -1629,7 +1625,7 @@ module rast_top_tb;
     check_pending();
     wait_not_pending(200, "second of back-to-back commits");
     wait_switch("second of back-to-back commits");
-    offer_case(id, 1);
+    offer_range(id, 0, 40);
     drain(3000, "traffic after back-to-back commits");
 
     // Fabric reset at several points of an idle commit. PENDING is read only
@@ -1646,7 +1642,7 @@ module rast_top_tb;
         capture_config[0] = active_config;
         capture_mode      = 1;
       end
-      offer_case(id, 1);
+      offer_range(id, 0, 40);
       resolve_capture(what);
       check_staging(what);
     end

@@ -13,23 +13,22 @@ macros.
 
 ![Placed top: eight tiles in two rows around the spine of top logic and SRAMs](doc/images/rast_top_placed.png)
 
-The picture shows the placed top of run p02 (tiles as abstracts, their M6
+The picture shows the placed top of run p03 (tiles as abstracts, their M6
 band in red, the twelve SRAMs in the spine).
 
 ## Targets and results
 
-The figures below come from commit `0c7a1f4` (CI run c02 from a clean
-clone; the tile's placement repeated unchanged at `af542c7`), except the top
-placement p02, which was made on the top netlist of an earlier RTL tree of
-the same day. Runs are listed in `runs/runs.csv`.
+The figures below come from commit `f96d64c` (CI runs c02 and c03 from
+clean clones, and the top placement p03). Runs are listed in
+`runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 909 ps | tile placed: +21.9 ps worst setup slack; top placed: -43.6 ps | c02, p02 |
+| Core clock, SS 0.63 V 100 C | 909 ps | tile placed: +21.9 ps worst setup slack; top placed: +1.8 ps with `scan_en` low, -2886.9 ps with `scan_en` free | c02, p03 |
 | Throughput, two views | 1000 triangles per 1000 cycles | 1000 | bench `workload` |
 | Throughput, four views | 500 triangles per 1000 cycles | 500 | bench `workload` |
 | Latency to first queued stamp | at most 24 cycles | 19 | `make latency` |
-| Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 9 | `make latency` |
+| Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 (worst of eight triangles) | `make latency` |
 | Tile cells (synthesized) | 28,000 planned, 56,000 ceiling | 29,900 | c02 |
 | Top cells (synthesized) | 14,000 planned, 28,000 ceiling | 25,060 | c02 |
 | `RF_ENTRIES` | 3 to 5, nearest 28,000 tile cells | 4 (27,826 cells in the first synthesis) | s01 |
@@ -52,15 +51,17 @@ Closed:
 - Top floorplan with the tiles in two rows, the SRAMs in the spine, pins by
   edge and the M8/M9 mesh, placed.
 
-Open:
+Open (each miss with its figure also stands in `signoff/pending`):
 - Scan chains are not stitched, and no clock tree, routing, GDS, hand-off
   views or full sign-off run exists yet. No level is signed off.
 - The tile's IR-drop share (0.5%) is estimated at 5.2 mV in the M6 band
   against 3.5 mV allowed, from an OpenROAD grid analysis at 20% activity.
 - The mutant checks pass at both levels, but four mutants survive at each
   (listed in the notes of the check); each needs a better test.
-- The top's placed worst setup slack is -43.6 ps, inside the 5% allowance of
-  this stage but not closed, and it was not repeated on the final RTL.
+- The top's placed worst setup slack is +1.8 ps with `scan_en` held low, but
+  -2886.9 ps with `scan_en` free, as the sign-off `func` mode leaves it: slew
+  repair buffers the scan enable as a chain of about 60 buffers along the
+  spine (runs/p03.rst). The enable needs a built distribution tree.
 - Synthesis merges the top's reset synchronizer output with the eight
   stream outputs' local reset copies into one flip-flop. That flop then feeds
   the STATUS core-in-reset synchronizer, the one crossing that
