@@ -24,3 +24,4 @@ p02,2026-12-20,rast_top,place,-43.6,-296.5,,,,5018.6,39960,top placed over the t
 c02,2026-12-20,rast_tile,place,21.9,0.0,,,,4300.5,29476,CI run from a clean clone: tile synthesized 29900 cells and placed as t06; top synthesized 25060 cells (SLVT 20.3%); 11 steps passed in 19 min
 p03,2026-12-20,rast_top,place,1.8,0.0,,,,4536.4,33266,final RTL; scan_en held low; -2886.9 ps with scan_en free (scan-enable buffer chain)
 c03,2026-12-20,both,ci,,,,,,,,CI from a clean clone of f96d64c's parent: 12 steps passed
+c04,2026-12-20,both,ci,21.9,0.0,,,,,,CI from a clean clone of 522cc78: 12 steps passed in 23 min; mutant survivors unchanged
