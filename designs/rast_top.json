@@ -85,7 +85,8 @@
       "+test=core_reset +seed=2",
       "+test=fabric_reset +seed=3",
       "+test=commit +seed=4",
-      "+test=registers"
+      "+test=registers",
+      "+test=stall +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

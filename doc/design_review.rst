@@ -18,7 +18,7 @@ changes the architecture is reviewed in the same way.
 ==========
 
 Table 1 lists each finding with its failing case, its severity, the fix and
-the testbench run or flow run that covers it. All sixteen findings were fixed.
+the testbench run or flow run that covers it. All eighteen findings were fixed.
 
 .. table:: Table 1. Findings
 
@@ -78,9 +78,9 @@ the testbench run or flow run that covers it. All sixteen findings were fixed.
           in the triangle buffer. A 2% share for the top was            macros are spread along the spine.
           used up at the buffer.
    DR-12  ``tri_ready`` came from a flip-flop with a          minor     ``tri_ready`` and ``stamp_valid`` are ANDed   core reset run with the reset
-          synchronous reset, and it was still high at the               with the reset synchronizer output, which     asserted between edges and the
-          first edge after ``core_rst_n`` fell, and a                   falls at once.                                link busy, four-state simulation
-          triangle transferred then was lost.
+          synchronous reset, and it was still high at the               with the reset synchronizer output, and a     asserted between edges and the
+          first edge after ``core_rst_n`` fell, and a                   triangle taken before they fall counts as     link busy, four-state simulation
+          triangle transferred then was lost.                           inside the block (DR-18).
    DR-13  The configuration had to be reloaded over the       minor     A core reset returns the active               core reset run, checking
           fabric after a core reset, and the time to                    configuration to its defaults, and a          ``tri_ready`` a fixed count after
           ``tri_ready`` varied and stopped while the fabric             pending commit completes after the core       each core reset with the fabric in
@@ -92,12 +92,25 @@ the testbench run or flow run that covers it. All sixteen findings were fixed.
           x = 0 on a long side and supply stripes on                    facing their logic.                           orientation), sign-off grid and
           horizontal M4. Turned R90, the stripes would run                                                            macro checks
           parallel to the M5 straps and not connect.   
-   DR-16  The box formed from coverable canonical pixel       serious   The box is the half-open vertex extent in     views run at half and quarter scale
-          centres missed samples of other views. With the               blocks, cb0 = xmin >> 7 to cb1 =              with fractional offsets, model
-          offset (7, 39) in 1/16 pixel, view pixel (120,                (xmax - 1) >> 7. A sample on the greatest x   self-test against a brute force
-          123) of the triangle (1925, 1945), (1863, 1873),              or y of a triangle is never covered, so the   over the whole view, reviewcases
-          (1905, 1898) samples a point inside the triangle              box holds every covered sample of every       run (the DR-3 triangle still names
-          but outside the widened view block box, and a                 view, and an aligned 8x8 triangle still       one block)
-          hole opened between neighbouring triangles at                 names one block.
-          reduced scale or with a fractional offset.
+   DR-16  The box formed from coverable canonical pixel       serious   The box is the half-open vertex extent in     views run at half and quarter
+          centres missed samples of other views. With the               blocks, cb0 = xmin >> 7 to cb1 = (xmax - 1)   scale with fractional offsets,
+          offset (7, 39) in 1/16 pixel, view pixel (120,                >> 7. A sample on the greatest x or y of a    model self-test against a brute
+          123) of the triangle (1925, 1945), (1863, 1873),              triangle is never covered, so the box holds   force over the whole view,
+          (1905, 1898) samples a point inside the triangle              every covered sample of every view, and an    reviewcases run (the DR-3 triangle
+          but outside the widened view block box, and a hole            aligned 8x8 triangle still names one block.   still names one block, and the
+          opened between neighbouring triangles at reduced                                                            triangle (7.75, 0), (8.25, 0), (8,
+          scale or with a fractional offset.                                                                          8) covers pixels (8, 0) to (8, 7)
+                                                                                                                      of a view offset by half a pixel)
+   DR-17  With two views the ownership 2 (by mod 2) + (bx     serious   With two views tile t owns bin (bx, by) when  workload run in random, bin-row
+          mod 2) gave a bin row only two of the four tiles              (bx + by) mod 4 = t & 3, so four              and bin-column order at two and
+          of a view. Aligned 8x8 triangles sent one per bin             neighbouring bins of a row or a column go to  four views (the worst order is the
+          along a bin row or a bin column kept two tiles                four different tiles. Setup, the bin search   figure), reviewcases run
+          busy and two idle, and two views fell to 570                  and the walker follow the same rule.
+          triangles per 1000 cycles in bin-row order.
+   DR-18  The core reset synchronizer cleared asynchronously  serious   Both edges of core_rst_n pass two flip-flops  core reset run (reset 0.3 ns and
+          and gated tri_ready and stamp_valid directly. A               without an asynchronous clear, and the ports  0.7 ns after an edge, mid-traffic),
+          core_rst_n falling 0.3 ns after an edge dropped               fall at the second edge. The synchronizer at  bench check of port changes
+          both ports in mid-cycle, inside the input budget              the east edge is a second pair, kept apart    between edges, synthesis count of
+          of the front end and of pixel dispatch, which then            from the first in synthesis. A reset lasts    the sync_stage flip-flops
+          could not tell whether a transfer took place.                 at least 3 core_clk cycles.
    =====  ==================================================  ========  ============================================  ==================================

@@ -183,7 +183,8 @@ CORE_RESET reads 0.
 6 Resets and first access
 =========================
 
-``core_rst_n`` can be asserted at any time and is released asynchronously.
+``core_rst_n`` can be asserted and released at any time, asynchronously to
+both clocks, and must stay low for at least 3 ``core_clk`` cycles.
 ``fabric_rst_n`` is asserted and released synchronously to ``fabric_clk`` and
 is low for at least one ``fabric_clk`` edge. Both clocks run during a reset.
 Either reset can be asserted alone or with the other. What each reset clears
@@ -191,12 +192,18 @@ is given in the specification, Section 8.2, and its effect on a commit in
 Table 15 there. No port accepts a transfer while the logic behind it is in
 reset.
 
-During a core reset ``tri_ready`` and ``stamp_valid`` are low, from the moment
-``core_rst_n`` falls. Triangles and stamps inside the block are lost, and the
-streams restart empty. The AHB slave keeps working. During a fabric reset
-``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, no transfer is taken, and a
-write whose data phase ends at an edge with ``fabric_rst_n`` low has no
-effect. The link and the streams keep working.
+Every port changes only just after a rising edge of its own clock, during a
+reset as at any other time. ``tri_ready`` and ``stamp_valid`` fall just after
+the second rising ``core_clk`` edge at which ``core_rst_n`` is low, and stay
+low until the core leaves reset. Transfers at those two edges still take
+place. When ``core_rst_n`` falls within the setup window of an edge, the ports
+can fall one edge later, and ``stamp_valid`` can differ from ``tri_ready`` by
+an edge. The triangles taken then and every triangle and stamp inside the
+block are lost, and the streams restart empty. The AHB slave keeps working.
+
+During a fabric reset ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, no
+transfer is taken, and a write whose data phase ends at an edge with
+``fabric_rst_n`` low has no effect. The link and the streams keep working.
 
 After a fabric reset, the transfer whose address phase is sampled at the first
 ``fabric_clk`` edge with ``fabric_rst_n`` high is taken. A COMMIT taken then
@@ -217,6 +224,10 @@ the phase of the two clocks.
    +--------------------------------------------------+------------+------------------------+
    | Count                                            | Unit       | Value                  |
    +==================================================+============+========================+
+   | ``core_clk`` edges with ``core_rst_n`` low at    | core_clk   | 2                      |
+   | which ``tri_ready`` and ``stamp_valid`` can      |            |                        |
+   | still be high                                    |            |                        |
+   +--------------------------------------------------+------------+------------------------+
    | first ``core_clk`` edge with ``core_rst_n`` high | core_clk   | 5                      |
    | to the first edge with ``tri_ready`` high, no    |            |                        |
    | commit pending                                   |            |                        |

@@ -262,9 +262,14 @@ stamp is the view of its tile.
    N      cfg_mode   View         Slot     Tile t owns bin (bx, by) when
    =====  =========  ===========  =======  ==================================
    1      0          0            t        4 (by mod 2) + (bx mod 4) = slot
-   2      1          t >> 2       t & 3    2 (by mod 2) + (bx mod 2) = slot
+   2      1          t >> 2       t & 3    (bx + by) mod 4 = slot
    3, 4   2          t >> 1       t & 1    (bx + by) mod 2 = slot
    =====  =========  ===========  =======  ==================================
+
+With two views each tile of a view owns every fourth diagonal of bins, so
+any four neighbouring bins of a row or a column belong to four different tiles.
+Triangles sent in bin-row or bin-column order therefore keep all four tiles of
+the view busy, which an arrangement by the parity of bx and by would not.
 
 Bit t of the tile mask is set when the view of tile t is in the effective
 mask, the view box of that view is not empty, and tile t owns at least one
@@ -500,13 +505,17 @@ high.
 ------------------------------
 
 The throughput case uses triangles with aligned 8x8 boxes that cover at least
-one pixel in each of the four stamps of their block. Consecutive triangles
-move to the next bin so that the tiles of each view are visited in turn. Each
-view is at full scale with zero offset, the input is always valid and each
-stream is always ready. The rate is counted at the stamp outputs in steady
-state as triangles per 1000 core cycles. The workload run of the testbench
-prints it as ``FIGURE triangles_per_kcycle_two_views`` and
-``FIGURE triangles_per_kcycle_four_views``. The targets are 1000 and 500.
+one pixel in each of the four stamps of their block, one triangle per bin. It
+is measured in three bin orders: random bins chosen so that the tiles of each
+view are visited in turn, bin-row order (32 bins a row) and bin-column order
+(32 bins a column). Each view is at full scale with an offset of whole bins,
+the input is always valid and each stream is always ready. The rate is
+counted at the stamp outputs in steady state as triangles per 1000 core
+cycles. The targets are 1000 with two views and 500 with four, and they hold
+for every order. The workload run of the testbench prints the rate of each
+order, fails when one of them is below its target, and gives the lowest of the
+three as ``FIGURE triangles_per_kcycle_two_views`` and
+``FIGURE triangles_per_kcycle_four_views``.
 
 ``RF_ENTRIES`` is the sizing parameter of the tile. Each entry adds about 600
 cells (230 flip-flops and about 370 two-input multiplexers on the read ports,
@@ -569,15 +578,26 @@ register, which is a held-data crossing qualified by the synchronized request.
 8.2 Resets
 ----------
 
-Each clock domain has a separate active-low reset. ``core_rst_n`` is asserted
-asynchronously and released through a two-flop reset synchronizer. The top
-pipelines the synchronized reset to its core logic and to the tiles, which
-leave reset at the same edge. ``tri_ready`` and ``stamp_valid`` are ANDed with
-the synchronizer output and fall as soon as ``core_rst_n`` falls.
+Each clock domain has a separate active-low reset. ``core_rst_n`` may change
+at any time. Both of its edges pass a two-flop synchronizer
+(``rast_reset_sync``) whose flip-flops have no asynchronous clear, so the
+synchronized reset changes only on a rising ``core_clk`` edge. The top
+pipelines it to its core logic and to the tiles, which enter and leave reset
+at the same edge. ``tri_ready`` is ANDed with the synchronizer output, and
+``stamp_valid`` with the output of a second synchronizer of the same kind at
+the east edge, so that no wire across the die lies in the output budget of the
+streams. Both ports therefore fall at the second rising edge after
+``core_rst_n`` falls and never between edges. The flip-flops of both
+synchronizers carry the ``keep`` attribute, because synthesis otherwise merges
+the two into one. A core reset must last at least 3 ``core_clk`` cycles with
+``core_clk`` running.
+
 ``fabric_rst_n`` is the AHB-Lite HRESETn, released by the system synchronously
 to ``fabric_clk``. The fabric logic uses it directly as a synchronous reset,
 and it is timed as an AHB input. All flip-flops other than the synchronizers
-have a synchronous reset.
+have a synchronous reset. Every synchronizer flip-flop is named after its
+stage (``sync_stage1``, ``sync_stage2``), which keeps it out of the scan
+chains.
 
 A core reset alone clears the whole core domain. The active configuration
 returns to its defaults, and all triangles and stamps inside the block are
@@ -1035,8 +1055,16 @@ ideal clocks, 5% derates and the 27 ps setup uncertainty.
    ============================  ===================  ==========================================
    latency                       19 cycles            latency test
    credit loop length            10 cycles            latency test
-   throughput, two views         1000 per 1000        workload run
-   throughput, four views        500 per 1000         workload run
+   throughput, two views         1000 per 1000        workload run, worst order (random 1000,
+                                                      rows 1005, columns 1005)
+   throughput, four views        500 per 1000         workload run, worst order (random 500,
+                                                      rows 501, columns 501)
+   core reset to ports low       2 edges              core reset run, ``core_rst_n`` falling
+                                                      0.3 ns and 0.7 ns after an edge
+   reset release to ready        5 cycles             core reset run, to ``tri_ready`` high
+   synchronizer flip-flops       12                   synthesis of the top (``make synth-top``),
+                                                      two per synchronizer, the two core reset
+                                                      synchronizers not merged
    ``RF_ENTRIES``                4                    s01, nearest 28,000 cells (27,826)
    tile cells, synthesized       29,900               s03, delay-oriented mapping
    top cells, synthesized        25,656               s03, tile and SRAMs as black boxes
@@ -1045,7 +1073,8 @@ ideal clocks, 5% derates and the 27 ps setup uncertainty.
    top placed worst slack        -43.6 ps             p02
    ============================  ===================  ==========================================
 
-Four entries are kept although the credit loop of 10 cycles would let three
-entries hold throughput. The first synthesis put four entries nearest the
+Four entries hold the throughput of both cases in every bin order of the
+workload run. They are kept although the credit loop of 10 cycles would let
+three entries hold throughput. The first synthesis put four entries nearest the
 28,000-cell plan, and the spare cycles are the reserve for repeater stages on
 the broadcast.

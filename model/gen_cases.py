@@ -188,6 +188,8 @@ def smoke_case():
 # ------------------------------------------------------------------------------
 
 WORKLOAD_PHASE = 600
+ORDER_COLUMNS  = 32
+ORDER_ROWS     = 8
 
 
 def workload_case():
@@ -200,25 +202,44 @@ def workload_case():
             bin_y = generator.randrange(4, 120)
             if four_views and (bin_x + bin_y) % 2 == index % 2:
                 break
-            if not four_views and (bin_x % 2, bin_y % 2) == (index % 2, (index >> 1) % 2):
+            if not four_views and (bin_x + bin_y) % 4 == index % 4:
                 break
         block_x = 4 * bin_x + generator.randrange(4)
         block_y = 4 * bin_y + generator.randrange(4)
         triangles.append(kite(block_x, block_y, generator.randrange(4), index,
                               0xF if four_views else 0x3))
 
+    # One triangle per bin in bin-row order, then in bin-column order, named in
+    # every view so that both configurations use them.
+    ordered = [(bin_x, bin_y) for bin_y in range(ORDER_ROWS) for bin_x in range(ORDER_COLUMNS)]
+    ordered += [(bin_x, bin_y) for bin_x in range(ORDER_ROWS) for bin_y in range(ORDER_COLUMNS)]
+    for bin_x, bin_y in ordered:
+        block_x = 4 * (bin_x + 8) + generator.randrange(4)
+        block_y = 4 * (bin_y + 8) + generator.randrange(4)
+        triangles.append(kite(block_x, block_y, generator.randrange(4), len(triangles), 0xF))
+
     configs = [
         [0x00000001, 0x00000000, view_word(0, 0), view_word(32, -64), 0, 0],
         [0x00000003, 0x00000000, view_word(0, 0), view_word(32, 0),
          view_word(-64, 32), view_word(96, -32)],
     ]
+    rows_first = 2 * WORKLOAD_PHASE
+    columns_first = rows_first + ORDER_COLUMNS * ORDER_ROWS
+    columns_last = columns_first + ORDER_COLUMNS * ORDER_ROWS - 1
     phases = [("two views", 0, WORKLOAD_PHASE - 1, 0),
-              ("four views", WORKLOAD_PHASE, 2 * WORKLOAD_PHASE - 1, 1)]
+              ("two views, rows", rows_first, columns_first - 1, 0),
+              ("two views, columns", columns_first, columns_last, 0),
+              ("four views", WORKLOAD_PHASE, 2 * WORKLOAD_PHASE - 1, 1),
+              ("four views, rows", rows_first, columns_first - 1, 1),
+              ("four views, columns", columns_first, columns_last, 1)]
 
-    # every benchmark triangle takes one tile per view, four stamps each, tiles in turn
+    # Every benchmark triangle takes one tile per view and four stamps there. The
+    # random phases visit the tiles of each view in turn, and the ordered phases
+    # give every tile of a view the same number of triangles.
     for label, first, last, index in phases:
         written = configs[index]
         config = Config.from_registers(written[0], written[1], written[2:])
+        share = 4 if config.view_count == 2 else 2
         history = [[] for _ in range(config.view_count)]
         for position in range(first, last + 1):
             setup = Setup(triangles[position], config)
@@ -230,12 +251,18 @@ def workload_case():
                                          % (position, view, tiles))
                 if len(model.tile_stamps(setup, config, tiles[0])) != 4:
                     raise AssertionError("workload triangle %d not four stamps" % position)
-                share = 4 if config.view_count == 2 else 2
                 history[view].append(tiles[0])
+                if "," in label:
+                    continue
                 recent = history[view][-share - 1:]
                 if len(recent) > share and (recent[0] != recent[-1]
                                             or len(set(recent[1:])) != share):
                     raise AssertionError("workload triangle %d out of turn" % position)
+        for view, tiles in enumerate(history):
+            counts = [tiles.count(tile) for tile in set(tiles)]
+            if len(counts) != share or len(set(counts)) != 1:
+                raise AssertionError("workload phase %s view %d tile counts %r"
+                                     % (label, view, counts))
     return triangles, configs, phases
 
 
@@ -397,11 +424,36 @@ def review_case():
         y = 260 + (index % 4) * 3
         add([(x, y), (x + 14, y + 3), (x + 4, y + 15)], 0x1)
 
+    # DR-16, pixels (8, 0) to (8, 7) of view 0 under configuration 2
+    sliver = add([(7.75, 0), (8.25, 0), (8, 8)], 0x1)
+
+    # DR-17, one triangle per bin along a bin row and a bin column
+    for bin_x in range(8):
+        add([(32 * bin_x + 8, 40), (32 * bin_x + 16, 44), (32 * bin_x + 12, 48)], 0xF)
+    for bin_y in range(8):
+        add([(200, 32 * bin_y + 8), (208, 32 * bin_y + 12), (204, 32 * bin_y + 16)], 0xF)
+
+    # DR-17, boxes one to four bins wide and several bin rows tall
+    for bins in range(1, 5):
+        left = 1024 + 160 * bins + 6
+        add([(left, 300), (left + 32 * bins - 12, 310), (left + 3, 505)], 0x3)
+
     configs = [
         [0x00000001, 0x00000008, 0, raw_view_word(32767, 32767), 0, 0],
         [0x00000003, 0x00000098, raw_view_word(-32768, -32768), raw_view_word(32767, 0),
          raw_view_word(32767, -16384), raw_view_word(-8192, -8192)],
+        [0x00000000, 0x00000000, raw_view_word(8, 0), 0, 0, 0],
     ]
+
+    config = Config.from_registers(*configs[2][:2], configs[2][2:])
+    setup = Setup(triangles[sliver], config)
+    pixels = set()
+    for tile in range(model.TILES):
+        if config.tile_view(tile) == 0:
+            for stamp in model.tile_stamps(setup, config, tile):
+                pixels.update(model.stamp_pixels(stamp))
+    if pixels != {(8, row) for row in range(8)}:
+        raise AssertionError("DR-16 triangle covers %r" % sorted(pixels))
 
     for index, written in enumerate(configs):
         config = Config.from_registers(written[0], written[1], written[2:])
@@ -411,6 +463,35 @@ def review_case():
                      if setup.tile_mask >> tile & 1 and config.tile_view(tile) == view]
             if len(tiles) > 1:
                 raise AssertionError("benchmark triangle takes tiles %r" % tiles)
+    return triangles, configs, ()
+
+
+# ------------------------------------------------------------------------------
+# stall
+# ------------------------------------------------------------------------------
+
+# Three triangles in four land in bin (4, 4), which tiles 0 and 4 own in the two
+# views. Their sizes vary, so their last stamps reach the queue at varied
+# points of a stall. Every tag differs.
+def stall_case():
+    generator = random.Random(5005)
+    triangles = []
+    for index in range(180):
+        if index % 4 == 3:
+            bin_x = 4 * generator.randrange(2, 20) + 1
+            bin_y = 4 * generator.randrange(2, 20) + generator.randrange(4)
+        else:
+            bin_x = 4
+            bin_y = 4
+        extent = 16 * generator.randrange(4, 28)
+        base_x = 16 * 32 * bin_x + generator.randrange(0, 16 * 32 - extent + 1)
+        base_y = 16 * 32 * bin_y + generator.randrange(0, 16 * 32 - extent + 1)
+        points = [(base_x + generator.randrange(extent + 1),
+                   base_y + generator.randrange(extent + 1)) for _ in range(3)]
+        triangles.append(units_shape(points, index, 0x3))
+    configs = [
+        [0x00000001, 0x00000000, 0, 0, 0, 0],
+    ]
     return triangles, configs, ()
 
 
@@ -447,6 +528,7 @@ CASES = [
     ("views", views_case),
     ("reviewcases", review_case),
     ("commit", commit_case),
+    ("stall", stall_case),
 ]
 
 

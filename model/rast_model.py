@@ -190,7 +190,7 @@ class Config:
         if self.view_count == 1:
             return 4 * (bin_y % 2) + (bin_x % 4) == slot
         if self.view_count == 2:
-            return 2 * (bin_y % 2) + (bin_x % 2) == slot
+            return (bin_x + bin_y) % 4 == slot
         return (bin_x + bin_y) % 2 == slot
 
     def effective_mask(self, view_mask):
@@ -278,11 +278,11 @@ def view_box(box, config, view):
 
 
 def owns_any_bin(config, tile, blocks):
-    # Ownership repeats every 4 bin columns and 2 bin rows, so the corner window decides.
+    # Ownership repeats every 4 bin columns and 4 bin rows, so the corner window decides.
     first_x = blocks.first_column >> 2
     first_y = blocks.first_row >> 2
     last_x = min(blocks.last_column >> 2, first_x + 3)
-    last_y = min(blocks.last_row >> 2, first_y + 1)
+    last_y = min(blocks.last_row >> 2, first_y + 3)
     for bin_y in range(first_y, last_y + 1):
         for bin_x in range(first_x, last_x + 1):
             if config.owns_bin(tile, bin_x, bin_y):

@@ -455,6 +455,30 @@ class ViewTest(unittest.TestCase):
                                       *model.sample_point(config, 0, 120, 123)))
         self.assertIn((120, 123), view_pixels(triangle, config, 0))
 
+    def test_sliver_in_half_pixel_offset_view(self):
+        # A canonical box of pixel centres holds no centre of this triangle, but
+        # view 0 offset by half a pixel samples it in column 8.
+        triangle = Triangle(124, 0, 132, 0, 128, 128, 0, 1)
+        config = Config(view_count=2, offsets=((8, 0), (0, 0), (0, 0), (0, 0)))
+        expected = {(8, row) for row in range(8)}
+        self.assertEqual(brute_view_pixels(triangle, config, 0), expected)
+        self.assertEqual(view_pixels(triangle, config, 0), expected)
+
+    def test_slivers_in_sub_pixel_offsets_against_brute_force(self):
+        slivers = [Triangle(124, 0, 132, 0, 128, 128, 0, 1),
+                   Triangle(1000, 2003, 1000, 2013, 1130, 2008, 0, 1),
+                   Triangle(3001, 500, 3011, 500, 3006, 530, 0, 1),
+                   Triangle(517, 700, 650, 703, 517, 706, 0, 1)]
+        checked = 0
+        for scale in range(3):
+            for offset in range(-16, 17):
+                config = single_view(scale=scale, offset=(offset, (5 * offset) % 23 - 11))
+                for triangle in slivers:
+                    expected = brute_view_pixels(triangle, config, 0)
+                    self.assertEqual(view_pixels(triangle, config, 0), expected)
+                    checked += len(expected)
+        self.assertGreater(checked, 200)
+
     def test_sample_points(self):
         config = Config(view_count=4, scales=(0, 1, 2, 2),
                         offsets=((0, 0), (-40, 24), (32767, -32768), (0, 0)))
@@ -505,7 +529,7 @@ class WalkTest(unittest.TestCase):
 
     def test_bin_owners_by_hand(self):
         owners = {1: {(0, 0): 0, (3, 0): 3, (5, 1): 5, (2, 3): 6},
-                  2: {(0, 0): 0, (1, 0): 1, (0, 1): 2, (3, 5): 3, (4, 2): 0},
+                  2: {(0, 0): 0, (1, 0): 1, (0, 1): 1, (3, 5): 0, (4, 2): 2, (2, 3): 1},
                   4: {(0, 0): 0, (1, 0): 1, (1, 1): 0, (2, 5): 1}}
         for view_count, bins in owners.items():
             config = Config(view_count=view_count)
@@ -517,7 +541,39 @@ class WalkTest(unittest.TestCase):
         triangle = pixel_triangle([(32 + 24, 24), (32 + 32, 28), (32 + 28, 32)])
         self.assertEqual(Setup(triangle, config).tile_mask, 0b00100010)
         triangle = pixel_triangle([(24, 32 + 24), (32, 32 + 28), (28, 32 + 32)])
-        self.assertEqual(Setup(triangle, config).tile_mask, 0b01000100)
+        self.assertEqual(Setup(triangle, config).tile_mask, 0b00100010)
+        triangle = pixel_triangle([(24, 96 + 24), (32, 96 + 28), (28, 96 + 32)])
+        self.assertEqual(Setup(triangle, config).tile_mask, 0b10001000)
+
+    def test_tile_mask_against_every_bin(self):
+        generator = random.Random(29)
+        for _ in range(400):
+            config = random_config(generator)
+            first_x = generator.randrange(0, 500)
+            first_y = generator.randrange(0, 500)
+            blocks = Box(first_x, min(first_x + generator.choice([0, 3, 4, 7, 9, 15, 40]), 511),
+                         first_y, min(first_y + generator.choice([0, 3, 4, 7, 9, 15, 40]), 511))
+            for tile in range(model.TILES):
+                if not config.tile_active(tile):
+                    continue
+                self.assertEqual(model.owns_any_bin(config, tile, blocks),
+                                 bool(model.tile_bins(config, tile, blocks)))
+
+    def test_bin_rows_and_columns_spread_over_tiles(self):
+        # Four bins in a row or a column go to four different tiles of a view
+        for view_count, share in ((2, 4), (4, 2)):
+            config = Config(view_count=view_count)
+            for start in range(8):
+                row = {config.tile_slot(tile) for tile in range(model.TILES)
+                       for offset in range(share)
+                       if config.tile_view(tile) == 0
+                       and config.owns_bin(tile, start + offset, 5)}
+                column = {config.tile_slot(tile) for tile in range(model.TILES)
+                          for offset in range(share)
+                          if config.tile_view(tile) == 0
+                          and config.owns_bin(tile, 5, start + offset)}
+                self.assertEqual(len(row), share)
+                self.assertEqual(len(column), share)
 
     def test_idle_tiles_with_three_views(self):
         config = Config(view_count=3)

@@ -13,7 +13,9 @@ module rast_top_tb;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam real CORE_DRIVE_NS    = 0.1;
   localparam real CORE_GUARD_NS    = 0.05;
+  localparam real CORE_SETTLE_NS   = 0.01;
   localparam int  WATCHDOG_CYCLES  = 40000;
+  localparam int  RESET_EDGES      = 2;
 
   localparam logic [11:0] ADDR_CONTROL    = 12'h000;
   localparam logic [11:0] ADDR_VIEW_SCALE = 12'h004;
@@ -48,11 +50,13 @@ module rast_top_tb;
   // Clocks
   // ===========================================================================
 
-  real  core_period_ns = 0.909;
-  real  core_high_ns   = 0.455;
-  real  core_low_ns    = 0.454;
-  logic core_clk       = 1'b0;
-  logic fabric_clk     = 1'b0;
+  real     core_period_ns   = 0.909;
+  real     core_high_ns     = 0.455;
+  real     core_low_ns      = 0.454;
+  logic    core_clk         = 1'b0;
+  logic    fabric_clk       = 1'b0;
+  realtime core_rise_time   = 0.0;
+  realtime fabric_rise_time = 0.0;
 
   // The high phase is rounded to the picosecond, so the period itself is exact.
   initial begin
@@ -61,7 +65,8 @@ module rast_top_tb;
     core_low_ns  = core_period_ns - core_high_ns;
     #(core_low_ns);
     forever begin
-      core_clk = 1'b1;
+      core_rise_time = $realtime;
+      core_clk       = 1'b1;
       #(core_high_ns);
       core_clk = 1'b0;
       #(core_low_ns);
@@ -71,7 +76,8 @@ module rast_top_tb;
   initial begin
     #0.3;
     forever begin
-      fabric_clk = 1'b1;
+      fabric_rise_time = $realtime;
+      fabric_clk       = 1'b1;
       #(FABRIC_PERIOD_NS / 2.0);
       fabric_clk = 1'b0;
       #(FABRIC_PERIOD_NS / 2.0);
@@ -538,6 +544,8 @@ module rast_top_tb;
   int          reset_cycles       = 0;
   int          link_stall_run     = 0;
   int          link_stall_longest = 0;
+  logic        held_tri_ready     = 1'b0;
+  logic [7:0]  held_stamp_valid   = '0;
 
   // stamps and triangles lost in a core reset
   function automatic void core_reset_flush();
@@ -551,13 +559,16 @@ module rast_top_tb;
     waiting = '0;
   endfunction
 
+  // The ports fall on the second rising edge after core_rst_n falls, and the
+  // transfers of those two edges still count.
   function automatic void edge_transfers();
     if (!sampled_core_rst_n) begin
-      if (sampled_tri_ready)
-        fail("tri_ready high while core_rst_n is low");
-      if (sampled_valid != 8'h00)
-        fail($sformatf("stamp_valid %b while core_rst_n is low", sampled_valid));
       reset_cycles = reset_cycles + 1;
+      if (reset_cycles > RESET_EDGES && sampled_tri_ready)
+        fail($sformatf("tri_ready high at edge %0d after core_rst_n fell", reset_cycles));
+      if (reset_cycles > RESET_EDGES && sampled_valid != 8'h00)
+        fail($sformatf("stamp_valid %b at edge %0d after core_rst_n fell", sampled_valid,
+                       reset_cycles));
     end
 
     // valid holds with stable data until taken
@@ -602,7 +613,26 @@ module rast_top_tb;
     waiting = sampled_valid & ~sampled_ready;
     for (int i = 0; i < 8; i++)
       waiting_stamp[i] = sampled_stamp[i];
+
+    if (!sampled_core_rst_n && reset_cycles == RESET_EDGES)
+      core_reset_flush();
   endfunction
+
+  // ===========================================================================
+  // Port changes between clock edges
+  // ===========================================================================
+
+  // Every edge time is taken before the edge itself, so a change caused by the
+  // edge always finds its own time here.
+  always @(tri_ready or stamp_valid)
+    if (checking && $realtime != core_rise_time)
+      fail($sformatf("tri_ready %b, stamp_valid %b changed %0.3f ns after a rising core_clk edge",
+                     tri_ready, stamp_valid, $realtime - core_rise_time));
+
+  always @(ahb_hreadyout or ahb_hresp or ahb_hrdata)
+    if (checking && $realtime != fabric_rise_time)
+      fail($sformatf("AHB outputs changed %0.3f ns after a rising fabric_clk edge",
+                     $realtime - fabric_rise_time));
 
   function automatic void drive_core_inputs();
     logic [111:0] word;
@@ -676,8 +706,17 @@ module rast_top_tb;
       if (checking)
         edge_transfers();
       #(CORE_DRIVE_NS);
+      held_tri_ready   = tri_ready;
+      held_stamp_valid = stamp_valid;
       drive_core_inputs();
-      #(core_period_ns - CORE_DRIVE_NS - CORE_GUARD_NS);
+
+      // ready and valid outputs do not follow the inputs of their own link
+      #(CORE_SETTLE_NS);
+      if (checking && core_rst_n && (tri_ready !== held_tri_ready || stamp_valid !== held_stamp_valid))
+        fail($sformatf("tri_ready %b to %b, stamp_valid %b to %b as tri_valid and stamp_ready changed",
+                       held_tri_ready, tri_ready, held_stamp_valid, stamp_valid));
+
+      #(core_period_ns - CORE_DRIVE_NS - CORE_SETTLE_NS - CORE_GUARD_NS);
       sample_core_outputs();
     end
   end
@@ -984,30 +1023,48 @@ module rast_top_tb;
   endtask
 
   // Asserts core_rst_n between edges in a cycle where the link and at least
-  // one stream are busy, and checks that tri_ready and stamp_valid fall at once.
-  task automatic core_reset_in_traffic();
-    int tries;
+  // one stream are busy, and counts the edges until tri_ready and stamp_valid
+  // are low. Every stream is held not ready meanwhile, so that a valid stamp
+  // stays valid until the reset takes it away.
+  task automatic core_reset_in_traffic(input real delay, output int edges);
+    int         tries;
+    logic [7:0] busy;
+    int         saved_mode [8];
 
+    for (int i = 0; i < 8; i++) begin
+      saved_mode[i] = stall_mode[i];
+      stall_mode[i] = READY_HELD;
+    end
     tries = 0;
     forever begin
-      core_mid_cycle();
+      @(posedge core_clk);
+      #(delay);
       if (tri_ready && stamp_valid != 8'h00 && offer_valid)
         break;
       tries = tries + 1;
       if (tries > 3000)
         fail("no cycle with tri_ready, stamp_valid and an offered triangle to reset in");
     end
+    busy = stamp_valid;
     core_reset_now();
+    edges = 0;
+    while ((stamp_valid & busy) != 8'h00) begin
+      @(posedge core_clk);
+      #(CORE_SETTLE_NS);
+      edges = edges + 1;
+      if (edges > 8)
+        fail("tri_ready or stamp_valid still high 8 edges after core_rst_n fell");
+    end
+    if (edges != RESET_EDGES || tri_ready)
+      fail($sformatf("stamp_valid low %0d edges after core_rst_n fell (tri_ready %b), %0d specified",
+                     edges, tri_ready, RESET_EDGES));
+    for (int i = 0; i < 8; i++)
+      stall_mode[i] = saved_mode[i];
   endtask
 
   task automatic core_reset_now();
-    core_rst_n = 1'b0;
-    core_reset_flush();
+    core_rst_n   = 1'b0;
     reset_cycles = 0;
-    #(0.01);
-    if (tri_ready !== 1'b0 || stamp_valid !== 8'h00)
-      fail($sformatf("tri_ready %b, stamp_valid %b just after core_rst_n fell", tri_ready,
-                     stamp_valid));
   endtask
 
   // Counts the cycles from the first rising edge with core_rst_n high to the
@@ -1084,7 +1141,8 @@ module rast_top_tb;
   // Completions of triangles that produce stamps, counted over a window of the
   // output that starts after the fill and ends when the input runs dry.
   task automatic throughput_phase(input int id, input int first, input int count,
-                                  input int total, input int views, input string figure);
+                                  input int total, input int views, input string figure,
+                                  output int rate);
     int     start_order;
     int     last_order;
     longint start;
@@ -1120,12 +1178,38 @@ module rast_top_tb;
     foreach (handover_cycle[k])
       if (handover_cycle[k] >= start && handover_cycle[k] < stop)
         accepted = accepted + 1;
-    $display("%s: cycles %0d to %0d, %0d triangles completed, %0d stamps (%0d per %0d cycles as triangles), %0d triangles accepted",
-             figure, start, stop, completed, stamps, stamps / (4 * views), span, accepted);
-    $display("FIGURE %s %0d", figure, (completed * 1000 + span / 2) / span);
+    rate = (completed * 1000 + span / 2) / span;
+    $display("%s: cycles %0d to %0d, %0d triangles completed, %0d stamps (%0d per %0d cycles as triangles), %0d triangles accepted, %0d per 1000 cycles",
+             figure, start, stop, completed, stamps, stamps / (4 * views), span, accepted, rate);
   endtask
 
-  // Triangles 0 to 599 name two views and 600 to 1199 four.
+  // Triangles 0 to 599 name two views and 600 to 1199 four. The next 256 take
+  // one bin each in bin-row order and the last 256 in bin-column order, in
+  // every view. Each order is held to the requirement, and the figure is the
+  // worst of the three.
+  task automatic workload_orders(input int id, input int views, input int first, input int target);
+    string figure;
+    int    rate;
+    int    worst;
+
+    if (views == 2)
+      figure = "triangles_per_kcycle_two_views";
+    else
+      figure = "triangles_per_kcycle_four_views";
+    throughput_phase(id, first, 600, views == 2 ? 900 : 600, views, {figure, " random"}, worst);
+    if (worst < target)
+      fail($sformatf("%s in random bin order: %0d per 1000 cycles, %0d required", figure, worst, target));
+    throughput_phase(id, 1200, 256, views == 2 ? 800 : 512, views, {figure, " rows"}, rate);
+    if (rate < target)
+      fail($sformatf("%s in bin-row order: %0d per 1000 cycles, %0d required", figure, rate, target));
+    worst = (rate < worst) ? rate : worst;
+    throughput_phase(id, 1456, 256, views == 2 ? 800 : 512, views, {figure, " columns"}, rate);
+    if (rate < target)
+      fail($sformatf("%s in bin-column order: %0d per 1000 cycles, %0d required", figure, rate, target));
+    worst = (rate < worst) ? rate : worst;
+    $display("FIGURE %s %0d", figure, worst);
+  endtask
+
   task automatic run_workload();
     int id;
 
@@ -1133,9 +1217,9 @@ module rast_top_tb;
     start_up();
     streams(READY_ALWAYS, 0, 1, 1);
     commit_idle(config_of(id, 0));
-    throughput_phase(id, 0, 600, 900, 2, "triangles_per_kcycle_two_views");
+    workload_orders(id, 2, 0, 1000);
     commit_idle(config_of(id, 1));
-    throughput_phase(id, 600, 600, 600, 4, "triangles_per_kcycle_four_views");
+    workload_orders(id, 4, 600, 500);
   endtask
 
   // Long bursts fill the queues and back up the link. Two streams toggle
@@ -1150,8 +1234,8 @@ module rast_top_tb;
     commit_idle(config_of(id, 0));
     for (int i = 0; i < 8; i++) begin
       stall_mode[i] = READY_BURST;
-      stall_low[i]  = 30 + 40 * i;
-      stall_high[i] = 40;
+      stall_low[i]  = 60 + 60 * i;
+      stall_high[i] = 30;
     end
     first_toggle = seed % 4;
     stall_mode[first_toggle]     = READY_TOGGLE;
@@ -1189,12 +1273,61 @@ module rast_top_tb;
       fail("bench: no offer withdrawn");
   endtask
 
+  // Streams 0 and 4 are held not ready until their queues, their tiles' entries
+  // and the triangle buffer are full and tri_ready stays low. Three triangles in
+  // four of the stall case go to tiles 0 and 4, each with its own tag. Stream 0
+  // is then released at once and stream 4 in short bursts, and a second pass
+  // holds both for long spells between single transfers.
+  task automatic run_stall();
+    int id;
+
+    load_case("stall", id);
+    start_up();
+    commit_idle(config_of(id, 0));
+    streams(READY_ALWAYS, 0, 1, 1);
+    stall_mode[0] = READY_HELD;
+    stall_mode[4] = READY_HELD;
+    offer_case(id, 1);
+    offer_percent = 100;
+    offer_enable  = 1;
+    while (link_stall_run < 200) begin
+      core_wait(1);
+      if (source_idle())
+        fail($sformatf("held streams never stalled the link for 200 cycles (longest %0d)",
+                       link_stall_longest));
+    end
+    if (stamp_valid[0] !== 1'b1 || stamp_valid[4] !== 1'b1)
+      fail($sformatf("stamp_valid %b with streams 0 and 4 held", stamp_valid));
+    $display("cycle %0d: link stalled for %0d cycles, %0d of %0d triangles handed over, %0d stamps waiting on streams 0 and 4",
+             cycle, link_stall_run, handover_count, case_size[id],
+             expect_queue[0].size() + expect_queue[4].size());
+    stall_mode[0]  = READY_ALWAYS;
+    stall_mode[4]  = READY_BURST;
+    stall_low[4]   = 25;
+    stall_high[4]  = 3;
+    stall_count[4] = 0;
+    wait_source_idle(20000, "release after a full stall");
+    drain(20000, "release after a full stall");
+
+    stall_mode[0] = READY_BURST;
+    stall_low[0]  = 90;
+    stall_high[0] = 1;
+    stall_low[4]  = 60;
+    stall_high[4] = 2;
+    offer_case(id, 1);
+    wait_source_idle(30000, "long stalls");
+    streams(READY_ALWAYS, 0, 1, 1);
+    drain(3000, "long stalls");
+  endtask
+
   task automatic run_core_reset();
     int          id;
     int          defaults;
     int          other;
     int          first_cycles;
     int          second_cycles;
+    int          first_edges;
+    int          second_edges;
     int          cycles;
     int          mark;
     logic [31:0] status;
@@ -1213,7 +1346,7 @@ module rast_top_tb;
     offer_percent = 100;
     offer_enable  = 1;
     core_wait(200);
-    core_reset_in_traffic();
+    core_reset_in_traffic(0.3, first_edges);
     active_config = defaults;
     u_ahb.idle(5);
     read_status(status);
@@ -1236,12 +1369,14 @@ module rast_top_tb;
     // core reset with the fabric also in reset
     fabric_reset_assert();
     u_ahb.idle(2);
-    core_reset_in_traffic();
+    core_reset_in_traffic(0.7, second_edges);
     core_wait(30);
     core_reset_release(second_cycles);
     u_ahb.idle(2);
     fabric_reset_release_with_access(32'h5A5A_0F0F);
     check_staging("after core and fabric resets");
+    $display("core reset: tri_ready and stamp_valid low at edge %0d after core_rst_n fell 0.3 ns after an edge, %0d after it fell 0.7 ns after one",
+             first_edges, second_edges);
     $display("core reset: tri_ready high %0d cycles after the first edge with core_rst_n high, fabric running",
              first_cycles);
     $display("core reset: tri_ready high %0d cycles after the first edge with core_rst_n high, fabric in reset",
@@ -1786,6 +1921,7 @@ module rast_top_tb;
       "fabric_reset": run_fabric_reset();
       "commit":       run_commit();
       "registers":    run_registers();
+      "stall":        run_stall();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -3,6 +3,8 @@
 // Two-flop synchronizer for independent bits
 // ============================================================================
 
+// The stage wires are kept so that the flops are named after them, which the
+// scan stitcher leaves out.
 module rast_sync #(
   parameter int WIDTH = 1
 ) (
@@ -11,8 +13,8 @@ module rast_sync #(
   output logic [WIDTH-1:0] data_out
 );
 
-  logic [WIDTH-1:0] sync_stage1;
-  logic [WIDTH-1:0] sync_stage2;
+  (* keep *) logic [WIDTH-1:0] sync_stage1;
+  (* keep *) logic [WIDTH-1:0] sync_stage2;
 
   always_ff @(posedge clk) begin
     sync_stage1 <= data_in;

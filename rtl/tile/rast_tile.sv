@@ -94,7 +94,7 @@ module rast_tile #(
   logic [INDEX_BITS-1:0]   box_index;
   logic [8:0]              box_col_first;
   logic [8:0]              box_row_first;
-  logic                    box_wide;
+  logic [1:0]              box_col_reach;
   logic [2:0][16:0]        box_a;
   logic [2:0][16:0]        box_b;
   logic [2:0][32:0]        box_c;
@@ -122,7 +122,7 @@ module rast_tile #(
     .box_index      (box_index),
     .box_col_first  (box_col_first),
     .box_row_first  (box_row_first),
-    .box_wide       (box_wide),
+    .box_col_reach  (box_col_reach),
     .box_a          (box_a),
     .box_b          (box_b),
     .box_c          (box_c)
@@ -143,7 +143,7 @@ module rast_tile #(
     .box_index       (box_index),
     .box_col_first   (box_col_first),
     .box_row_first   (box_row_first),
-    .box_wide        (box_wide),
+    .box_col_reach   (box_col_reach),
     .box_a           (box_a),
     .box_b           (box_b),
     .box_c           (box_c),
@@ -378,5 +378,10 @@ module rast_tile #(
   );
 
   assign scan_out = 1'b0;
+
+  // An entry is placed again only after the last block of its triangle has
+  // left the walker
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+                   !(place_write && block_valid && (block_index == place_index)));
 
 endmodule

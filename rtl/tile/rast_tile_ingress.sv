@@ -23,7 +23,7 @@ module rast_tile_ingress #(
   output logic [INDEX_BITS-1:0]        box_index,
   output logic [8:0]                   box_col_first,
   output logic [8:0]                   box_row_first,
-  output logic                         box_wide,
+  output logic [1:0]                   box_col_reach,
   output logic [2:0][16:0]             box_a,
   output logic [2:0][16:0]             box_b,
   output logic [2:0][32:0]             box_c
@@ -41,6 +41,7 @@ module rast_tile_ingress #(
   logic         col_empty;
   logic         row_empty;
   logic [35:0]  view_blocks;
+  logic [6:0]   bin_span;
 
   // ---- Ingress register ------------------------------------------------------
 
@@ -97,6 +98,8 @@ module rast_tile_ingress #(
 
   // ---- Box register ----------------------------------------------------------
 
+  assign bin_span = view_blocks[17:11] - view_blocks[8:2];
+
   rast_clock_gate u_box_gate (
     .clk         (core_clk),
     .enable      (arrival),
@@ -116,7 +119,7 @@ module rast_tile_ingress #(
     box_index     <= alloc_index;
     box_col_first <= view_blocks[8:0];
     box_row_first <= view_blocks[26:18];
-    box_wide      <= view_blocks[17:11] != view_blocks[8:2];
+    box_col_reach <= (bin_span > 7'd3) ? 2'd3 : bin_span[1:0];
     box_a[0]      <= in_data[16:0];
     box_b[0]      <= in_data[33:17];
     box_c[0]      <= in_data[66:34];

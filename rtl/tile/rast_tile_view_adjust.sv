@@ -18,7 +18,7 @@ module rast_tile_view_adjust #(
   input  logic [INDEX_BITS-1:0]        box_index,
   input  logic [8:0]                   box_col_first,
   input  logic [8:0]                   box_row_first,
-  input  logic                         box_wide,
+  input  logic [1:0]                   box_col_reach,
   input  logic [2:0][16:0]             box_a,
   input  logic [2:0][16:0]             box_b,
   input  logic [2:0][32:0]             box_c,
@@ -31,13 +31,12 @@ module rast_tile_view_adjust #(
   localparam logic [37:0] ROW_BIAS = 38'(-(64'd87381 << 21));
 
   logic [1:0]               col_offset;
-  logic                     row_skip;
-  logic [7:0]               bin_row;
+  logic [1:0]               row_skip;
   logic signed [17:0]       x_direct;
   logic [3:1][17:0]         x_bin;
   logic signed [17:0]       x_base;
   logic signed [17:0]       y_direct;
-  logic signed [17:0]       y_bin;
+  logic [3:1][17:0]         y_bin;
   logic signed [17:0]       y_base;
   logic [2:0][37:0]         c_biased;
 
@@ -68,8 +67,8 @@ module rast_tile_view_adjust #(
 
   rast_tile_bin_search u_search (
     .first_col_low (box_col_first[3:2]),
-    .first_row_odd (box_row_first[2]),
-    .wide          (box_wide),
+    .first_row_low (box_row_first[3:2]),
+    .col_reach     (box_col_reach),
     .mode          (mode),
     .slot          (slot),
     .col_offset    (col_offset),
@@ -83,11 +82,10 @@ module rast_tile_view_adjust #(
   // and picked afterwards to keep the search out of the adder path.
   assign x_direct = $signed({2'b00, box_col_first, 7'b0}) + 18'(centre_offset_x);
   assign y_direct = $signed({2'b00, box_row_first, 7'b0}) + 18'(centre_offset_y);
-  assign bin_row  = {1'b0, box_row_first[8:2]} + 8'd1;
-  assign y_bin    = $signed({1'b0, bin_row, 9'b0}) + 18'(centre_offset_y);
 
   for (genvar step = 1; step < 4; step++) begin : g_x_bin
     assign x_bin[step] = $signed({1'b0, {1'b0, box_col_first[8:2]} + 8'(step), 9'b0}) + 18'(centre_offset_x);
+    assign y_bin[step] = $signed({1'b0, {1'b0, box_row_first[8:2]} + 8'(step), 9'b0}) + 18'(centre_offset_y);
   end
 
   always_comb begin
@@ -98,7 +96,15 @@ module rast_tile_view_adjust #(
       default: x_base = $signed(x_bin[3]);
     endcase
   end
-  assign y_base = row_skip ? y_bin : y_direct;
+
+  always_comb begin
+    case (row_skip)
+      2'd0:    y_base = y_direct;
+      2'd1:    y_base = $signed(y_bin[1]);
+      2'd2:    y_base = $signed(y_bin[2]);
+      default: y_base = $signed(y_bin[3]);
+    endcase
+  end
 
   // Booth digits of A (multipliers 0 to 2) and B (3 to 5)
   for (genvar edge_number = 0; edge_number < 3; edge_number++) begin : g_encode

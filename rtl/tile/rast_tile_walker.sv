@@ -90,7 +90,7 @@ module rast_tile_walker #(
   logic signed [16:0]      load_a2;
   logic signed [16:0]      load_b2;
   logic [1:0]              load_col_offset;
-  logic                    load_row_skip;
+  logic [1:0]              load_row_skip;
   logic                    load_has_block;
   logic [6:0]              load_bin_col;
   logic [6:0]              load_bin_row;
@@ -111,10 +111,16 @@ module rast_tile_walker #(
   assign load_a2      = 17'(-(18'(load_a0) + 18'(load_a1)));
   assign load_b2      = 17'(-(18'(load_b0) + 18'(load_b1)));
 
+  logic [6:0] load_col_span;
+  logic [1:0] load_col_reach;
+
+  assign load_col_span  = load_box[17:11] - load_box[8:2];
+  assign load_col_reach = (load_col_span > 7'd3) ? 2'd3 : load_col_span[1:0];
+
   rast_tile_bin_search u_search (
     .first_col_low (load_box[3:2]),
-    .first_row_odd (load_box[20]),
-    .wide          (load_box[17:11] != load_box[8:2]),
+    .first_row_low (load_box[21:20]),
+    .col_reach     (load_col_reach),
     .mode          (mode),
     .slot          (slot),
     .col_offset    (load_col_offset),
@@ -123,7 +129,6 @@ module rast_tile_walker #(
 
   // First block of the walk, and whether it is also the last one. The bin
   // spans are compared with small offsets to keep the adders off this path.
-  logic [6:0] load_col_span;
   logic [6:0] load_row_span;
   logic [2:0] load_col_period;
   logic [2:0] load_row_period;
@@ -131,21 +136,28 @@ module rast_tile_walker #(
   logic [1:0] load_col_high;
   logic [1:0] load_row_high;
 
-  assign load_col_span   = load_box[17:11] - load_box[8:2];
   assign load_row_span   = load_box[35:29] - load_box[26:20];
   assign load_box_valid  = (load_box[8:0] <= load_box[17:9]) && (load_box[26:18] <= load_box[35:27]);
-  assign load_col_period = (mode == 2'd0) ? 3'd4 : 3'd2;
-  assign load_row_period = ((mode == 2'd2) && (load_col_span != 7'd0)) ? 3'd1 : 3'd2;
+  assign load_col_period = (mode == 2'd2) ? 3'd2 : 3'd4;
+
+  // Rows to the next own row
+  always_comb begin
+    case (mode)
+      2'd0:    load_row_period = 3'd2;
+      2'd1:    load_row_period = (load_col_offset != 2'd0) ? 3'd1 : (3'd4 - 3'(load_col_reach));
+      default: load_row_period = (load_col_span != 7'd0) ? 3'd1 : 3'd2;
+    endcase
+  end
 
   assign load_has_block = load_box_valid
-                       && (!load_row_skip || (load_row_span != 7'd0))
+                       && (load_row_span >= 7'(load_row_skip))
                        && (load_col_span >= 7'(load_col_offset));
 
   // First block position
   assign load_bin_col = load_box[8:2] + 7'(load_col_offset);
   assign load_bin_row = load_box[26:20] + 7'(load_row_skip);
   assign load_col     = (load_col_offset == 2'd0) ? load_box[8:0] : {load_bin_col, 2'b00};
-  assign load_row     = load_row_skip ? {load_bin_row, 2'b00} : load_box[26:18];
+  assign load_row     = (load_row_skip != 2'd0) ? {load_bin_row, 2'b00} : load_box[26:18];
 
   // Single-block triangle
   assign load_col_high = (load_col_span == 7'(load_col_offset)) ? load_box[10:9] : 2'd3;
@@ -162,6 +174,7 @@ module rast_tile_walker #(
   logic [2:0][16:0]        b_step;
   logic [1:0]              scale;
   logic [35:0]             box;
+  logic [1:0]              col_reach;
   logic [1:0]              lattice_col;
   logic [1:0]              lattice_row;
   logic                    has_block;
@@ -178,6 +191,7 @@ module rast_tile_walker #(
     b_step      <= {load_b2, load_b1, load_b0};
     scale       <= load_scale;
     box         <= load_box;
+    col_reach   <= load_col_reach;
     lattice_col <= load_col[1:0];
     lattice_row <= load_row[1:0];
     has_block   <= load_has_block;
@@ -195,13 +209,18 @@ module rast_tile_walker #(
   logic [1:0] col;
   logic [1:0] row;
   logic [6:0] row_start;
-  logic       across_negate;
 
   logic [1:0] col_high;
   logic [1:0] row_high;
   logic [7:0] next_bin_col;
   logic [7:0] next_bin_row;
   logic [6:0] next_row_start;
+  logic [1:0] row_lead;
+  logic [2:0] row_down;
+  logic [1:0] plan_left;
+  logic       plan_down;
+  logic       plan_double;
+  logic       plan_negate;
   logic [1:0] move;
   logic [6:0] move_bin_col;
   logic [6:0] move_bin_row;
@@ -216,14 +235,39 @@ module rast_tile_walker #(
 
   assign col_high     = (bin_col == bin_col_last) ? box[10:9] : 2'd3;
   assign row_high     = (bin_row == bin_row_last) ? box[28:27] : 2'd3;
-  assign next_bin_col = {1'b0, bin_col} + ((mode == 2'd0) ? 8'd4 : 8'd2);
-  assign next_bin_row = {1'b0, bin_row} + (alternate ? 8'd1 : 8'd2);
+  assign next_bin_col = {1'b0, bin_col} + ((mode == 2'd2) ? 8'd2 : 8'd4);
+  assign next_bin_row = {1'b0, bin_row} + 8'(row_down);
+  assign row_lead     = row_start[1:0] - bin_col_first[1:0];
 
   // Checkerboard ownership alternates the first bin between two columns
   logic next_row_odd;
 
-  assign next_row_odd   = slot[0] ^ next_bin_row[0] ^ bin_col_first[0];
-  assign next_row_start = alternate ? (bin_col_first + {6'd0, next_row_odd}) : row_start;
+  assign next_row_odd = slot[0] ^ bin_row[0] ^ alternate ^ bin_col_first[0];
+
+  // Diagonal ownership moves the first bin one column left per row. From the
+  // box's first column it wraps to the last own column that the box reaches,
+  // skipping the rows in between.
+  always_comb begin
+    case (mode)
+      2'd0: begin
+        row_down       = 3'd2;
+        next_row_start = row_start;
+      end
+      2'd1: begin
+        if (row_lead != 2'd0) begin
+          row_down       = 3'd1;
+          next_row_start = row_start - 7'd1;
+        end else begin
+          row_down       = 3'd4 - 3'(col_reach);
+          next_row_start = bin_col_first + 7'(col_reach);
+        end
+      end
+      default: begin
+        row_down       = alternate ? 3'd1 : 3'd2;
+        next_row_start = alternate ? (bin_col_first + {6'd0, next_row_odd}) : row_start;
+      end
+    endcase
+  end
 
   // Next block in walk order
   always_comb begin
@@ -279,7 +323,7 @@ module rast_tile_walker #(
         step <= STEP_NEXT;
       end else if ((step == STEP_NEXT) || (step == STEP_OUT)) begin
         step <= (move == MOVE_SAME) ? STEP_OUT : STEP_ANCHOR;
-      end else if ((step == STEP_ANCHOR) && (jump == JUMP_DOWN) && alternate) begin
+      end else if ((step == STEP_ANCHOR) && (plan_left != 2'd0)) begin
         step <= STEP_ANCHOR;
       end else begin
         step <= STEP_OUT;
@@ -305,8 +349,7 @@ module rast_tile_walker #(
         col     <= move_col;
         row     <= move_row;
         if (move == MOVE_ROW) begin
-          row_start     <= next_row_start;
-          across_negate <= next_row_start < row_start;
+          row_start <= next_row_start;
         end
       end
     end
@@ -323,23 +366,68 @@ module rast_tile_walker #(
   logic [1:0]              next_jump;
   logic [3:0]              shift;
 
+  // A row change is a jump down followed by up to two more jumps, each of one
+  // or two bins, held in the plan until their anchor cycles.
+  logic [1:0]              row_size;
+  logic [1:0]              row_left;
+  logic                    row_down_next;
+  logic                    row_double;
+  logic                    row_negate;
+
   assign schedule = advance
                  && ((((step == STEP_NEXT) || (step == STEP_OUT)) && ((move == MOVE_BIN) || (move == MOVE_ROW)))
-                 || ((step == STEP_ANCHOR) && (jump == JUMP_DOWN) && alternate));
+                 || ((step == STEP_ANCHOR) && (plan_left != 2'd0)));
+
+  // Jumps of a row change, sizes as powers of two bins
+  always_comb begin
+    row_size      = 2'd1;
+    row_left      = 2'd0;
+    row_down_next = 1'b0;
+    row_double    = 1'b0;
+    row_negate    = 1'b0;
+    if ((mode == 2'd1) && (row_lead != 2'd0)) begin
+      row_size   = 2'd0;
+      row_left   = 2'd1;
+      row_negate = 1'b1;
+    end else if (mode == 2'd1) begin
+      case (col_reach)
+        2'd0: begin
+          row_size = 2'd2;
+        end
+        2'd1: begin
+          row_left      = 2'd2;
+          row_down_next = 1'b1;
+        end
+        2'd2: begin
+          row_left   = 2'd1;
+          row_double = 1'b1;
+        end
+        default: begin
+          row_size   = 2'd0;
+          row_left   = 2'd2;
+          row_double = 1'b1;
+        end
+      endcase
+    end else if (alternate) begin
+      row_size   = 2'd0;
+      row_left   = 2'd1;
+      row_negate = next_row_start < row_start;
+    end
+  end
 
   // Jump of 4P blocks per bin, four per bin row and four per column change
   always_comb begin
     if (step == STEP_ANCHOR) begin
-      next_jump       = JUMP_ACROSS;
-      shift           = 4'd5 + 4'(scale);
-      next_jump_carry = across_negate;
+      next_jump       = plan_down ? JUMP_DOWN : JUMP_ACROSS;
+      shift           = 4'd5 + 4'(plan_double) + 4'(scale);
+      next_jump_carry = plan_negate;
     end else if (move == MOVE_BIN) begin
       next_jump       = JUMP_BIN;
-      shift           = ((mode == 2'd0) ? 4'd7 : 4'd6) + 4'(scale);
+      shift           = ((mode == 2'd2) ? 4'd6 : 4'd7) + 4'(scale);
       next_jump_carry = 1'b0;
     end else begin
       next_jump       = JUMP_DOWN;
-      shift           = (alternate ? 4'd5 : 4'd6) + 4'(scale);
+      shift           = 4'd5 + 4'(row_size) + 4'(scale);
       next_jump_carry = 1'b0;
     end
   end
@@ -358,10 +446,22 @@ module rast_tile_walker #(
     .gated_clk   (jump_clock)
   );
 
+  // The last jump of a row change is always one bin to the right
   always_ff @(posedge jump_clock) begin
     jump       <= next_jump;
     jump_step  <= next_jump_step;
     jump_carry <= next_jump_carry;
+    if (step == STEP_ANCHOR) begin
+      plan_left   <= plan_left - 2'd1;
+      plan_down   <= 1'b0;
+      plan_double <= 1'b0;
+      plan_negate <= 1'b0;
+    end else begin
+      plan_left   <= (move == MOVE_ROW) ? row_left : 2'd0;
+      plan_down   <= row_down_next;
+      plan_double <= row_double;
+      plan_negate <= row_negate;
+    end
   end
 
   // ---- Lattice values --------------------------------------------------------

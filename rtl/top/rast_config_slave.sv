@@ -56,12 +56,21 @@ module rast_config_slave
     .data_out (ack_sync)
   );
 
+  // One bit per synchronizer, so that every stage flop keeps its stage name
   rast_sync #(
-    .WIDTH (2)
-  ) u_status_sync (
+    .WIDTH (1)
+  ) u_reset_status_sync (
     .clk      (clk),
-    .data_in  ({core_idle, core_reset_n}),
-    .data_out ({core_idle_sync, core_reset_sync_n})
+    .data_in  (core_reset_n),
+    .data_out (core_reset_sync_n)
+  );
+
+  rast_sync #(
+    .WIDTH (1)
+  ) u_idle_status_sync (
+    .clk      (clk),
+    .data_in  (core_idle),
+    .data_out (core_idle_sync)
   );
 
   // --------------------------------------------------------------------------

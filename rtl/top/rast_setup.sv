@@ -270,13 +270,17 @@ module rast_setup
 
   // Bin span of each view, saturated at 3
   logic [3:0][1:0] view_col_span;
+  logic [3:0][1:0] view_row_reach;
   logic [3:0]      view_row_span;
 
   for (genvar v = 0; v < VIEWS; v++) begin : g_span
     logic [6:0] col_span;
-    assign col_span         = s2_view_col_last[v] - s2_view_col_first[v];
-    assign view_col_span[v] = (col_span > 7'd3) ? 2'd3 : col_span[1:0];
-    assign view_row_span[v] = (s2_view_row_last[v] != s2_view_row_first[v]);
+    logic [6:0] row_span;
+    assign col_span          = s2_view_col_last[v] - s2_view_col_first[v];
+    assign row_span          = s2_view_row_last[v] - s2_view_row_first[v];
+    assign view_col_span[v]  = (col_span > 7'd3) ? 2'd3 : col_span[1:0];
+    assign view_row_reach[v] = (row_span > 7'd3) ? 2'd3 : row_span[1:0];
+    assign view_row_span[v]  = row_span != 7'd0;
   end
 
   // Effective view mask and tile targeting
@@ -299,17 +303,23 @@ module rast_setup
   assign view_mask_effective = s2_view_mask & views_enabled;
 
   // A bin range [first, first + span] holds a bin of residue r modulo m when
-  // (r - first) mod m <= span.
+  // (r - first) mod m <= span. With two views the residue is that of bx + by,
+  // whose range is the sum of the two spans.
   for (genvar t = 0; t < TILES; t++) begin : g_target
     localparam logic [1:0] COL4      = 2'(t % 4);
     localparam logic       ROW2      = 1'((t / 4) % 2);
     localparam int         VIEW_TWO  = t / 4;
     localparam int         VIEW_FOUR = t / 2;
     localparam logic       COL2      = 1'(t % 2);
-    localparam logic       ROW2_TWO  = 1'((t / 2) % 2);
-    logic hit_one;
-    logic hit_two;
-    logic hit_four;
+    localparam logic [1:0] SUM4      = 2'(t % 4);
+    logic       hit_one;
+    logic       hit_two;
+    logic       hit_four;
+    logic [1:0] sum_first;
+    logic [2:0] sum_span;
+
+    assign sum_first = s2_view_col_first[VIEW_TWO][1:0] + s2_view_row_first[VIEW_TWO][1:0];
+    assign sum_span  = {1'b0, view_col_span[VIEW_TWO]} + {1'b0, view_row_reach[VIEW_TWO]};
 
     assign hit_one  = view_mask_effective[0]
                    && s2_view_nonempty[0]
@@ -317,8 +327,7 @@ module rast_setup
                    && ((ROW2 == s2_view_row_first[0][0]) || view_row_span[0]);
     assign hit_two  = view_mask_effective[VIEW_TWO]
                    && s2_view_nonempty[VIEW_TWO]
-                   && ((COL2 == s2_view_col_first[VIEW_TWO][0]) || (view_col_span[VIEW_TWO] != 2'd0))
-                   && ((ROW2_TWO == s2_view_row_first[VIEW_TWO][0]) || view_row_span[VIEW_TWO]);
+                   && ((sum_span > 3'd2) || ({1'b0, SUM4 - sum_first} <= sum_span));
     assign hit_four = view_mask_effective[VIEW_FOUR]
                    && s2_view_nonempty[VIEW_FOUR]
                    && ((COL2 == (s2_view_col_first[VIEW_FOUR][0] ^ s2_view_row_first[VIEW_FOUR][0]))

@@ -53,9 +53,9 @@ module rast_top
   // ==========================================================================
   // Core reset
   // ==========================================================================
-  // The synchronizer output gates tri_ready directly. The registered copies
-  // below are the synchronous reset of the top's core logic and of every
-  // tile, released on the same edge.
+  // Both edges of core_rst_n pass two flops, so tri_ready falls and rises
+  // only on a core_clk edge. The registered copies below are the synchronous
+  // reset of the top's core logic and of every tile.
   logic reset_sync_n;
   logic reset_stage_n;
   logic core_reset_n;
@@ -63,17 +63,18 @@ module rast_top
 
   rast_reset_sync u_core_reset_sync (
     .clk           (core_clk),
-    .async_reset_n (core_rst_n),
+    .reset_in_n    (core_rst_n),
     .reset_n       (reset_sync_n)
   );
 
   // A second synchronizer at the east edge gates stamp_valid, so that no
-  // wire across the die lies in the output budget of the stamp streams. Its
-  // release may differ from the first by a cycle, which is harmless because
-  // the stream registers stay in the pipelined reset for two more cycles.
+  // wire across the die lies in the output budget of the stamp streams. Either
+  // edge may differ from the first synchronizer by a cycle, which is harmless
+  // because the stream registers enter and leave the pipelined reset two
+  // cycles after the first one.
   rast_reset_sync u_stream_reset_sync (
     .clk           (core_clk),
-    .async_reset_n (core_rst_n),
+    .reset_in_n    (core_rst_n),
     .reset_n       (stream_reset_sync_n)
   );
 

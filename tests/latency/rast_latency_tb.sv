@@ -122,8 +122,7 @@ module rast_latency_tb;
     $fatal(1, "%s", message);
   endfunction
 
-  // Called at the drive point of a cycle: waits for the sample point, then
-  // for the next drive point.
+  // one cycle, from drive point to drive point, sampled before the edge
   task automatic step(output logic ready, output logic [7:0] write, output int credits [8]);
     #(CORE_PERIOD_NS - DRIVE_NS - GUARD_NS);
     ready = tri_ready;
@@ -189,8 +188,12 @@ module rast_latency_tb;
     #(DRIVE_NS);
     if (!tri_ready)
       fail("tri_ready low 40 cycles after reset");
-    for (int t = 0; t < 8; t++)
+    for (int t = 0; t < 8; t++) begin
       full[t] = credit[t];
+      if (full[t] != rast_pkg::RF_ENTRIES)
+        fail($sformatf("tile %0d holds %0d credits after reset, %0d expected", t, full[t],
+                       rast_pkg::RF_ENTRIES));
+    end
 
     worst_latency = 0;
     worst_loop    = 0;
