@@ -86,8 +86,10 @@
       "+test=fabric_reset +seed=3",
       "+test=commit +seed=4",
       "+test=registers",
-      "+test=stall +seed=5"
-    ]
+      "+test=stall +seed=5",
+      "+test=directed"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rast_model.py",

@@ -57,10 +57,12 @@ the testbench run or flow run that covers it. All eighteen findings were fixed.
    DR-7   With ``fabric_rst_n`` passed through a two-flop     serious   ``fabric_rst_n`` is used directly as the      fabric reset run, with a write and
           synchronizer, a write to VIEW0 in the first cycle             synchronous reset of the fabric domain and    read-back in the first cycle after
           after the release got OKAY but was not stored.                is timed as an AHB input.                     each fabric reset
-   DR-8   A second COMMIT 5 ns after the first rewrote the    serious   COMMIT gets ERROR while a commit is pending,  commits run (back-to-back commits,
-          holding register while the core sampled it. The               and the core applies a capture only if the    commit during traffic), fabric
-          core applied a mix of two configurations and one              request still stands three cycles later.      reset run (reset during a commit),
-          commit was lost. A fabric reset could do the same.                                                          AHB errors run
+   DR-8   A second COMMIT 5 ns after the first rewrote the    serious   COMMIT gets ERROR while a commit is pending,  commit run (back-to-back commits,
+          holding register while the core sampled it. The               and the core applies a capture only if the    commits in traffic and under back
+          core applied a mix of two configurations and one              request still stands three cycles later.      pressure, fabric resets during a
+          commit was lost. A fabric reset could do the same.                                                          commit), fabric_reset run (COMMIT
+                                                                                                                      after a fabric reset), registers
+                                                                                                                      run
    DR-9   Both planned uses of the 5-cycle latency reserve,   serious   With four entries at most one stage may be    workload run at the chosen
           a broadcast repeater and a registered                         added inside the credit loop, and a second    ``RF_ENTRIES``, latency test for
           register-file read, lie inside the 15-cycle                   needs ``RF_ENTRIES`` = 5. The loop length is  the loop length

@@ -402,11 +402,33 @@ entry reserved, and a triangle enters a tile only with an entry reserved, so
 no transfer already made waits for space. Once ``stamp_ready[i]`` rises,
 the stream drains and the block resumes.
 
-A commit switches the configuration between two triangles on the link. Each
-triangle transferred before ``tri_ready`` falls for the commit is processed
-under the old configuration, and each one transferred after it rises again
-under the new one. Which triangle is the last under the old configuration
-depends on when the request crosses into the core, and that order is free.
-The testbench takes the switch point from ``tri_ready``. Stamps of old
-triangles that are still in the queues leave after the switch, ahead of the
-stamps of new triangles in the same stream.
+A commit switches the configuration between two triangles on the link, at a
+point fixed by the commit request. The request is set at the ``fabric_clk``
+edge that ends the data phase of the accepted COMMIT. A COMMIT accepted within
+the first seven cycles after a fabric reset sets it at the seventh edge after
+the first edge with ``fabric_rst_n`` high (specification, Section 8.5). The
+core samples the request through two flip-flops and holds the link from the
+third ``core_clk`` edge after the request is set. Table 7 gives the
+configuration of each triangle.
+
+.. table:: Table 7. Configuration of a triangle around a commit
+
+   ===========================================================  ==================
+   Triangle transferred                                         Configuration
+   ===========================================================  ==================
+   at a ``core_clk`` edge before the request is set             old
+   at the first, second or third ``core_clk`` edge after it     old
+   at a later edge                                              new
+   ===========================================================  ==================
+
+``tri_ready`` is low from the fourth edge after the request until the commit is
+applied, so no triangle is transferred between the two groups. The rule holds
+under back pressure as well. When the buffer is full, ``tri_ready`` is already
+low for the buffer at the request and shows no separate low stretch for the
+commit, and the last old triangle is the last one transferred up to the third
+edge. Because the apply waits until the core is idle, the buffer is empty then
+and ``tri_ready`` rises at the edge that applies the commit, unless a core reset
+intervenes. The synchronizer can resolve one edge late in silicon, which moves
+the hold and the switch point one edge later. Stamps of old triangles that are
+still in the queues leave after the switch, ahead of the stamps of new
+triangles in the same stream.

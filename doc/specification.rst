@@ -304,6 +304,15 @@ for any edge. The test rejects only blocks without a covered pixel, and the
 evaluator drops only empty stamps. The stream therefore holds the non-empty
 stamps of the walk order and nothing else.
 
+The walker visits the blocks of the walk and no others, one block per cycle,
+with a fixed number of extra cycles for each move to another bin. The
+evaluator takes four cycles for each block that passes the rejecter. When the
+rejecter drops every block, the walker sets the pace, and the time that a
+tile spends on a triangle depends only on the number of blocks and bins in
+its walk, not on where the view block box starts within a bin. The directed
+run of the testbench holds two batches of such triangles, which differ only
+in that start, to the same time within 2%.
+
 4.8 Widths
 ----------
 
@@ -690,11 +699,14 @@ committed configuration, not a mix of the two.
 After a fabric reset the core can still raise, for a few cycles, the
 acknowledge of a commit that the reset dropped, and its synchronized copy
 reaches the fabric late. A COMMIT accepted in the first seven fabric cycles
-after the release therefore holds back its request until that window has
-passed and no acknowledge is seen, so that a late acknowledge cannot retire
-it. STATUS.PENDING reads 1 while the request is held back. A commit takes
-effect between two triangles on the link, and the switch point is given in
-the interface specification, Section 8.
+after the release therefore holds back its request, so that a late
+acknowledge cannot retire it. The request is set at the seventh ``fabric_clk``
+edge after the first edge with ``fabric_rst_n`` high, or later while a
+synchronized acknowledge is still seen. STATUS.PENDING reads 1 while the
+request is held back. A commit takes effect between two triangles on the
+link. The core holds the link from the third ``core_clk`` edge after the
+request is set, and the interface specification, Section 8, gives the
+configuration of each triangle.
 
 8.6 Reset and commit outcomes
 -----------------------------
@@ -723,9 +735,11 @@ Defaults are the reset values of the staging registers.
    | the acknowledge is set             |                      | reset, ``tri_ready`` stays low until |
    |                                    |                      | it is applied                        |
    +------------------------------------+----------------------+--------------------------------------+
-   | core reset after the acknowledge   | defaults or          | order is free, the commit is applied |
-   | is set, before the fabric clears   | committed values     | again if the request is still high   |
-   | the request                        |                      | when the core leaves reset           |
+   | core reset after the acknowledge   | committed values if  | applied again after the reset if the |
+   | is set, before the fabric clears   | the request is still | request is still high, else complete |
+   | the request                        | high when the core   | and software must commit again (see  |
+   |                                    | leaves reset, else   | below)                               |
+   |                                    | defaults             |                                      |
    +------------------------------------+----------------------+--------------------------------------+
    | core reset after the fabric clears | defaults             | complete, software must commit again |
    | the request                        |                      |                                      |
@@ -738,6 +752,25 @@ Defaults are the reset values of the staging registers.
    +------------------------------------+----------------------+--------------------------------------+
    | both resets together               | defaults             | none, staging set to defaults        |
    +------------------------------------+----------------------+--------------------------------------+
+
+A core reset that meets the acknowledge is decided by whether the acknowledge
+reached the fabric. The pipelined core reset clears the acknowledge at the
+fifth ``core_clk`` edge after ``core_rst_n`` falls. If the fabric sampled the
+acknowledge before that, it clears the request. PENDING then falls once the
+synchronized acknowledge has fallen, and the core leaves reset with the
+defaults. If the acknowledge did not reach the fabric, the request stays high
+and PENDING reads 1 through the reset. After the release the core applies the
+holding register again, which is still the committed value, and ``tri_ready``
+stays low until then (10 ``core_clk`` cycles after the release on an idle block,
+against 5 without a commit). Both cases end with PENDING at 0, and neither can
+hang the handshake. For a core reset of at least 24 ``core_clk`` cycles,
+PENDING read from the seventh ``fabric_clk`` cycle after ``core_rst_n`` falls
+tells the two outcomes apart while CORE_RESET reads 1. After a shorter reset
+the outcome is the committed configuration exactly when the core still sees
+the request high through the check of step 5. In the testbench, with an idle
+block, a core reset asserted up to the third ``core_clk`` edge after the
+request keeps the commit, and one asserted at the fourth or later edge leaves
+the defaults. That edge moves with the phase of the two clocks.
 
 9 Floorplan
 ===========

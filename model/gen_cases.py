@@ -518,6 +518,87 @@ def commit_case():
 
 
 # ------------------------------------------------------------------------------
+# directed
+# ------------------------------------------------------------------------------
+
+SLIVER_COUNT = 24
+
+
+# A sliver lies between two pixel centres, right of the last centre of its
+# block column, so every block of its walk is rejected and the walker sets
+# the pace. Its box is one block wide and sixteen bins tall. The first batch
+# starts at block column 3 of its bin and the second at block column 0. Both
+# walk the same number of blocks and bins in every tile.
+def sliver(left, tag):
+    top = 1040
+    return shape([(left, top), (left + 0.375, top + 511.5), (left + 0.1875, top + 8)],
+                 tag, 0x1)
+
+
+def directed_case():
+    triangles = []
+
+    def add(points, view_mask):
+        triangles.append(shape(points, len(triangles), view_mask))
+        return len(triangles) - 1
+
+    # View 0 is at half scale and shows canonical x from 3920 pixels. These
+    # two lie below canonical row 4000.
+    bottom = [add([(3940, 4010), (4004, 4020), (3960, 4090)], 0x1),
+              add([(4000.5, 4001), (4010, 4094.5), (3960, 4060)], 0x1)]
+
+    # A1 = 2048 and -2048, so bits 11 to 9 of A1 read 100
+    steep = [add([(3930, 300), (4050, 428), (3970, 300)], 0x3),
+             add([(3970, 300), (4050, 428), (3930, 300)], 0x3),
+             add([(3926, 40), (3970, 168), (3930, 40)], 0x3)]
+
+    # edge 0 across the whole canonical space, so that the blocks of the
+    # visible strip lie up to 2^32 outside it
+    large = add([(0, 4095.9375), (4095.9375, 0), (0, 0)], 0x1)
+
+    # walk time, one marker stamp after each batch
+    shifted = [sliver(32 * 9 + 31.5625, 0x200 + index) for index in range(SLIVER_COUNT)]
+    aligned = [sliver(32 * 9 + 7.5625, 0x300 + index) for index in range(SLIVER_COUNT)]
+    first_shifted = len(triangles)
+    triangles += shifted
+    marker_shifted = add([(4, 4), (12, 6), (6, 12)], 0x1)
+    first_aligned = len(triangles)
+    triangles += aligned
+    marker_aligned = add([(4, 4), (12, 6), (6, 12)], 0x1)
+
+    configs = [
+        [0x00000001, 0x00000001, view_word(-1960, 100), view_word(-40, 12.5), 0, 0],
+        [0x00000001, 0x00000000, 0, 0, 0, 0],
+    ]
+
+    half = Config.from_registers(configs[0][0], configs[0][1], configs[0][2:])
+    for index in bottom:
+        setup = Setup(triangles[index], half)
+        if not any(model.tile_stamps(setup, half, tile) for tile in range(4)):
+            raise AssertionError("directed triangle %d has no stamps in view 0" % index)
+    for index in steep:
+        setup = Setup(triangles[index], half)
+        if (setup.edges[1].a >> 9) & 7 != 4 or not setup.tile_mask & 1:
+            raise AssertionError("directed triangle %d: A1 %d, tile mask %02X"
+                                 % (index, setup.edges[1].a, setup.tile_mask))
+    setup = Setup(triangles[large], half)
+    if not setup.tile_mask & 1:
+        raise AssertionError("directed triangle %d misses tile 0" % large)
+
+    full = Config.from_registers(configs[1][0], configs[1][1], configs[1][2:])
+    for first, marker in ((first_shifted, marker_shifted), (first_aligned, marker_aligned)):
+        for index in range(first, first + SLIVER_COUNT):
+            setup = Setup(triangles[index], full)
+            walks = [len(model.tile_blocks(setup, full, tile)) for tile in range(4)]
+            if walks != [16] * 4 or any(model.tile_stamps(setup, full, tile)
+                                        for tile in range(model.TILES)):
+                raise AssertionError("sliver %d walks %r" % (index, walks))
+        if len(model.tile_stamps(Setup(triangles[marker], full), full, 0)) == 0:
+            raise AssertionError("marker %d has no stamp in tile 0" % marker)
+    return triangles, configs, ()
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -529,6 +610,7 @@ CASES = [
     ("reviewcases", review_case),
     ("commit", commit_case),
     ("stall", stall_case),
+    ("directed", directed_case),
 ]
 
 

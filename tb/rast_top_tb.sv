@@ -16,6 +16,11 @@ module rast_top_tb;
   localparam real CORE_SETTLE_NS   = 0.01;
   localparam int  WATCHDOG_CYCLES  = 40000;
   localparam int  RESET_EDGES      = 2;
+  localparam int  GUARD_CYCLES     = 7;
+  localparam int  HOLD_EDGE        = 4;
+  localparam int  ACK_RESET_CYCLES = 24;
+  localparam int  DIRECTED_TARGETS = 6;
+  localparam int  SLIVERS          = 24;
 
   localparam logic [11:0] ADDR_CONTROL    = 12'h000;
   localparam logic [11:0] ADDR_VIEW_SCALE = 12'h004;
@@ -525,11 +530,17 @@ module rast_top_tb;
   int  stall_count   [8];
 
   // commit switch point
-  bit  switch_armed  = 0;
-  bit  switch_done   = 0;
-  int  switch_config = 0;
-  int  switch_low    = 0;
-  int  switch_before = 0;
+  bit      switch_armed       = 0;
+  bit      switch_done        = 0;
+  bit      switch_ready_check = 0;
+  int      switch_config      = 0;
+  int      switch_commit      = 0;
+  int      switch_edges       = 0;
+  int      switch_low         = 0;
+  int      switch_before      = 0;
+  int      switch_at_request  = 0;
+  bit      switch_met_stall   = 0;
+  realtime switch_request     = 0.0;
 
   // samples taken just before each rising edge
   bit          checking           = 0;
@@ -578,12 +589,28 @@ module rast_top_tb;
                        i, stamp_text(waiting_stamp[i]), sampled_valid[i],
                        stamp_text(sampled_stamp[i])));
 
-    // The commit takes effect at the end of the first low stretch of tri_ready
-    // after the COMMIT write.
-    if (switch_armed) begin
-      if (!sampled_tri_ready)
+    // Triangles transferred up to the third edge after the request is set are
+    // old. tri_ready is low from the fourth until the commit is applied or
+    // dropped, and every later transfer is new. A request cut by a fabric reset
+    // can end the hold early, so only a capture accepts tri_ready high there.
+    if (switch_armed && commit_edges.size() >= switch_commit) begin
+      if (switch_edges == 0)
+        switch_request = request_time(switch_commit);
+      if (core_rise_time > switch_request)
+        switch_edges = switch_edges + 1;
+      if (switch_edges == 1) begin
+        switch_at_request = handover_count;
+        switch_met_stall  = !sampled_tri_ready && sampled_core_rst_n;
+      end
+      if (switch_edges < HOLD_EDGE) begin
+        if (switch_ready_check && !sampled_tri_ready)
+          fail($sformatf("tri_ready low %0.3f ns before the COMMIT request could be set",
+                         switch_request - core_rise_time));
+      end else if (!sampled_tri_ready)
         switch_low = switch_low + 1;
-      else if (switch_low > 0) begin
+      else begin
+        if (switch_low == 0 && switch_config != SWITCH_TO_CAPTURE)
+          fail($sformatf("tri_ready high at edge %0d after the COMMIT request", switch_edges));
         switch_armed  = 0;
         switch_done   = 1;
         switch_before = handover_count;
@@ -633,6 +660,41 @@ module rast_top_tb;
     if (checking && $realtime != fabric_rise_time)
       fail($sformatf("AHB outputs changed %0.3f ns after a rising fabric_clk edge",
                      $realtime - fabric_rise_time));
+
+  // ===========================================================================
+  // COMMIT requests seen on the bus
+  // ===========================================================================
+
+  // The request is set at the edge that ends the data phase of an accepted
+  // COMMIT, or, within the first GUARD_CYCLES cycles after a fabric reset,
+  // GUARD_CYCLES cycles after the release.
+  realtime commit_edges        [$];
+  realtime commit_releases     [$];
+  realtime fabric_release_edge = -1.0e6;
+  logic    fabric_rst_n_edge   = 1'b0;
+  bit      commit_data_phase   = 0;
+
+  always @(posedge fabric_clk) begin : commit_watch
+    if (commit_data_phase && ahb_hreadyout && !ahb_hresp && fabric_rst_n) begin
+      commit_edges.push_back($realtime);
+      commit_releases.push_back(fabric_release_edge);
+    end
+    if (ahb_hreadyout)
+      commit_data_phase = fabric_rst_n && ahb_hsel && ahb_htrans[1] && ahb_hwrite &&
+                          ahb_haddr == ADDR_COMMIT;
+    if (fabric_rst_n && !fabric_rst_n_edge)
+      fabric_release_edge = $realtime;
+    fabric_rst_n_edge = fabric_rst_n;
+  end
+
+  function automatic realtime request_time(input int number);
+    realtime window_end;
+
+    window_end = commit_releases[number - 1] + GUARD_CYCLES * FABRIC_PERIOD_NS;
+    if (commit_edges[number - 1] < window_end - 0.001)
+      return window_end;
+    return commit_edges[number - 1];
+  endfunction
 
   function automatic void drive_core_inputs();
     logic [111:0] word;
@@ -925,14 +987,20 @@ module rast_top_tb;
   // Commit
   // ===========================================================================
 
-  // The switch point is taken from tri_ready after an accepted COMMIT. The
-  // write returns within a fabric cycle of setting the request, before the
-  // core can react, so arming the switch here cannot miss the low stretch.
+  // The switch point is counted from the request of the last accepted COMMIT,
+  // or of the next one when armed ahead of the write.
   function automatic void arm_switch(input int next);
     switch_config = next;
+    switch_commit = commit_edges.size();
+    switch_edges  = 0;
     switch_low    = 0;
     switch_done   = 0;
     switch_armed  = 1;
+  endfunction
+
+  function automatic void arm_switch_ahead(input int next);
+    arm_switch(next);
+    switch_commit = commit_edges.size() + 1;
   endfunction
 
   task automatic write_commit(input int next);
@@ -1330,6 +1398,9 @@ module rast_top_tb;
     int          second_edges;
     int          cycles;
     int          mark;
+    int          outcomes [2];
+    bit          survived;
+    string       what;
     logic [31:0] status;
 
     load_case("random", id);
@@ -1444,6 +1515,44 @@ module rast_top_tb;
                      cycles, first_cycles));
     offer_case(id, 1);
     drain(3000, "traffic after a fabric reset during a core reset");
+
+    // Core reset asserted k edges after the request of an idle commit, across
+    // the edge at which the core sets the acknowledge. The fabric clears the
+    // request only if the acknowledge reached it before the reset cleared it,
+    // and PENDING read late in the reset tells which. A request that survives
+    // is applied again after the release.
+    outcomes[0] = 0;
+    outcomes[1] = 0;
+    for (int k = 0; k < 9; k++) begin
+      what = $sformatf("core reset %0d edges after a COMMIT request", k);
+      stage_config(other);
+      write_commit(other);
+      while (switch_armed && switch_edges < k)
+        core_wait(1);
+      core_reset_now();
+      switch_armed = 0;
+      core_wait(ACK_RESET_CYCLES);
+      read_status(status);
+      if (status[STATUS_IN_RESET] !== 1'b1)
+        fail($sformatf("%s: STATUS reads %08h in the reset", what, status));
+      survived = status[STATUS_PENDING];
+      active_config = survived ? other : defaults;
+      core_reset_release(cycles);
+      if (!survived && cycles != first_cycles)
+        fail($sformatf("%s: request cleared, but tri_ready rose %0d cycles after the release, %0d expected",
+                       what, cycles, first_cycles));
+      if (survived && cycles <= first_cycles)
+        fail($sformatf("%s: request still high, but tri_ready rose %0d cycles after the release, before the commit could be applied",
+                       what, cycles));
+      wait_not_pending(200, what);
+      $display("%s: PENDING %0d in the reset, %s configuration after it, tri_ready %0d cycles after the release",
+               what, survived, survived ? "committed" : "default", cycles);
+      outcomes[survived] = outcomes[survived] + 1;
+      offer_range(id, 0, 30);
+      drain(3000, what);
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      fail("bench: core resets near the acknowledge reached only one outcome");
   endtask
 
   task automatic run_fabric_reset();
@@ -1501,7 +1610,8 @@ module rast_top_tb;
     core_wait(200);
     wait_source_idle(20000, "traffic across a fabric reset");
 
-    // COMMIT in the first cycle after a fabric reset, with light traffic
+    // COMMIT in the first cycle after a fabric reset, with light traffic. Its
+    // request is held back, so tri_ready stays high until the window ends.
     streams(READY_ALWAYS, 0, 1, 1);
     offer_case(id, 2);
     offer_percent = 25;
@@ -1510,11 +1620,14 @@ module rast_top_tb;
     u_ahb.idle(2);
     u_ahb.align();
     fabric_rst_n = 1'b1;
+    switch_ready_check = 1;
     write_commit(defaults);
     check_pending();
     wait_not_pending(200, "COMMIT in the first cycle after a fabric reset");
     wait_switch("COMMIT in the first cycle after a fabric reset");
-    $display("COMMIT in the first cycle after a fabric reset: switch after hand-over %0d", switch_before);
+    switch_ready_check = 0;
+    $display("COMMIT in the first cycle after a fabric reset: request %0.1f ns after the release, switch after hand-over %0d",
+             switch_request - fabric_release_edge, switch_before);
     drain(6000, "traffic across a COMMIT after a fabric reset");
   endtask
 
@@ -1627,6 +1740,7 @@ module rast_top_tb;
     logic [31:0] trace_b;
     int          cycles_a;
     int          cycles_b;
+    int          stalled;
     string       what;
 
     load_case("commit", id);
@@ -1659,7 +1773,7 @@ module rast_top_tb;
 
     // COMMIT in the data phase of another
     stage_config(first);
-    arm_switch(first);
+    arm_switch_ahead(first);
     u_ahb.pair(1'b1, ADDR_COMMIT, 1'b1, HSIZE_WORD, HTRANS_NONSEQ, 32'h1, ADDR_COMMIT, 1'b1, 32'h1,
                rdata_a, trace_a, cycles_a, rdata_b, trace_b, cycles_b);
     expect_okay("COMMIT", trace_a, cycles_a);
@@ -1672,7 +1786,7 @@ module rast_top_tb;
     // staging write whose data phase meets the COMMIT address phase is included
     stage_config(second);
     reg_write(ADDR_CONTROL, config_word[6 * first]);
-    arm_switch(second);
+    arm_switch_ahead(second);
     u_ahb.pair(1'b1, ADDR_CONTROL, 1'b1, HSIZE_WORD, HTRANS_NONSEQ, config_word[6 * second],
                ADDR_COMMIT, 1'b1, 32'h1, rdata_a, trace_a, cycles_a, rdata_b, trace_b, cycles_b);
     stage_model(ADDR_CONTROL, config_word[6 * second]);
@@ -1685,7 +1799,7 @@ module rast_top_tb;
 
     // staging write in the COMMIT data phase is kept for the next commit
     stage_config(first);
-    arm_switch(first);
+    arm_switch_ahead(first);
     u_ahb.pair(1'b1, ADDR_COMMIT, 1'b1, HSIZE_WORD, HTRANS_NONSEQ, 32'h1, ADDR_CONTROL, 1'b1,
                config_word[6 * second], rdata_a, trace_a, cycles_a, rdata_b, trace_b, cycles_b);
     stage_model(ADDR_CONTROL, config_word[6 * second]);
@@ -1763,6 +1877,37 @@ module rast_top_tb;
     offer_range(id, 0, 40);
     drain(3000, "traffic after back-to-back commits");
 
+    // Commits under back pressure. Long stalls fill the buffer, so tri_ready is
+    // often low for the buffer when the request is set, and the switch point
+    // is counted from the request rather than read from tri_ready.
+    for (int i = 0; i < 8; i++) begin
+      stall_mode[i] = READY_BURST;
+      stall_low[i]  = 40 + 25 * i;
+      stall_high[i] = 12;
+    end
+    offer_case(id, 6);
+    offer_percent = 100;
+    stalled = 0;
+    for (int n = 0; n < 8; n++) begin
+      what  = $sformatf("commit %0d under back pressure", n);
+      other = (active_config == first) ? second : first;
+      core_wait(20 + $urandom_range(40));
+      stage_config(other);
+      write_commit(other);
+      wait_not_pending(1500, what);
+      wait_switch(what);
+      if (switch_met_stall)
+        stalled = stalled + 1;
+      $display("%s: tri_ready %s at the request, %0d transfers up to the hold, switch after hand-over %0d",
+               what, switch_met_stall ? "low" : "high", switch_before - switch_at_request,
+               switch_before);
+    end
+    if (stalled == 0)
+      fail("bench: no commit under back pressure met a full buffer");
+    wait_source_idle(30000, "commits under back pressure");
+    streams(READY_ALWAYS, 0, 1, 1);
+    drain(3000, "commits under back pressure");
+
     // Fabric reset at several points of an idle commit. PENDING is read only
     // after the late acknowledge of a cut commit has passed.
     for (int delay = 0; delay < 8; delay++) begin
@@ -1798,6 +1943,54 @@ module rast_top_tb;
       $display("%s: the core never saw the request", what);
       drain(3000, what);
     end
+  endtask
+
+  // Triangles aimed at single operators of setup and view adjust, then two
+  // batches of slivers whose walks differ only in the first block column of
+  // their bins. A marker stamp on stream 0 ends each batch.
+  task automatic walk_time(input int id, input int first, input int count, output int cycles);
+    int start_order;
+
+    start_order = handover_count;
+    offer_range(id, first, count + 1);
+    drain(6000, $sformatf("slivers from triangle %0d", first));
+    cycles = int'(stamp_cycle[stamp_cycle.size() - 1] - handover_cycle[start_order]);
+  endtask
+
+  task automatic run_directed();
+    int          id;
+    int          shifted;
+    int          aligned;
+    int          polls;
+    logic [31:0] status;
+
+    load_case("directed", id);
+    start_up();
+    streams(READY_RANDOM, 10, 1, 1);
+    commit_idle(config_of(id, 0));
+    offer_range(id, 0, DIRECTED_TARGETS);
+    offer_percent = 100;
+    offer_enable  = 1;
+    drain(12000, "directed triangles");
+
+    // the tiles walk on past the last stamp of triangle 5
+    polls = 0;
+    do begin
+      read_status(status);
+      polls = polls + 1;
+      if (polls > 2000)
+        fail("directed triangles: core not idle after 2000 STATUS reads");
+    end while (!status[2]);
+
+    streams(READY_ALWAYS, 0, 1, 1);
+    commit_idle(config_of(id, 1));
+    walk_time(id, DIRECTED_TARGETS, SLIVERS, shifted);
+    walk_time(id, DIRECTED_TARGETS + SLIVERS + 1, SLIVERS, aligned);
+    $display("%0d slivers from block column 3 of their bins in %0d cycles, from block column 0 in %0d",
+             SLIVERS, shifted, aligned);
+    if (shifted > aligned + aligned / 50 + 4)
+      fail($sformatf("slivers from block column 3 took %0d cycles, those from column 0 %0d",
+                     shifted, aligned));
   endtask
 
   task automatic run_registers();
@@ -1922,6 +2115,7 @@ module rast_top_tb;
       "commit":       run_commit();
       "registers":    run_registers();
       "stall":        run_stall();
+      "directed":     run_directed();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

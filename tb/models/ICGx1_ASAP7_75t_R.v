@@ -2,9 +2,10 @@
 // ICGx1_ASAP7_75t_R.v
 // Behavioural kit clock gate for own simulations
 // ============================================================================
-// The kit's own model is built from user primitives that Verilator does not
-// take. Sign-off supplies its own model, so this file is only for the
-// project's tests outside the sign-off bench.
+// Same function as the kit's cell model: ENA or SE is latched while CLK is
+// low and ANDed with CLK. The latency test compiles this file instead of the
+// kit's whole sequential cell library. Sign-off builds its own model of the
+// cell from the Liberty view and does not read this file.
 
 module ICGx1_ASAP7_75t_R (
   output wire GCLK,
