@@ -57,6 +57,7 @@ define run
 endef
 
 .PHONY: latency all tile synth-tile floorplan-tile pdn-tile place-tile views-tile \
+        cts-tile grt-tile route-tile final-tile gds-tile handoff-tile \
         synth-top synth lint check-floorplan check-floorplan-negative ci FORCE
 
 all: place-tile views-tile synth-top
@@ -66,17 +67,31 @@ FORCE:
 # ============================================================================
 # Tile
 # ============================================================================
+# views-tile writes quick views of the placed tile for CI (views_place).
+# The hand-off views in views/ come from the routed tile and its extracted
+# parasitics, and handoff-tile builds them with the GDS.
 synth-tile:     $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 pdn-tile:       $(TILE)/2_pdn.odb
 place-tile:     $(TILE)/3_place.odb
-views-tile:     $(TILE)/views/rast_tile.lef \
+cts-tile:       $(TILE)/4_cts.odb
+grt-tile:       $(TILE)/5_grt.odb
+route-tile:     $(TILE)/5_route.odb
+final-tile:     $(TILE)/6_final.odb
+gds-tile:       $(TILE)/6_final.gds
+views-tile:     $(TILE)/views_place/rast_tile.lef \
+                $(TILE)/views_place/rast_tile.ss.lib \
+                $(TILE)/views_place/rast_tile.tt.lib \
+                $(TILE)/views_place/rast_tile.ff.lib
+handoff-tile:   $(TILE)/6_final.gds \
+                $(TILE)/views/rast_tile.lef \
                 $(TILE)/views/rast_tile.ss.lib \
                 $(TILE)/views/rast_tile.tt.lib \
                 $(TILE)/views/rast_tile.ff.lib
-tile: place-tile views-tile
+tile: handoff-tile
 
-TILE_ENV := LEVEL=rast_tile BUILD_DIR=$(TILE)
+TILE_ENV     := LEVEL=rast_tile BUILD_DIR=$(TILE)
+TILE_FIGURES := flow/tile/figures.tcl
 
 $(TILE)/1_synth.key: FORCE
 	@mkdir -p $(@D)
@@ -103,24 +118,69 @@ $(TILE)/2_pdn.odb: $(TILE)/2_pdn.key
 	$(call run,$(TILE),2_pdn,$(TILE_ENV) $(OPENROAD) flow/tile/pdn.tcl)
 
 $(TILE)/3_place.key: $(TILE)/2_pdn.odb FORCE
-	@$(KEY) $@ $(FLOW_SCRIPTS) flow/tile/place.tcl $(TILE_SDC) $<
+	@$(KEY) $@ $(FLOW_SCRIPTS) flow/common/scan_chains.tcl flow/tile/place.tcl $(TILE_SDC) $<
 
 $(TILE)/3_place.odb: $(TILE)/3_place.key
 	$(call run,$(TILE),3_place,$(TILE_ENV) $(OPENROAD) flow/tile/place.tcl)
 	@cat $(TILE)/reports/3_place.summary.txt
 
+# Clock tree, then routing judged at global route before detailed route
+$(TILE)/4_cts.key: $(TILE)/3_place.odb FORCE
+	@$(KEY) $@ $(FLOW_SCRIPTS) $(TILE_FIGURES) flow/tile/cts.tcl $(TILE_SDC) $<
+
+$(TILE)/4_cts.odb: $(TILE)/4_cts.key
+	$(call run,$(TILE),4_cts,$(TILE_ENV) $(OPENROAD) flow/tile/cts.tcl)
+	@grep '^4_cts: setup' $(TILE)/logs/4_cts.log
+
+$(TILE)/5_grt.key: $(TILE)/4_cts.odb FORCE
+	@$(KEY) $@ $(FLOW_SCRIPTS) $(TILE_FIGURES) flow/tile/grt.tcl $(TILE_SDC) $<
+
+$(TILE)/5_grt.odb: $(TILE)/5_grt.key
+	$(call run,$(TILE),5_grt,$(TILE_ENV) $(OPENROAD) flow/tile/grt.tcl)
+	@cat $(TILE)/reports/5_grt.summary.txt
+
+$(TILE)/5_route.key: $(TILE)/5_grt.odb FORCE
+	@$(KEY) $@ $(FLOW_SCRIPTS) $(TILE_FIGURES) flow/tile/route.tcl $(TILE_SDC) $<
+
+$(TILE)/5_route.odb: $(TILE)/5_route.key
+	$(call run,$(TILE),5_route,$(TILE_ENV) $(OPENROAD) flow/tile/route.tcl)
+	@grep '^5_route: [0-9]* router' $(TILE)/logs/5_route.log
+
+# Final database, netlist, constraints and parasitics
+$(TILE)/6_final.key: $(TILE)/5_route.odb FORCE
+	@$(KEY) $@ $(FLOW_SCRIPTS) $(TILE_FIGURES) flow/tile/finish.tcl $(TILE_SDC) $<
+
+$(TILE)/6_final.odb: $(TILE)/6_final.key
+	$(call run,$(TILE),6_final,$(TILE_ENV) $(OPENROAD) flow/tile/finish.tcl)
+	@cat $(TILE)/reports/6_final.summary.txt
+
+$(TILE)/6_final.def $(TILE)/6_final.ss.spef $(TILE)/6_final.tt.spef $(TILE)/6_final.ff.spef: $(TILE)/6_final.odb
+
+$(TILE)/6_final.gds.key: $(TILE)/6_final.def FORCE
+	@$(KEY) $@ flow/tile/gds.sh $<
+
+$(TILE)/6_final.gds: $(TILE)/6_final.gds.key
+	$(call run,$(TILE),6_gds,$(TILE_ENV) bash flow/tile/gds.sh)
+
 # Views for the top, one corner a session
-$(TILE)/views/rast_tile.%.key: $(TILE)/3_place.odb FORCE
-	@mkdir -p $(@D)
-	@$(KEY) $@ $(FLOW_SCRIPTS) flow/tile/views.tcl $(TILE_SDC) $< -- "corner $*"
+# $(call tile_views,FOLDER,STAGE)
+define tile_views
+$(1)/rast_tile.%.key: $(TILE)/$(2).odb FORCE
+	@mkdir -p $$(@D)
+	@$$(KEY) $$@ $$(FLOW_SCRIPTS) flow/tile/views.tcl $$(TILE_SDC) $$< \
+	    $$(wildcard $(TILE)/$(2).$$*.spef) -- "corner $$*" "stage $(2)"
 
-$(TILE)/views/rast_tile.%.lib: $(TILE)/views/rast_tile.%.key
-	$(call run,$(TILE),views_$*,$(TILE_ENV) CORNERS=$* VIEW=liberty \
-	    $(OPENROAD) flow/tile/views.tcl)
+$(1)/rast_tile.%.lib: $(1)/rast_tile.%.key
+	$$(call run,$$(TILE),views_$(2)_$$*,$$(TILE_ENV) STAGE=$(2) VIEWS_DIR=$(1) \
+	    CORNERS=$$* VIEW=liberty $$(OPENROAD) flow/tile/views.tcl)
 
-$(TILE)/views/rast_tile.lef: $(TILE)/views/rast_tile.abstract.key
-	$(call run,$(TILE),views_lef,$(TILE_ENV) CORNERS=ss VIEW=lef \
-	    $(OPENROAD) flow/tile/views.tcl)
+$(1)/rast_tile.lef: $(1)/rast_tile.abstract.key
+	$$(call run,$$(TILE),views_$(2)_lef,$$(TILE_ENV) STAGE=$(2) VIEWS_DIR=$(1) \
+	    CORNERS=ss VIEW=lef $$(OPENROAD) flow/tile/views.tcl)
+endef
+
+$(eval $(call tile_views,$(TILE)/views_place,3_place))
+$(eval $(call tile_views,$(TILE)/views,6_final))
 
 # ============================================================================
 # Top
@@ -155,7 +215,8 @@ check-floorplan: $(TILE)/3_place.odb
 	    $(OPENROAD) flow/check/floorplan_check.tcl)
 	@grep -E "^(PASS|FAIL)|^floorplan check" $(TILE)/logs/check_floorplan.log
 
-# A copy of the placed tile with one pin moved to the south edge must fail
+# A copy of the placed tile with one pin moved to the south edge and one
+# chain link cut must fail both checks
 check-floorplan-negative: $(TILE)/3_place.odb
 	$(call run,$(TILE),check_negative_prepare,$(TILE_ENV) \
 	    $(OPENROAD) flow/check/move_pin.tcl)
@@ -166,7 +227,8 @@ check-floorplan-negative: $(TILE)/3_place.odb
 	    echo "floorplan check passed a tile with a pin on the south edge"; exit 1; \
 	fi
 	@grep -E '^FAIL  pin_sides .*bc_valid' $(TILE)/logs/check_negative.log
-	@echo "floorplan check rejected the moved pin"
+	@grep -E '^FAIL  scan_chain ' $(TILE)/logs/check_negative.log
+	@echo "floorplan check rejected the moved pin and the cut chain"
 
 lint:
 	$(call run,$(BUILD)/lint,rast_tile,LEVEL=rast_tile RTL_FILES="$(RTL_COMMON) $(RTL_TILE)" \
@@ -198,3 +260,11 @@ include model/model.mk
 
 ci:
 	bash flow/ci/ci.sh
+-include flow/check/check.mk
+
+# ============================================================================
+# Every level to GDS, sign-off and own checks (hours, outside CI)
+# ============================================================================
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) bash flow/ci/signoff.sh

@@ -10,8 +10,10 @@
 # Commit request, holding register and status into the core
 set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
-# Commit acknowledge and status into the fabric
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# Commit acknowledge and status into the fabric. The bound starts at the
+# core registers, because the one core-timed input that reaches the fabric,
+# scan_en, is static in functional operation and has a budget of its own.
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks fabric_clk]
 
 # Asynchronous crossings have no hold relation between the clocks
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
@@ -19,11 +21,11 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Asynchronous crossings have no hold relation between the clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
-# core_rst_n is asserted asynchronously at the clear pins of the reset
-# synchronizer and of its copies at the stream outputs, and released through
-# them, so its paths into those pins are bounded like a crossing
+# core_rst_n is asynchronous to core_clk and reaches only the first stages
+# of the two reset synchronizers, which take both of its edges, so its paths
+# into them are bounded like a crossing
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n] \
-    -to [get_pins -of_objects [get_cells -filter "ref_name =~ DFFASRHQN*"] -filter "name == RESETN"]
+    -to [get_pins -of_objects [get_cells {u_core_reset_sync.sync_stage1* u_stream_reset_sync.sync_stage1*}] -filter "name == D"]
 
-# The release of core_rst_n has no hold relation to core_clk
+# core_rst_n has no hold relation to core_clk
 set_false_path -hold -from [get_ports core_rst_n]

@@ -25,3 +25,8 @@ c02,2026-12-20,rast_tile,place,21.9,0.0,,,,4300.5,29476,CI run from a clean clon
 p03,2026-12-20,rast_top,place,1.8,0.0,,,,4536.4,33266,final RTL; scan_en held low; -2886.9 ps with scan_en free (scan-enable buffer chain)
 c03,2026-12-20,both,ci,,,,,,,,CI from a clean clone of f96d64c's parent: 12 steps passed
 c04,2026-12-20,both,ci,21.9,0.0,,,,,,CI from a clean clone of 522cc78: 12 steps passed in 23 min; mutant survivors unchanged
+p04,2026-12-21,rast_top,place,2.6,0.0,,,,4407.6,28687,p03 netlist; scan_en tree of 332 buffers with scan_en free; chains 8 and 9 stitched; 600 stream repeaters; lanes 9 um; placed tile views
+p04b,2026-12-21,rast_top,place,-4.1,-4.1,,,,4438.3,28966,RTL of 2038589 (reset synchronizers without clear); flow of p04; placed tile views
+t07,2026-12-20,rast_tile,cts,11.3,0.0,9.0,,,,32572,scan chain of 3743 flops (5816 um); BUFx12 tree 277/137 ps SS/FF; 2562 hold buffers; RTL 3728655
+t08,2026-12-21,rast_tile,route,5.5,0.0,10.0,0,4431,4621.2,32678,grt clean; detailed route stopped in iteration 3 on M3 shorts under the M2-M5 via stacks; RTL 3728655
+t09,2026-12-21,rast_tile,final,-7.8,-7.8,6.0,0,0,4622.8,32705,RTL 2038589; two-cut M2-M5 stacks; routed clean in 7 iterations (78 min); extracted scan_en slew 366 ps at SE pins fails scan_en to clock gate SE

@@ -45,7 +45,7 @@ reason = "scan flops are swapped in and stitched after placement"
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "asynchronous core reset, released through the two core reset synchronizers"
+reason = "asynchronous core reset, both edges synchronized by two flops without asynchronous clear, at the west and the east end"
 
 [[crossing]]
 scheme = "other"

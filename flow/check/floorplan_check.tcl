@@ -91,6 +91,78 @@ verdict scan_flops [expr {$flops > 0 && $plain == 0 && $unattached == 0}] \
     "$flops scan flops, $plain plain flops, $unattached with SE off scan_en or SI open"
 
 # ============================================================================
+# Scan chain
+# ============================================================================
+# The chain is traced from scan_in to scan_out, through buffers and
+# inverters, from each flop's QN to the next one's SI. Every scan flop must
+# be on it once, and no synchronizer flop may be.
+proc chain_next {net} {
+    set frontier [list $net]
+    set visited  [dict create]
+    set flops    {}
+    set port     ""
+    while {[llength $frontier] && [dict size $visited] < 4096} {
+        set net      [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {$net eq "NULL" || [dict exists $visited $net]} {
+            continue
+        }
+        dict set visited $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_out"} {
+                set port scan_out
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend flops $inst
+            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend frontier [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {[llength $flops] == 1 && $port eq ""} {
+        return [list flop [lindex $flops 0]]
+    }
+    if {[llength $flops] == 0 && $port ne ""} {
+        return [list port $port]
+    }
+    return [list none "[llength $flops] SI pins"]
+}
+
+set chain_flops 0
+set chain_end   ""
+set chain_seen  [dict create]
+set chain_bad   0
+set scan_in_term [$block findBTerm scan_in]
+if {$scan_in_term ne "NULL"} {
+    set net [$scan_in_term getNet]
+    while {1} {
+        lassign [chain_next $net] kind object
+        if {$kind ne "flop"} {
+            set chain_end $object
+            break
+        }
+        if {[dict exists $chain_seen $object]} {
+            set chain_end loop
+            break
+        }
+        dict set chain_seen $object 1
+        incr chain_flops
+        if {[string match *sync_stage* [$object getName]]} {
+            incr chain_bad
+        }
+        set net [[$object findITerm QN] getNet]
+    }
+}
+verdict scan_chain [expr {$chain_end eq "scan_out" && $chain_flops == $flops && $chain_bad == 0}] \
+    "$chain_flops of $flops scan flops from scan_in to [expr {$chain_end eq {} ? {nothing} : $chain_end}], $chain_bad synchronizer flops"
+
+# ============================================================================
 # Pins
 # ============================================================================
 # Every signal pin lies on the north edge on M5. Broadcast and configuration

@@ -30,12 +30,18 @@ set synth_area [cell_area $block]
 # ============================================================================
 # Each DFFHQNx* becomes the SDFHx* of the same drive and flavour. Both give
 # QN = !D while SE is low, so function is kept. SE joins scan_en now, and SI
-# is tied low at placement, until the chains are stitched.
+# is joined to the chain after global placement. Synchronizer flops stay
+# plain, since a chain must never pass through a synchronizer.
 set scan_en [[$block findBTerm scan_en] getNet]
 set swapped 0
+set kept    0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $name -> drive suffix]} {
+        continue
+    }
+    if {[string match *sync_stage* [$inst getName]]} {
+        incr kept
         continue
     }
     set scan_master [$db findMaster SDFH${drive}_$suffix]
@@ -53,7 +59,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 set scan_area [cell_area $block]
-puts "scan flops: $swapped swapped"
+puts "scan flops: $swapped swapped, $kept synchronizer flops kept"
 
 # ============================================================================
 # Outline

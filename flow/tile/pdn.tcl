@@ -59,8 +59,13 @@ set m6_straps  [expr {int(floor(($band_bottom - $core_lower - $m6_offset - $pair
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
     -pitch $m6_pitch -offset $m6_offset -number_of_straps $m6_straps
 
+# Each rail meets an M5 strap through a stack of two cuts, not a full row.
+# A full row puts an M3 pad as wide as the strap on every rail, which shuts
+# the M3 tracks under the straps that the global router still counts, and
+# detailed routing was left with 3000 M3 shorts. The current of one rail
+# crossing is a few microamperes, so two cuts cost no measurable drop.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 pdngen

@@ -15,7 +15,7 @@ if {[regexp {not found} $sdc_messages]} {
 }
 
 set block [ord::get_db_block]
-set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
 file mkdir $build/reports
 
 # ============================================================================
@@ -38,39 +38,19 @@ global_placement -timing_driven -routability_driven -density 0.60
 estimate_parasitics -placement
 
 # ============================================================================
-# Scan inputs
+# Scan chain
 # ============================================================================
-# Until the chains are stitched, the scan inputs are tied low. The flops of
-# each 6 um square share one tie cell at the square's centre, which keeps the
-# tie nets short without a tie cell for every flop.
-set tie_master [$db findMaster $kit_tie_lo]
-set dbu        [$block getDbUnitsPerMicron]
-set square     [expr {round(6.0 * $dbu)}]
-set ties       [dict create]
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set key [list [expr {$x / $square}] [expr {$y / $square}]]
-    if {![dict exists $ties $key]} {
-        set name scan_tie_[join $key _]
-        set tie  [odb::dbInst_create $block $tie_master $name]
-        set net  [odb::dbNet_create $block $name]
-        [$tie findITerm L] connect $net
-        $tie setLocation [expr {[lindex $key 0] * $square + $square / 2}] \
-            [expr {[lindex $key 1] * $square + $square / 2}]
-        $tie setPlacementStatus PLACED
-        dict set ties $key $net
-    }
-    [$inst findITerm SI] connect [dict get $ties $key]
-}
-puts "scan tie cells: [dict size $ties]"
+# The tile has one chain on core_clk, stitched by location from scan_in at
+# the west end of the pins to scan_out at the east end.
+source [file dirname [info script]]/../common/scan_chains.tcl
+scan_chain_stitch core core_clk * scan_in scan_out
+scan_chains_write $build/reports/scan_chains.txt
 estimate_parasitics -placement
 
 # ============================================================================
 # Repair
 # ============================================================================
+# Hold waits for the clock tree, where the shift links get their buffers
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 

@@ -4,7 +4,11 @@
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/../common/openroad.tcl
 
-read_db $build/3_place.odb
+# The hand-off views come from the final database and its parasitics, and
+# the quick views that CI builds come from the placed one.
+set stage $::env(STAGE)
+set views $::env(VIEWS_DIR)
+read_db $build/$stage.odb
 source [file dirname [info script]]/../common/settings.tcl
 
 set block [ord::get_db_block]
@@ -12,15 +16,16 @@ set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
-file mkdir $build/views
+file mkdir $views
 
 # ============================================================================
 # Abstract
 # ============================================================================
-# Before routing the tile has few wires of its own, so the abstract claims
-# M1 to M5 over the whole tile and M6 below the band. M5 stops at the core's
-# north edge to leave the pins open from above. The band's routing blockage
-# is the tile's own and is taken out, so the top sees the band free.
+# The abstract claims M1 to M4 over the whole tile and M6 below the band.
+# M5 stops at the core's north edge to leave the pins open from above, and
+# the routed tile's own M5 wires to its pins are written as they lie. The
+# band's routing blockage is the tile's own and is taken out, so the top
+# sees the band free.
 if {$::env(VIEW) eq "lef"} {
     set band_bottom [$die yMax]
     foreach obstruction [$block getObstructions] {
@@ -41,11 +46,11 @@ if {$::env(VIEW) eq "lef"} {
         odb::dbObstruction_create $block [$tech findLayer $layer] \
             [$die xMin] [$die yMin] [$die xMax] $top
     }
-    write_abstract_lef $build/views/rast_tile.lef
+    write_abstract_lef $views/rast_tile.lef
 
     # No M6 obstruction of the abstract may reach into the band
     set band_um [expr {$band_bottom / double($dbu)}]
-    set file    [open $build/views/rast_tile.lef]
+    set file    [open $views/rast_tile.lef]
     set layer   ""
     set inside  0
     set blocked 0
@@ -72,12 +77,21 @@ if {$::env(VIEW) eq "lef"} {
 # Timing model
 # ============================================================================
 # One corner is loaded in this session, and the constraints leave out the
-# driving cell, which write_timing_model would add to every arc.
+# driving cell, which write_timing_model would add to every arc. The routed
+# tile's model carries its clock insertion, which the top balances against.
 if {$::env(VIEW) eq "liberty"} {
     set corner [lindex $corners 0]
     set ::timing_model 1
-    read_sdc constraints/rast_tile.func.sdc
-    estimate_parasitics -placement
+    if {$stage eq "6_final"} {
+        set ::clock_tree_built 1
+        read_spef $build/6_final.$corner.spef
+        read_sdc constraints/rast_tile.func.sdc
+        set_propagated_clock [all_clocks]
+    } else {
+        read_sdc constraints/rast_tile.func.sdc
+        estimate_parasitics -placement
+    }
     write_timing_model -library_name rast_tile_$corner -cell_name rast_tile \
-        $build/views/rast_tile.$corner.lib
+        $views/rast_tile.$corner.lib
+    puts "views: $views/rast_tile.$corner.lib from $stage"
 }
