@@ -50,8 +50,8 @@ set_output_delay {*}$fabric -min 0    [get_ports ahb_* -filter "direction == out
 
 # Scan, a quarter of each chain's clock period
 # Chains 0 to 8 run on core_clk and chain 9 on fabric_clk. scan_en is timed
-# against core_clk alone, so its paths into the fabric chain and the fabric
-# clock gates fall under the crossing bound.
+# against core_clk alone. It is left free in this mode, so that the flow,
+# which reads this file, repairs hold on the shift links.
 set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 
@@ -65,6 +65,19 @@ set_output_delay {*}$core   -max 228 $core_scan_out
 set_output_delay {*}$core   -min 0   $core_scan_out
 set_output_delay {*}$fabric -max 625 [get_ports {scan_out[9]}]
 set_output_delay {*}$fabric -min 0   [get_ports {scan_out[9]}]
+
+# scan_en is held low throughout functional operation and changes only on
+# the way into and out of scan shift, whose clocks run at 10 ns. Its paths
+# to core registers get that time, 11 core periods, with hold at the launch.
+set_multicycle_path -setup -end 11 -from [get_ports scan_en] -to [get_clocks core_clk]
+
+# Hold of the same scan_en paths stays at the launch edge
+set_multicycle_path -hold -end 10 -from [get_ports scan_en] -to [get_clocks core_clk]
+
+# The same 10 ns, 4 fabric periods, for scan_en into the fabric chain and
+# clock gates. It is no crossing, since it is static in this mode, so the
+# crossing bound does not cover it.
+set_multicycle_path -setup -end 4 -from [get_ports scan_en] -to [get_clocks fabric_clk]
 
 # ============================================================================
 # Clock crossings

@@ -625,6 +625,13 @@ chain and one fabric chain, ten in all, as listed in Table 13. No chain
 mixes clocks, and synchronizer flip-flops stay out of the chains. In the RTL
 ``scan_out`` is driven 0, and the chains are stitched after placement.
 
+``scan_en`` must be held at 0 throughout functional operation. It may change
+only while both clocks run at the 10 ns shift period, and at least one shift
+period before the next rising edge of either clock. A path that starts at
+``scan_en`` is therefore exercised only at the shift period, and the ``func``
+constraints give it 10 ns (11 core periods, 4 fabric periods) as a multicycle
+path. The ``shift`` constraints time the same paths at 10 ns directly.
+
 .. table:: Table 13. Scan chains
 
    ==========  ===========  ====================================

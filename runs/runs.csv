@@ -30,3 +30,7 @@ p04b,2026-12-21,rast_top,place,-4.1,-4.1,,,,4438.3,28966,RTL of 2038589 (reset s
 t07,2026-12-20,rast_tile,cts,11.3,0.0,9.0,,,,32572,scan chain of 3743 flops (5816 um); BUFx12 tree 277/137 ps SS/FF; 2562 hold buffers; RTL 3728655
 t08,2026-12-21,rast_tile,route,5.5,0.0,10.0,0,4431,4621.2,32678,grt clean; detailed route stopped in iteration 3 on M3 shorts under the M2-M5 via stacks; RTL 3728655
 t09,2026-12-21,rast_tile,final,-7.8,-7.8,6.0,0,0,4622.8,32705,RTL 2038589; two-cut M2-M5 stacks; routed clean in 7 iterations (78 min); extracted scan_en slew 366 ps at SE pins fails scan_en to clock gate SE
+r01a,2026-12-21,rast_top,cts,-8.0,-17.2,-50.2,,,,,macros on one tree with the clock gates; SRAM and tile pins hung on the built tree; placed tile views (insertion 0)
+r01b,2026-12-21,rast_top,global route,,,,5799,,,,diagnostic route of r01a (5 rounds): overflow all at x 400 to 430 um where the stream outputs packed
+r01,2026-12-21,rast_top,global route,-51.3,-65.8,-23.4,8509,,,,stream outputs spread over the east region; overflow at x 400 to 440 um (trunk taps of tiles 3 and 7, band exits, stream outputs); stage stopped; placed tile views
+e03,2026-12-21,rast_top,early,,,,,,,37523,signoff --early on the r01 CTS database: lock placement constrained exceptions sdc pass; the scan_en multicycles are noted as needing the project's proof

@@ -221,24 +221,6 @@ source $kit_dir/openRoad/make_tracks.tcl
 source [file dirname [info script]]/../common/settings.tcl
 
 # ============================================================================
-# Tiles
-# ============================================================================
-# Tiles 0 to 3 form the north row, mirrored so that their pins face down.
-foreach inst $tiles {
-    regexp {(\d+)} [$inst getName] - index
-    set column [expr {$index % 4}]
-    set x [expr {$edge + $column * $column_pitch}]
-    if {$index < 4} {
-        set y $north_y
-        set orient MX
-    } else {
-        set y $edge
-        set orient R0
-    }
-    place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation $orient
-}
-
-# ============================================================================
 # Stamp queues
 # ============================================================================
 # Each column's two queues stand side by side under the tiles' stamp pins,
@@ -296,6 +278,33 @@ foreach inst $buffers {
     place_macro -macro_name [$inst getName] -location [list [um $x] [um $buffer_y]] -orientation $orient
 }
 
+# ============================================================================
+# SRAM lanes
+# ============================================================================
+# Over an SRAM only M6 runs east-west, so the spine's traffic past each SRAM
+# column crowds into the lanes above and below it. Rows are cut there, before
+# the tiles are placed, so that no cell takes the lanes' M2 and M4 tracks.
+set lane_halo_y [expr {$queue_y - $spine_bottom}]
+cut_rows -halo_width_x $sram_halo_x_um -halo_width_y [um $lane_halo_y]
+
+# ============================================================================
+# Tiles
+# ============================================================================
+# Tiles 0 to 3 form the north row, mirrored so that their pins face down.
+foreach inst $tiles {
+    regexp {(\d+)} [$inst getName] - index
+    set column [expr {$index % 4}]
+    set x [expr {$edge + $column * $column_pitch}]
+    if {$index < 4} {
+        set y $north_y
+        set orient MX
+    } else {
+        set y $edge
+        set orient R0
+    }
+    place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation $orient
+}
+
 foreach inst [concat $tiles $queues $buffers] {
     $inst setPlacementStatus FIRM
 }
@@ -312,11 +321,10 @@ foreach inst [concat $tiles $queues $buffers] {
 # Regions
 # ============================================================================
 # The placer would pull the triangle link's flops toward the buffer whose
-# occupancy they count, and the streams' reset register, which gates every
-# stamp_valid, toward its reset input. Regions at the spine's ends keep them
-# beside their ports.
+# occupancy they count, and the stream outputs toward their queues. Regions
+# at the spine's ends keep them beside their ports.
 foreach entry $spine_regions {
-    lassign $entry name pattern side length
+    lassign $entry name patterns side length
     set length [dbu $length]
     if {$side eq "west"} {
         set x_lo $edge
@@ -331,9 +339,12 @@ foreach entry $spine_regions {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr members
+        foreach member $patterns {
+            if {[string match $member [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
         }
     }
     puts [format "region %-14s %5d cells, x %.1f to %.1f um" $name $members [um $x_lo] [um $x_hi]]

@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
 # image.tcl
-# Picture of the placed top
+# Picture of the routed top
 # ----------------------------------------------------------------------------
-read_db $::env(BUILD_DIR)/3_place.odb
+read_db $::env(BUILD_DIR)/6_final.odb
 
-# The picture is drawn without a display. The supply grid would hide the
-# cells, so it is left out. At 0.2 um a pixel the cells still show.
+# The picture is drawn without a display. The supply grid and the fill would
+# hide the routing, so both are left out, and the width keeps the file small.
 set ::env(QT_QPA_PLATFORM) offscreen
 set options {}
-foreach control {Nets/Power Nets/Ground} {
+foreach control {Nets/Power Nets/Ground Instances/Physical/Fill\ cell} {
     lappend options -display_option [list $control false]
 }
-save_image -resolution 0.2 {*}$options $::env(BUILD_DIR)/rast_top.png
+save_image -width 1200 {*}$options $::env(IMAGE)

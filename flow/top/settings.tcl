@@ -17,15 +17,15 @@ set channel_target_um   10.0
 set channel_max_um      12.0
 
 # Keep-out around the SRAMs and the rows between them and the tile edges (um)
-# The lanes above and below the SRAMs carry the spine's east-west traffic past
-# each queue pair: about 600 wires at the middle columns (broadcast trunk,
-# triangle link, configuration and two stamp streams). Over a pair only M6
-# runs east-west, about 240 usable tracks once the grid's stacks are taken
-# out, so the two lanes need about 360 more, 6 um each at some 30 usable M2,
-# M4 and M6 tracks a micron.
+# Over a queue pair only M6 runs east-west, and the grid's stacks take 40% of
+# it, so about 240 tracks remain there. p03 placed about 970 nets across pair
+# 1 (triangle link, setup to buffer, broadcast trunk, configuration and the
+# streams of column 0). With those streams moved into the tiles' M6 band,
+# about 870 remain, and the lanes above and below the pair carry the other
+# 630 at some 40 usable M2, M4 and M6 tracks a micron.
 set sram_halo_x_um      1.08
 set sram_halo_y_um      0.54
-set pin_lane_um         6.0
+set pin_lane_um         9.0
 
 # Spine sizing from the top logic
 # Cell area grows by scan, repair and the clock tree before routing.
@@ -35,10 +35,12 @@ set spine_utilization   0.57
 # Triangle-buffer spread (um), at most one bump pitch between macros
 set buffer_pitch_max_um 40.0
 
-# Regions at the spine's ends: name, instance pattern, end, length (um)
+# Regions at the spine's ends: name, instance patterns, end, length (um)
+# The stream outputs sit at the east end, so that each stream runs east as
+# the 50 wires from its queue's read stage, which the band can carry.
 set spine_regions {
-    {link_input    u_link_input.*                         west 30}
-    {stream_reset  g_tile*.u_stream_output.reset_sync_n*  east 30}
+    {link_input    {u_link_input.*}                                west 30}
+    {stream_output {g_tile*.u_stream_output.* g_tile*.slot_return* u_stream_reset_sync.*} east 110}
 }
 
 # Pins, west groups from north to south, east in one group a stream
@@ -96,3 +98,34 @@ set ir_limit_pct        2.5
 set place_density       0.57
 set min_layer           M2
 set max_layer           M7
+
+# Stream repeaters, one a wire in each channel that the stream crosses
+set stream_repeater     BUFx4f_ASAP7_75t_R
+
+# Scan enable tree: sinks a leaf buffer, buffers a node
+set scan_en_leaf_size   32
+set scan_en_fanout      8
+set scan_en_leaf_buffer BUFx4f_ASAP7_75t_R
+set scan_en_node_buffer BUFx12f_ASAP7_75t_R
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# LVT buffers on M5 wires, which the platform's default estimate (51 ohm/um)
+# would take for much slower than they route
+set cts_root_buffer     BUFx12f_ASAP7_75t_L
+set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_wire_layer      M5
+
+# Repair margins after the tree (ps)
+set cts_setup_margin    10
+set cts_hold_margin     15
+
+# ============================================================================
+# Routing
+# ============================================================================
+# A quarter of every layer is held back from global routing for the detailed
+# router's pin access.
+set route_adjustment    0.25
+set route_iterations    64
+set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

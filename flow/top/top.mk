@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # top.mk
-# Top floorplan, power grid, placement and their reports
+# Top floorplan, power grid, placement, clock tree, routing and GDS
 # ----------------------------------------------------------------------------
 # Included by the Makefile, whose settings, key script and run macro it uses.
 # Every stage builds on the top netlist and the tile's views.
@@ -14,15 +14,19 @@ TOP_TILE        := $(TOP_VIEWS)/rast_tile.lef $(TOP_VIEWS)/rast_tile.ss.lib \
                    $(TOP_VIEWS)/rast_tile.ff.lib
 
 .PHONY: floorplan-top pdn-top place-top sources-top ir-top congestion-top \
-        image-top top
+        cts-top route-top finish-top gds-top image-top top
 
 floorplan-top:  $(TOP)/2_floorplan.odb
 pdn-top:        $(TOP)/2_pdn.odb
 place-top:      $(TOP)/3_place.odb
 ir-top:         $(TOP)/reports/3_place.ir.txt
 congestion-top: $(TOP)/reports/3_place.congestion.txt
-image-top:      $(TOP)/rast_top.png
-top: place-top ir-top congestion-top image-top
+cts-top:        $(TOP)/4_cts.odb
+route-top:      $(TOP)/5_route.odb
+finish-top:     $(TOP)/6_final.odb
+gds-top:        $(TOP)/6_final.gds
+image-top:      doc/images/rast_top_routed.png
+top: place-top ir-top cts-top route-top finish-top gds-top image-top
 
 # ============================================================================
 # Floorplan and grid
@@ -51,7 +55,7 @@ sources-top: $(TOP)/2_pdn.odb
 # Placement
 # ============================================================================
 $(TOP)/3_place.key: $(TOP)/2_pdn.odb FORCE
-	@$(KEY) $@ $(TOP_SCRIPTS) flow/top/place.tcl $(TOP_CONSTRAINTS) $<
+	@$(KEY) $@ $(TOP_SCRIPTS) flow/common/scan_chains.tcl flow/top/place.tcl $(TOP_CONSTRAINTS) $<
 
 $(TOP)/3_place.odb: $(TOP)/3_place.key
 	$(call run,$(TOP),3_place,$(TOP_ENV) $(OPENROAD) flow/top/place.tcl)
@@ -76,8 +80,64 @@ $(TOP)/reports/3_place.congestion.txt: $(TOP)/reports/3_place.congestion.key
 	$(call run,$(TOP),3_place_congestion,$(TOP_ENV) $(OPENROAD) flow/top/congestion.tcl)
 	@cat $@
 
-$(TOP)/rast_top.key: $(TOP)/3_place.odb FORCE
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+$(TOP)/4_cts.key: $(TOP)/3_place.odb $(TOP_TILE) FORCE
+	@$(KEY) $@ $(TOP_SCRIPTS) flow/top/cts.tcl $(TOP_CONSTRAINTS) $(filter-out FORCE,$^)
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.key
+	$(call run,$(TOP),4_cts,$(TOP_ENV) $(OPENROAD) flow/top/cts.tcl)
+	@cat $(TOP)/reports/4_cts.summary.txt
+
+$(TOP)/5_route.key: $(TOP)/4_cts.odb FORCE
+	@$(KEY) $@ $(TOP_SCRIPTS) flow/top/route.tcl $(TOP_CONSTRAINTS) $<
+
+$(TOP)/5_route.odb: $(TOP)/5_route.key
+	$(call run,$(TOP),5_route,$(TOP_ENV) $(OPENROAD) flow/top/route.tcl)
+	@cat $(TOP)/reports/5_route.summary.txt
+
+# ============================================================================
+# Final database, parasitics and GDS
+# ============================================================================
+$(TOP)/6_final.key: $(TOP)/5_route.odb FORCE
+	@$(KEY) $@ $(TOP_SCRIPTS) flow/top/finish.tcl $(TOP_CONSTRAINTS) $<
+
+$(TOP)/6_final.odb: $(TOP)/6_final.key
+	$(call run,$(TOP),6_final,$(TOP_ENV) $(OPENROAD) flow/top/finish.tcl)
+	@cat $(TOP)/reports/6_final.summary.txt
+
+# The fakeregfiles have no layout, so they stay empty cells. The tile's own
+# GDS is merged once its routed run has written one.
+KIT_DIR       := $(FLOW_HOME)/platforms/asap7
+TOP_TILE_GDS  := $(wildcard $(TILE)/6_final.gds)
+TOP_GDS_FILES := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
+TOP_LEF_FILES := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
+                 $(TOP_VIEWS)/rast_tile.lef
+
+$(TOP)/6_final.gds.key: $(TOP)/6_final.odb FORCE
+	@$(KEY) $@ $(TOP)/6_final.def $(TOP_GDS_FILES) $(TOP_VIEWS)/rast_tile.lef
+
+$(TOP)/6_final.gds: $(TOP)/6_final.gds.key
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(KIT_DIR)/KLayout/asap7.lyt --output $(TOP)/klayout.lyt \
+	    --lef-files $(TOP_LEF_FILES) --reference-dir $(TOP)
+	$(call run,$(TOP),6_gds,GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz \
+	    -rd design_name=rast_top -rd in_def=$(TOP)/6_final.def \
+	    -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= \
+	    -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+	@grep -E 'ERROR|WARNING|All LEF' $(TOP)/logs/6_gds.log || true
+
+# ============================================================================
+# Picture of the routed top
+# ============================================================================
+$(TOP)/image.key: $(TOP)/6_final.odb FORCE
 	@$(KEY) $@ flow/top/image.tcl $<
 
-$(TOP)/rast_top.png: $(TOP)/rast_top.key
-	$(call run,$(TOP),image,$(TOP_ENV) $(OPENROAD) flow/top/image.tcl)
+doc/images/rast_top_routed.png: $(TOP)/image.key
+	@mkdir -p $(@D)
+	$(call run,$(TOP),image,$(TOP_ENV) IMAGE=$@ $(OPENROAD) flow/top/image.tcl)
+	@ls -l $@

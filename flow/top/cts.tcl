@@ -1,0 +1,319 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Top clock trees and repair at SS and FF
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/../common/openroad.tcl
+source [file dirname [info script]]/settings.tcl
+
+read_db $build/3_place.odb
+source [file dirname [info script]]/../common/settings.tcl
+read_sdc constraints/rast_top.func.sdc
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+proc report_slack {label} {
+    puts [format "%-28s WNS %8.1f ps  TNS %10.1f ps  hold %8.1f ps" $label \
+        [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
+        [sta::worst_slack -min -corner ff]]
+}
+
+# ============================================================================
+# Macro clock pins
+# ============================================================================
+# The tree builder puts macros and clock gates on one macro tree, clustered
+# across the whole die, and the SRAMs, which have no insertion delay of their
+# own, came out clocked well ahead of the registers. The SRAM and tile clock
+# pins therefore leave core_clk here, the builder balances the registers
+# against the clock gates' subtrees alone, and the macros join the built
+# tree below.
+set srams {}
+set tiles {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in [list $queue_master $buffer_master]} {
+        lappend srams $inst
+    } elseif {$master eq $tile_master} {
+        lappend tiles $inst
+    }
+}
+set core_net [$block findNet core_clk]
+set macro_pins {}
+foreach inst $srams {
+    lappend macro_pins [$inst findITerm rclk] [$inst findITerm wclk]
+}
+foreach inst $tiles {
+    lappend macro_pins [$inst findITerm core_clk]
+}
+foreach iterm $macro_pins {
+    if {[$iterm getNet] ne $core_net} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on core_clk"
+    }
+    $iterm disconnect
+}
+puts "macro clock pins set aside: [llength $macro_pins]"
+
+# ============================================================================
+# Trees
+# ============================================================================
+# Each clock gets its own tree from its west pin, with clock wires estimated
+# on M5. The stream outputs' 40 clock gates sit together at the east end,
+# where the double spacing of their roots cost global routing its rounds.
+set_wire_rc -clock -layer $cts_wire_layer
+clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -apply_ndr none
+
+# ============================================================================
+# Arrivals
+# ============================================================================
+# Latest rising arrival at a pin in each corner (ps)
+proc rise_arrivals {pin} {
+    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+    set found [dict create]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} continue
+        set time [expr {[$path arrival] * 1e12}]
+        if {![dict exists $found $corner] || $time > [dict get $found $corner]} {
+            dict set found $corner $time
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# Insertion delay of the tile's own tree from its Liberty view (ps). A view
+# written before the tile had a tree gives a minimum of 0, and its arcs are
+# then timed at an ideal clock, so its insertion counts as 0.
+proc tile_insertion {corner} {
+    set file [open $::env(TILE_VIEWS)/rast_tile.$corner.lib]
+    set text [read $file]
+    close $file
+    set start [string first {pin("core_clk")} $text]
+    set end   [string first {pin(} $text [expr {$start + 1}]]
+    set block [string range $text $start $end]
+    if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $block -> early] ||
+        ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $block -> late]} {
+        error "no clock tree path for core_clk in the $corner view"
+    }
+    return [expr {$early == 0 ? 0.0 : $late}]
+}
+
+# ============================================================================
+# Macros on the core tree
+# ============================================================================
+# Each SRAM and each tile takes a buffer beside its clock pins, driven from
+# the core tree buffer whose arrival at SS best meets the macro's target: the
+# registers' mean for an SRAM, and for a tile that mean less its own tree's
+# insertion delay, so that its registers are clocked with the top's. A
+# buffer's own delay and about 0.15 ps a micron of wire are allowed for, and
+# each choice is made once more with the error of the first taken off.
+proc tree_root {net} {
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack -max -corner ss
+
+set register_times {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clocks [get_property [sta::find_pin [$inst getName]/CLK] clocks]
+    if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne "core_clk"} continue
+    set arrival [rise_arrivals [$inst getName]/CLK]
+    if {[dict exists $arrival ss]} {
+        lappend register_times [dict get $arrival ss]
+    }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set insertion [tile_insertion ss]
+
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    if {[tree_root [[$inst findITerm Y] getNet]] ne "core_clk"} continue
+    set arrival [rise_arrivals [$inst getName]/Y]
+    if {![dict exists $arrival ss]} continue
+    lassign [[$inst findITerm Y] getAvgXY] - x y
+    lappend taps [list $inst [dict get $arrival ss] $x $y]
+}
+
+# The tap whose arrival is nearest the wanted one, a wire length weighed in
+proc nearest_tap {wanted x y} {
+    global taps
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best ""
+    set best_cost 0
+    foreach tap $taps {
+        lassign $tap inst arrival tap_x tap_y
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        set cost [expr {abs($arrival + 30.0 + 0.15 * $distance - $wanted)}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+set hung {}
+foreach inst [concat $srams $tiles] {
+    if {$inst in $tiles} {
+        set pins [list [$inst findITerm core_clk]]
+        set target [expr {$register_mean - $insertion}]
+    } else {
+        set pins [list [$inst findITerm rclk] [$inst findITerm wclk]]
+        set target $register_mean
+    }
+    lassign [[lindex $pins 0] getAvgXY] - x y
+    set tap [nearest_tap $target $x $y]
+    set name macro_clock_[llength $hung]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach pin $pins {
+        $pin connect $net
+    }
+    lappend hung [list $inst [lindex $pins 0] $buffer $tap $target]
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack -max -corner ss
+
+set macro_report {}
+foreach entry $hung {
+    lassign $entry inst pin buffer tap target
+    set pin_name [$inst getName]/[[$pin getMTerm] getName]
+    set error [expr {[dict get [rise_arrivals $pin_name] ss] - $target}]
+    lassign [$pin getAvgXY] - x y
+    set second [nearest_tap [expr {$target - $error}] $x $y]
+    if {$second ne $tap} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$second findITerm Y] getNet]
+    }
+    lappend macro_report [list [$inst getName] [$second getName] $target $error]
+}
+estimate_parasitics -placement
+puts [format "macros: register mean %.1f ps, tile insertion %.1f ps at SS" $register_mean $insertion]
+
+# ============================================================================
+# Repair
+# ============================================================================
+# Port budgets count from the built tree's mean register arrival, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/rast_top.func.sdc
+estimate_parasitics -placement
+report_slack "clock tree"
+
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_passes 10
+report_slack "setup repair"
+
+# Hold repair stops at its buffer limit (a fifth of the cells). The shift
+# links between gated and free registers take most of them, and whatever is
+# left is repaired again on global-route parasitics.
+if {[catch {repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin} message]} {
+    puts "hold repair stopped: $message"
+}
+report_slack "hold repair"
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_slack "detailed placement"
+
+# ============================================================================
+# Clock reports
+# ============================================================================
+proc summary {values} {
+    set sorted [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
+    return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+set groups [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+        set clocks [get_property [sta::find_pin [$inst getName]/CLK] clocks]
+        if {[llength $clocks] != 1} continue
+        dict lappend groups "[get_full_name [lindex $clocks 0]] registers" [$inst getName]/CLK
+    } elseif {$master eq $tile_master} {
+        dict lappend groups "core_clk tile pins" [$inst getName]/core_clk
+    } elseif {$inst in $srams} {
+        dict lappend groups "core_clk SRAM pins" [$inst getName]/rclk
+    }
+}
+
+set report $build/reports/4_cts.clock.txt
+set file [open $report w]
+puts $file [format "%-22s %-4s %6s %9s %9s %9s %9s" group corner pins "min ps" "mean ps" "max ps" "skew ps"]
+foreach corner $corners {
+    set insertion [tile_insertion $corner]
+    foreach group [lsort [dict keys $groups]] {
+        set times {}
+        foreach pin [dict get $groups $group] {
+            set arrival [rise_arrivals $pin]
+            if {[dict exists $arrival $corner]} {
+                lappend times [dict get $arrival $corner]
+            }
+        }
+        if {![llength $times]} continue
+        lassign [summary $times] low mean high
+        puts $file [format "%-22s %-4s %6d %9.1f %9.1f %9.1f %9.1f" $group $corner \
+            [llength $times] $low $mean $high [expr {$high - $low}]]
+        if {$group eq "core_clk tile pins"} {
+            puts $file [format "%-22s %-4s %6d %9.1f %9.1f %9.1f %9.1f" "core_clk tile registers" \
+                $corner [llength $times] [expr {$low + $insertion}] [expr {$mean + $insertion}] \
+                [expr {$high + $insertion}] [expr {$high - $low}]]
+        }
+    }
+    puts $file [format "%-22s %-4s %9.1f ps" "tile insertion (view)" $corner $insertion]
+}
+puts $file ""
+puts $file "Macro clock buffers: tap, target and the first choice's error at SS"
+foreach entry $macro_report {
+    puts $file [format "  %-48s %-36s %8.1f ps %8.1f ps" {*}$entry]
+}
+puts $file ""
+close $file
+tee -file $report -append -quiet {report_clock_latency -include_internal_latency}
+tee -file $report -append -quiet {report_clock_skew -include_internal_latency}
+
+set summary_file $build/reports/4_cts.summary.txt
+set file [open $summary_file w]
+puts $file [format "worst setup slack at SS    %8.1f ps" [sta::worst_slack -max -corner ss]]
+puts $file [format "total negative slack       %8.1f ps" [sta::total_negative_slack -max -corner ss]]
+puts $file [format "worst hold slack at FF     %8.1f ps" [sta::worst_slack -min -corner ff]]
+puts $file [format "worst hold slack at SS     %8.1f ps" [sta::worst_slack -min -corner ss]]
+close $file
+
+report_checks -path_delay max -corner ss -group_path_count 10 \
+    -format full_clock_expanded -fields {fanout capacitance slew} > $build/reports/4_cts.timing.txt
+report_checks -path_delay min -corner ff -group_path_count 10 \
+    -format full_clock_expanded -fields {fanout capacitance slew} >> $build/reports/4_cts.timing.txt
+
+write_db $build/4_cts.odb
