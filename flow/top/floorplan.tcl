@@ -339,6 +339,7 @@ foreach entry $spine_regions {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
         foreach member $patterns {
             if {[string match $member [$inst getName]]} {
                 $group addInst $inst

@@ -143,6 +143,92 @@ foreach stream {0 1 2 4 5 6} {
     lappend untouched {*}$east $west
 }
 
+# Region members are matched by name, and synthesis leaves combinational
+# cells unnamed. The placer keeps every non-member out of a region, so the
+# stream outputs' multiplexers packed against the east region's west edge,
+# over the trunk taps of tiles 3 and 7, and global routing overflowed there.
+# A combinational cell therefore joins a region when all of its loads are
+# members or ports of that region. The drivers of the streams' runs east
+# are left out, so that they stay beside their queues.
+set region_ports [dict create]
+foreach entry $spine_regions {
+    dict set region_ports [lindex $entry 0] [lindex $entry 4]
+}
+
+proc region_of_loads {inst} {
+    global region_ports
+    set region ""
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            set group [[$load getInst] getGroup]
+            if {$group eq "NULL"} {
+                return ""
+            }
+            set name [$group getName]
+            if {$region ne "" && $name ne $region} {
+                return ""
+            }
+            set region $name
+            incr loads
+        }
+        foreach port [$net getBTerms] {
+            set match ""
+            dict for {name patterns} $region_ports {
+                foreach pattern $patterns {
+                    if {[string match $pattern [$port getName]]} {
+                        set match $name
+                    }
+                }
+            }
+            if {$match eq "" || ($region ne "" && $match ne $region)} {
+                return ""
+            }
+            set region $match
+            incr loads
+        }
+    }
+    return [expr {$loads ? $region : ""}]
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[regexp $sequential_masters [$master getName]]} continue
+    if {[$inst getGroup] ne "NULL"} continue
+    set output [lindex [lmap iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        $iterm getNet
+    }] 0]
+    if {$output in $untouched} continue
+    lappend candidates $inst
+}
+set joined [dict create]
+set added 1
+while {$added} {
+    set added 0
+    set remaining {}
+    foreach inst $candidates {
+        set region [region_of_loads $inst]
+        if {$region eq ""} {
+            lappend remaining $inst
+            continue
+        }
+        [$block findGroup $region] addInst $inst
+        dict incr joined $region
+        incr added
+    }
+    set candidates $remaining
+}
+dict for {region count} $joined {
+    puts [format "region %-14s %5d combinational cells joined by their loads" $region $count]
+}
+
 foreach net $untouched {
     $net setDoNotTouch 1
 }

@@ -35,13 +35,20 @@ set spine_utilization   0.57
 # Triangle-buffer spread (um), at most one bump pitch between macros
 set buffer_pitch_max_um 40.0
 
-# Regions at the spine's ends: name, instance patterns, end, length (um)
+# Regions at the spine's ends: name, instance patterns, end, length (um),
+# ports whose buffers join the region
 # The stream outputs sit at the east end, so that each stream runs east as
-# the 50 wires from its queue's read stage, which the band can carry.
+# the 50 wires from its queue's read stage, which the band can carry. The
+# output registers (stamp_*) and queue pair 3, which stands inside that
+# region, are members too.
 set spine_regions {
-    {link_input    {u_link_input.*}                                west 30}
-    {stream_output {g_tile*.u_stream_output.* g_tile*.slot_return* u_stream_reset_sync.*} east 110}
+    {link_input    {u_link_input.*}                                west 30  {tri_*}}
+    {stream_output {g_tile*.u_stream_output.* g_tile*.slot_return* u_stream_reset_sync.*
+                    stamp_* g_tile??[37]??.u_stamp_queue.*}        east 110 {stamp_*}}
 }
+
+# Masters that keep state, never pulled into a region by their loads
+set sequential_masters  {^(DFF|SDF|ICG|DHL|DLL|ASYNC)}
 
 # Pins, west groups from north to south, east in one group a stream
 set pin_layers          {M4 M6}
