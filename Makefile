@@ -56,7 +56,7 @@ define run
 	tail -n 1 $(1)/logs/$(2).log
 endef
 
-.PHONY: latency all tile synth-tile floorplan-tile pdn-tile place-tile views-tile \
+.PHONY: latency all tile synth-tile floorplan-tile pdn-tile place-tile views-tile image-tile \
         cts-tile grt-tile route-tile final-tile gds-tile handoff-tile \
         synth-top synth lint check-floorplan check-floorplan-negative ci FORCE
 
@@ -178,6 +178,15 @@ $(1)/rast_tile.lef: $(1)/rast_tile.abstract.key
 	$$(call run,$$(TILE),views_$(2)_lef,$$(TILE_ENV) STAGE=$(2) VIEWS_DIR=$(1) \
 	    CORNERS=ss VIEW=lef $$(OPENROAD) flow/tile/views.tcl)
 endef
+
+# Picture of the routed tile, committed with the records
+image-tile: doc/images/rast_tile_routed.png
+
+$(TILE)/image.key: $(TILE)/6_final.odb FORCE
+	@$(KEY) $@ flow/tile/image.tcl $<
+
+doc/images/rast_tile_routed.png: $(TILE)/image.key
+	$(call run,$(TILE),image,$(TILE_ENV) IMAGE=$@ $(OPENROAD) flow/tile/image.tcl)
 
 $(eval $(call tile_views,$(TILE)/views_place,3_place))
 $(eval $(call tile_views,$(TILE)/views,6_final))

@@ -116,3 +116,30 @@ the testbench run or flow run that covers it. All eighteen findings were fixed.
           of the front end and of pixel dispatch, which then            from the first in synthesis. A reset lasts    the sync_stage flip-flops
           could not tell whether a transfer took place.                 at least 3 core_clk cycles.
    =====  ==================================================  ========  ============================================  ==================================
+
+3 Figures of the covering runs
+==============================
+
+Table 2 gives the figure that each run named as the cover of a serious
+finding, or of DR-14 and DR-15, has measured so far. Runs are listed in the
+run table of the repository. A cover that has not run yet is marked so.
+
+.. table:: Table 2. Figures of the covering runs
+
+   =====  ==========================================  ==========================================  =========
+   ID     Run                                         Figure                                      Bar met
+   =====  ==========================================  ==========================================  =========
+   DR-2   routed tile t09, extracted, SS              worst setup slack into view adjust +21.2    yes
+                                                      ps, into the walker +30.3 ps
+   DR-9   workload run, latency test                  1000 and 500 triangles per 1000 cycles      yes
+                                                      (worst bin order), credit loop 10 cycles
+   DR-10  top global route r02 (routed tile views)    no overflow (8,509 in r01 before the        yes
+                                                      stream-output region took its logic)
+   DR-11  sign-off ir check of the tile t09           2.563 mV, 0.37% against 0.5%                yes
+   DR-11  sign-off ir check of the top                not run, the top is not routed              open
+   DR-14  utilization script on the routed tile t09   49.8% against 54%, growth from the scan     no
+                                                      netlist to routing 7.1% against 16%
+   DR-15  top floorplan p04                           twelve SRAMs at R0 or MY, pins facing       yes
+                                                      their logic; sign-off grid and macro
+                                                      checks not run
+   =====  ==========================================  ==========================================  =========

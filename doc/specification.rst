@@ -1085,8 +1085,9 @@ RTL freeze.
 ---------------------
 
 Table 27 gives the figures measured so far, with the run that made each one.
-Runs are listed in the run table of the repository. Slack is taken at SS with
-ideal clocks, 5% derates and the 27 ps setup uncertainty.
+Runs are listed in the run table of the repository. Placed slack is taken at
+SS with ideal clocks, 5% derates and the 27 ps setup uncertainty, and routed
+slack with the built clock tree and extracted parasitics.
 
 .. table:: Table 27. Measured figures
 
@@ -1106,11 +1107,15 @@ ideal clocks, 5% derates and the 27 ps setup uncertainty.
                                                       two per synchronizer, the two core reset
                                                       synchronizers not merged
    ``RF_ENTRIES``                4                    s01, nearest 28,000 cells (27,826)
-   tile cells, synthesized       29,900               s03, delay-oriented mapping
-   top cells, synthesized        25,656               s03, tile and SRAMs as black boxes
-   tile outline                  124.092 x 78.840 um  t06, 46.0% placed utilization
-   tile placed worst slack       +21.9 ps             t06
-   top placed worst slack        -43.6 ps             p02
+   tile cells, synthesized       29,792               t09, delay-oriented mapping
+   top cells, synthesized        25,555               synthesis of the frozen RTL, tile and SRAMs
+                                                      as black boxes
+   tile outline                  123.984 x 78.300 um  t10, 49.9% routed utilization
+   tile routed worst slack       +11.6 ps, hold       t10, extracted, setup at SS and hold at FF
+                                 +3.4 ps
+   top placed worst slack        -4.1 ps              p04b, placed tile views (estimate)
+   top die                       531.360 x 214.380    r02, as floorplanned over the routed tile
+                                 um                   views
    ============================  ===================  ==========================================
 
 Four entries hold the throughput of both cases in every bin order of the
@@ -1118,3 +1123,14 @@ workload run. They are kept although the credit loop of 10 cycles would let
 three entries hold throughput. The first synthesis put four entries nearest the
 28,000-cell plan, and the spare cycles are the reserve for repeater stages on
 the broadcast.
+
+12.5 RTL freeze
+---------------
+
+The RTL is frozen at the state that the tile run t10 and the top runs p04b
+and r01 were built from. Its last changes came from the second review of the
+plan (DR-17, DR-18). The benches cover 100% of its lines and branches at both
+levels, and coverage is run on every landing from here on. A later change to
+the RTL needs a reason from a report, a review or a failing test. The routed
+tile outline is 123.984 x 78.300 um. The die is 531.360 x 214.380 um as
+floorplanned over the routed tile views, and its routed outline will be stated once the top is routed.

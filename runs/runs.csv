@@ -34,3 +34,11 @@ r01a,2026-12-21,rast_top,cts,-8.0,-17.2,-50.2,,,,,macros on one tree with the cl
 r01b,2026-12-21,rast_top,global route,,,,5799,,,,diagnostic route of r01a (5 rounds): overflow all at x 400 to 430 um where the stream outputs packed
 r01,2026-12-21,rast_top,global route,-51.3,-65.8,-23.4,8509,,,,stream outputs spread over the east region; overflow at x 400 to 440 um (trunk taps of tiles 3 and 7, band exits, stream outputs); stage stopped; placed tile views
 e03,2026-12-21,rast_top,early,,,,,,,37523,signoff --early on the r01 CTS database: lock placement constrained exceptions sdc pass; the scan_en multicycles are noted as needing the project's proof
+t10,2026-12-21,rast_tile,final,11.6,0.0,3.4,0,0,4629.2,32745,RTL 2038589; t09 rebuilt from the tree with slew/load margins 25/20% and 15 ps setup margin at global route; 9 enable buffers; route 58 min
+c05,2026-12-21,both,ci,,,,,,,,CI from clean clones of 01eccd7 and a37c904: 12 steps passed each, three lanes side by side, 15 to 17 min
+f01,2026-12-21,both,rtl freeze,,,,,,,,RTL of 2038589 frozen; coverage 100% lines and branches at both levels; tile routed 123.984 x 78.300 um; die 531.360 x 214.380 um floorplanned (r02)
+r02a,2026-12-21,rast_top,global route,-65.5,-2325.3,,17977,,4532.4,29398,diagnostic route of the placed top (2 rounds); combinational cells join the stream-output region by their loads; queue pair 3 logic in the region; output registers outside; run-east inverters pulled east; routed tile views
+r02b,2026-12-21,rast_top,global route,-6.6,-6.6,,504,,4401.6,28707,diagnostic route of the placed top (2 rounds); output registers and queue pair 3 logic in the region; routed tile views
+r02c,2026-12-21,rast_top,global route,-5.2,-5.2,,524,,4401.6,28707,as r02b with band stream wires 1 um clear of the band edges; overflow moved to tile 5; dropped
+r02,2026-12-21,rast_top,global route,1.0,0.0,-30.7,0,,,,route-top global route (20 rounds) clean; WNS and hold after CTS; 7601 hold buffers (RSZ-0060); -586.1 ps at global-route parasitics unexamined; stage stopped before detailed route; routed tile views
+o01,2026-12-21,rast_tile,signoff,11.6,0.0,3.4,0,0,4629.3,32745,SIGNOFF PASS on t10 (26 checks); IR 0.366%; 6.31 mW; figures recorded in runs/signoff.csv

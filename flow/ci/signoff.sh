@@ -43,7 +43,7 @@ verdict() {
 # ============================================================================
 # Tile
 # ============================================================================
-step tile_flow       make --no-print-directory handoff-tile THREADS="$threads"
+step tile_flow       make --no-print-directory handoff-tile image-tile THREADS="$threads"
 step tile_signoff    verdict signoff/rast_tile.toml build/signoff/rast_tile
 
 # ============================================================================

@@ -16,71 +16,97 @@ macros.
 The picture shows the placed top of run p03 (tiles as abstracts, their M6
 band in red, the twelve SRAMs in the spine).
 
+**Not signed off as a whole.** The tile `rast_tile` is routed to GDS and
+signed off (`SIGNOFF PASS`, run o01). The top is placed over the routed tile
+views with its clock trees and routes globally with no overflow, but it has
+no detailed route, GDS or sign-off run yet.
+
 ## Targets and results
 
-The figures below come from commit `f96d64c` (CI runs c02 and c03 from
-clean clones, and the top placement p03). Runs are listed in
-`runs/runs.csv`.
+The figures below come from commit `a37c904` (RTL of `2038589`, frozen): the
+routed tile t10, the tile sign-off run o01 on it, the top runs p04 and r02
+(whose flow lands with this README), and CI run c05 from clean clones. Runs are listed in `runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 909 ps | tile placed: +21.9 ps worst setup slack; top placed: +1.8 ps with `scan_en` low, -2886.9 ps with `scan_en` free | c02, p03 |
-| Throughput, two views | 1000 triangles per 1000 cycles | 1000 | bench `workload` |
-| Throughput, four views | 500 triangles per 1000 cycles | 500 | bench `workload` |
+| Core clock, tile, extracted | 909 ps, slack at least 0 | +11.6 ps setup at SS, +3.4 ps hold at FF | t10, o01 |
+| Core clock, top | 909 ps | +1.0 ps setup at SS and -30.7 ps hold at FF after the clock tree; -586.1 ps setup on global-route wires | r02 |
+| Top global route | no overflow | 0 (8,509 in r01 before the stream-output region was fixed) | r02 |
+| Throughput, two views | 1000 triangles per 1000 cycles | 1000 (worst of random, bin-row and bin-column order) | bench `workload` |
+| Throughput, four views | 500 triangles per 1000 cycles | 500 (worst of the three orders) | bench `workload` |
 | Latency to first queued stamp | at most 24 cycles | 19 | `make latency` |
-| Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 (worst of eight triangles) | `make latency` |
-| Tile cells (synthesized) | 28,000 planned, 56,000 ceiling | 29,900 | c02 |
-| Top cells (synthesized) | 14,000 planned, 28,000 ceiling | 25,060 | c02 |
-| `RF_ENTRIES` | 3 to 5, nearest 28,000 tile cells | 4 (27,826 cells in the first synthesis) | s01 |
-| SLVT share | at most 32% at each level | tile 17.7% placed, top 20.3% synthesized | c02 |
-| Tile utilization | 54% after routing | 46.0% placed (routing not yet run) | c02 |
-| Hold at FF, IR drop, DRC, LVS, routed timing | limits in `signoff/*.limits.toml` | not yet run | |
+| Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 | `make latency` |
+| Tile cells | 28,000 planned | 29,792 synthesized, 32,745 routed | t09, t10 |
+| Top cells (synthesized) | 14,000 planned, 28,000 in the limits | 25,555 | synthesis of 2038589 |
+| `RF_ENTRIES` | 3 to 5 | 4 | s01 |
+| SLVT share | at most 32% at each level | tile 13.1% routed, top 23.9% synthesized | t10, synthesis of 2038589 |
+| Tile utilization | 54% after routing | 49.9% | t10 |
+| Tile IR drop | 0.5% | 0.37% on VSS, 0.34% on VDD, at 6.31 mW | o01 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | c05 |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 19 of 20 | c05 |
 
-Setup slack is measured with ideal clocks, 5% derates and the 27 ps
-uncertainty. Figures that rest on the SRAMs' typical-only Liberty views are
-estimates.
+Figures that rest on the SRAMs' typical-only Liberty views, and every top
+figure over the placed tile views, are estimates.
 
 ## Status
 
 Closed:
-- Reference model with its self-test, generated test cases, full RTL of both
-  levels, and the self-checking testbench. `signoff --only
-  lock,design,bench,mutants` passes at the top.
-- Synthesis of both levels, constraints by level and mode, and the tile's
-  floorplan, power grid and placement with scan flops and clock gates in.
-- Top floorplan with the tiles in two rows, the SRAMs in the spine, pins by
-  edge and the M8/M9 mesh, placed.
+- The tile passes the whole sign-off run (o01): bench, coverage, mutants,
+  gate-level simulation, equivalence, crossings, timing in both modes at SS
+  and FF with extracted parasitics, electrical, clocks, IR drop, DRC and LVS.
+- Reference model, generated cases, full RTL of both levels and the
+  self-checking testbench (eleven runs). RTL freeze is declared at the RTL
+  of `2038589`; the routed tile outline is 123.984 x 78.300 um, and the top
+  die is 531.360 x 214.380 um as floorplanned over the routed tile views.
+- Second review of the plan: two-view bin ownership is (bx + by) mod 4
+  (DR-17), and the core reset is synchronized on both edges so that the
+  ports change only on a clock edge (DR-18).
+- Tile: scan chain by location, clock tree from the spine-edge pin with a
+  subtree for each clock gate, routing with no router violation, extraction,
+  GDS, and the hand-off views (LEF with the M6 band open, Liberty at SS, TT
+  and FF, one corner a session).
+- Top: scan-enable distribution tree, chains 8 and 9, clock trees with the
+  SRAM and tile clock pins hung on the register tree.
+- Own checks, each seen to fail on a bad input: floorplan and chain check,
+  four-state simulation, scan shift simulation, flat timing, floorplan
+  figures and the register-file port report.
 
-Open (each miss with its figure also stands in `signoff/pending`):
-- Scan chains are not stitched, and no clock tree, routing, GDS, hand-off
-  views or full sign-off run exists yet. No level is signed off.
-- The tile's IR-drop share (0.5%) is estimated at 5.2 mV in the M6 band
-  against 3.5 mV allowed, from an OpenROAD grid analysis at 20% activity.
-- The mutant checks pass at both levels, but four mutants survive at each
-  (listed in the notes of the check); each needs a better test.
-- The top's placed worst setup slack is +1.8 ps with `scan_en` held low, but
-  -2886.9 ps with `scan_en` free, as the sign-off `func` mode leaves it: slew
-  repair buffers the scan enable as a chain of about 60 buffers along the
-  spine (runs/p03.rst). The enable needs a built distribution tree.
-- Synthesis merges the top's reset synchronizer output with the eight
-  stream outputs' local reset copies into one flip-flop. That flop then feeds
-  the STATUS core-in-reset synchronizer, the one crossing that
-  `signoff --only crossings` still finds unlisted on the placed top.
+Open (each sign-off miss with its figure stands in `signoff/pending`):
+- The top routes globally with no overflow, but reads -586.1 ps of setup
+  and -179.7 ps of hold on the global-route wires, not yet examined. Hold
+  repair after the tree stops at its buffer limit (-30.7 ps at FF). No
+  detailed route, GDS, flat timing over routed databases or top sign-off
+  exists yet.
+- Tile hold at FF is +3.4 ps, less than the 4 to 6 ps that flat timing has
+  been seen to lose at a top.
+- The routed tile is at 49.9% utilization against 54%: cells grew 7.1% from
+  the scan netlist to routing, where the outline assumed 16%.
+- One mutant of the tile's draw (98, the walker's block token) can only be
+  reached with broadcasts that setup never sends; it needs a tile-level
+  bench.
+- An ECO stage on the routed tile is not yet working (its incremental
+  detailed route was stopped, runs/t10.rst).
 
 ## Use
 
-The test command is `make ci` (run by `.ci/run`). It runs the model
-self-test, the check that the committed cases equal the generator's output,
-`signoff run --only lock,design,bench,mutants` at both levels, the latency
-test, the tile flow through placement with the floorplan check and its
-negative test, and `signoff run --early` at both levels.
+The test command is `make ci` (run by `.ci/run`). It runs in three lanes:
+the model self-test, the check that the committed cases equal the
+generator's output, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the latency test, and the tile flow through placement with
+the floorplan and chain check and its negative test, quick tile views, top
+synthesis and `signoff run --early` at both levels.
 
-Other targets: `make place-tile`, `make views-tile`, `make synth-top`,
-`make place-top`, `make latency`, `make model-test`, `make cases`.
+`make signoff` rebuilds every level to GDS, runs the sign-off command at
+each level and the own checks, and builds the hand-off views. It takes
+hours and runs outside CI. Other targets: `make handoff-tile`, `make top`,
+`make xcheck`, `make scan-sim-tile`, `make scan-sim-top`, `make flat-timing`,
+`make figures-tile`, `make figures-top`, `make rf-ports`,
+`make check-negative`, `make latency`, `make model-test`, `make cases`.
 
 Tools needed: `signoff` (the project's sign-off command), Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and
-Python 3, with the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+`read_slang`, OpenROAD with OpenSTA, Verilator, Icarus Verilog, KLayout, GNU
+make and Python 3, with the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
 
@@ -90,8 +116,8 @@ Python 3, with the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `rtl/` | SystemVerilog of the tile, the top and shared wrappers |
 | `tb/` | top-level testbench and the SRAM and clock-gate models |
 | `model/` | bit-exact reference model, its self-test and the case generator |
-| `tests/` | generated cases and the latency test |
+| `tests/` | generated cases, the latency test, the four-state and scan benches |
 | `constraints/` | SDC of both levels in `func` and `shift` mode |
-| `flow/` | Yosys and OpenROAD scripts by stage, and the checks |
-| `designs/`, `signoff/` | sign-off descriptions and configurations |
+| `flow/` | Yosys and OpenROAD scripts by stage, the own checks, CI |
+| `designs/`, `signoff/` | sign-off descriptions, configurations, pending list |
 | `runs/` | table of runs and records of the runs that decided something |
