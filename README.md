@@ -23,9 +23,9 @@ no detailed route, GDS or sign-off run yet.
 
 ## Targets and results
 
-The figures below come from commit `a37c904` (RTL of `2038589`, frozen): the
-routed tile t10, the tile sign-off run o01 on it, the top runs p04 and r02
-(whose flow lands with this README), and CI run c05 from clean clones. Runs are listed in `runs/runs.csv`.
+The figures below come from commit `b56b947` (RTL of `2038589`, frozen): the
+routed tile t10, the tile sign-off run o01 on it, the top runs p04 and r02,
+and CI run c05 from clean clones. Runs are listed in `runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
