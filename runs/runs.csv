@@ -42,3 +42,4 @@ r02b,2026-12-21,rast_top,global route,-6.6,-6.6,,504,,4401.6,28707,diagnostic ro
 r02c,2026-12-21,rast_top,global route,-5.2,-5.2,,524,,4401.6,28707,as r02b with band stream wires 1 um clear of the band edges; overflow moved to tile 5; dropped
 r02,2026-12-21,rast_top,global route,1.0,0.0,-30.7,0,,,,route-top global route (20 rounds) clean; WNS and hold after CTS; 7601 hold buffers (RSZ-0060); -586.1 ps at global-route parasitics unexamined; stage stopped before detailed route; routed tile views
 o01,2026-12-21,rast_tile,signoff,11.6,0.0,3.4,0,0,4629.3,32745,SIGNOFF PASS on t10 (26 checks); IR 0.366%; 6.31 mW; figures recorded in runs/signoff.csv
+c06,2026-12-21,both,ci,,,,,,,,CI from a clean clone of b83dee4: 12 steps passed in 14.5 min
