@@ -630,7 +630,9 @@ only while both clocks run at the 10 ns shift period, and at least one shift
 period before the next rising edge of either clock. A path that starts at
 ``scan_en`` is therefore exercised only at the shift period, and the ``func``
 constraints give it 10 ns (11 core periods, 4 fabric periods) as a multicycle
-path. The ``shift`` constraints time the same paths at 10 ns directly.
+path. The ``shift`` constraints time the same paths at 10 ns directly. The
+testbench checks the rule with ``tb/rast_scan_en_check.sv``, which stops the
+simulation at the first change of ``scan_en`` that breaks it.
 
 .. table:: Table 13. Scan chains
 

@@ -4,6 +4,8 @@
 // =============================================================================
 `timescale 1ns/1ps
 
+`include "tb/rast_scan_en_check.sv"
+
 module rast_top_tb;
 
   // ===========================================================================
@@ -21,6 +23,8 @@ module rast_top_tb;
   localparam int  ACK_RESET_CYCLES = 24;
   localparam int  DIRECTED_TARGETS = 6;
   localparam int  SLIVERS          = 24;
+  localparam real SHIFT_PERIOD_NS  = 10.0;
+  localparam int  SHIFT_CYCLES     = 8;
 
   localparam logic [11:0] ADDR_CONTROL    = 12'h000;
   localparam logic [11:0] ADDR_VIEW_SCALE = 12'h004;
@@ -58,18 +62,26 @@ module rast_top_tb;
   real     core_period_ns   = 0.909;
   real     core_high_ns     = 0.455;
   real     core_low_ns      = 0.454;
+  real     fabric_period_ns = FABRIC_PERIOD_NS;
+  real     fabric_half_ns   = FABRIC_PERIOD_NS / 2.0;
+  bit      clocks_stopped   = 0;
   logic    core_clk         = 1'b0;
   logic    fabric_clk       = 1'b0;
   realtime core_rise_time   = 0.0;
   realtime fabric_rise_time = 0.0;
 
-  // The high phase is rounded to the picosecond, so the period itself is exact.
+  // The high phase is rounded to the picosecond, so the period itself is
+  // exact. Each generator takes a new period at its next rising edge and
+  // holds its clock low while the clocks are stopped.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     core_high_ns = $rtoi(core_period_ns * 500.0 + 0.5) / 1000.0;
     core_low_ns  = core_period_ns - core_high_ns;
     #(core_low_ns);
     forever begin
+      wait (!clocks_stopped);
+      core_high_ns   = $rtoi(core_period_ns * 500.0 + 0.5) / 1000.0;
+      core_low_ns    = core_period_ns - core_high_ns;
       core_rise_time = $realtime;
       core_clk       = 1'b1;
       #(core_high_ns);
@@ -81,11 +93,13 @@ module rast_top_tb;
   initial begin
     #0.3;
     forever begin
+      wait (!clocks_stopped);
+      fabric_half_ns   = fabric_period_ns / 2.0;
       fabric_rise_time = $realtime;
       fabric_clk       = 1'b1;
-      #(FABRIC_PERIOD_NS / 2.0);
+      #(fabric_half_ns);
       fabric_clk = 1'b0;
-      #(FABRIC_PERIOD_NS / 2.0);
+      #(fabric_half_ns);
     end
   end
 
@@ -181,6 +195,14 @@ module rast_top_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp)
+  );
+
+  rast_scan_en_check #(
+    .SHIFT_PERIOD_NS (SHIFT_PERIOD_NS)
+  ) u_scan_en_check (
+    .core_clk   (core_clk),
+    .fabric_clk (fabric_clk),
+    .scan_en    (scan_en)
   );
 
   // ===========================================================================
@@ -2085,6 +2107,76 @@ module rast_top_tb;
   endtask
 
   // ===========================================================================
+  // Scan enable
+  // ===========================================================================
+
+  // Set after the core side has timed its sample, so that both clocks and
+  // the sample take the new period from the same edge. Three core cycles
+  // later each clock has run one full period at it.
+  task automatic clock_periods(input real core, input real fabric);
+    core_mid_cycle();
+    core_period_ns   = core;
+    fabric_period_ns = fabric;
+    core_wait(3);
+  endtask
+
+  // scan_en changes halfway through a stop of two shift periods, so neither
+  // clock rises within one shift period of the change
+  task automatic scan_enable_set(input logic level);
+    core_mid_cycle();
+    clocks_stopped = 1;
+    #(SHIFT_PERIOD_NS);
+    scan_en = level;
+    #(SHIFT_PERIOD_NS);
+    clocks_stopped = 0;
+  endtask
+
+  // A shift window between two smoke configurations. Shift leaves every
+  // flop of the netlist with scan data, so both domains are reset after it.
+  // With +scan_fault=speed scan_en rises at functional speed, and with
+  // +scan_fault=edge it rises at the shift period 0.3 ns after a core edge.
+  task automatic run_scan_enable();
+    int    id;
+    real   functional_period;
+    string fault;
+
+    fault = "";
+    void'($value$plusargs("scan_fault=%s", fault));
+    if (fault != "" && fault != "speed" && fault != "edge")
+      fail($sformatf("unknown scan_fault %s", fault));
+    functional_period = core_period_ns;
+    load_case("smoke", id);
+    start_up();
+    commit_idle(config_of(id, 0));
+    offer_case(id, 1);
+    offer_percent = 100;
+    offer_enable  = 1;
+    drain(3000, "before scan shift");
+
+    if (fault == "speed") begin
+      core_mid_cycle();
+      scan_en = 1'b1;
+    end
+    clock_periods(SHIFT_PERIOD_NS, SHIFT_PERIOD_NS);
+    if (fault == "edge") begin
+      core_mid_cycle();
+      scan_en = 1'b1;
+    end
+    scan_enable_set(1'b1);
+    core_wait(SHIFT_CYCLES);
+    scan_enable_set(1'b0);
+    clock_periods(functional_period, FABRIC_PERIOD_NS);
+    $display("scan enable: high for %0d cycles at %0.1f ns, changed with both clocks stopped",
+             SHIFT_CYCLES, SHIFT_PERIOD_NS);
+
+    core_reset_now();
+    start_up();
+    commit_idle(config_of(id, 1));
+    offer_case(id, 1);
+    drain(3000, "after scan shift");
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -2116,6 +2208,7 @@ module rast_top_tb;
       "registers":    run_registers();
       "stall":        run_stall();
       "directed":     run_directed();
+      "scan_enable":  run_scan_enable();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

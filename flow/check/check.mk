@@ -249,4 +249,45 @@ rf-ports-negative:
 	@grep -E '^ +R2 setup at ss' $(RF)/fault/rf_ports.log
 	@echo "register-file report rejected the slowed R2 path"
 
-check-negative: xcheck-negative scan-negative flat-timing-negative figures-negative rf-ports-negative
+
+# ============================================================================
+# scan_en usage rule
+# ============================================================================
+# The top bench's scan_enable run takes scan_en through a shift window under
+# the watch of tb/rast_scan_en_check.sv. The run lasts under a second, so its
+# C++ is compiled without optimization, which more than halves the build.
+SCAN_ENABLE         := $(CHECK)/scan_enable
+SCAN_ENABLE_SOURCES := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeregfile_64x64.v \
+                       tb/models/fakeregfile_128x64.v $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP) \
+                       tb/rast_ahb_master.sv tb/rast_top_tb.sv
+VERILATOR_BENCH     := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                       -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -j $(CHECK_THREADS) \
+                       --top-module rast_top_tb
+
+.PHONY: scan-enable scan-enable-negative
+
+$(SCAN_ENABLE)/obj/bench: $(SCAN_ENABLE_SOURCES) tb/rast_scan_en_check.sv
+	@mkdir -p $(SCAN_ENABLE)
+	$(VERILATOR_BENCH) --Mdir $(@D) -o bench $(SCAN_ENABLE_SOURCES) \
+	    > $(SCAN_ENABLE)/build.log 2>&1 || (tail -n 30 $(SCAN_ENABLE)/build.log; exit 1)
+
+scan-enable: $(SCAN_ENABLE)/obj/bench
+	$< +test=scan_enable > $(SCAN_ENABLE)/run.log 2>&1 || (tail -n 20 $(SCAN_ENABLE)/run.log; exit 1)
+	@grep -E '^(scan enable|BENCH)' $(SCAN_ENABLE)/run.log
+	@grep -q '^BENCH PASS' $(SCAN_ENABLE)/run.log
+
+# scan_en raised at functional speed, and raised at the shift period shortly
+# before a clock edge, must each stop the run in the checker
+scan-enable-negative: $(SCAN_ENABLE)/obj/bench
+	@for fault in speed edge; do \
+	    if $< +test=scan_enable +scan_fault=$$fault > $(SCAN_ENABLE)/$$fault.log 2>&1; then \
+	        tail -n 20 $(SCAN_ENABLE)/$$fault.log; echo "bench passed scan_en fault $$fault"; exit 1; \
+	    fi; \
+	    grep -m 1 'scan_en rule' $(SCAN_ENABLE)/$$fault.log; \
+	done
+	@grep -q 'scan_en rule: changed to 1 with core_clk at 0.909 ns' $(SCAN_ENABLE)/speed.log
+	@grep -q 'scan_en rule: [a-z]*_clk rose [0-9.]* ns after scan_en changed' $(SCAN_ENABLE)/edge.log
+	@echo "scan_en checker stopped the run at speed and the run close to an edge"
+
+check-negative: xcheck-negative scan-negative flat-timing-negative figures-negative \
+                rf-ports-negative scan-enable-negative

@@ -46,6 +46,8 @@ top_function() {
     step top signoff_top_function signoff_step build/ci/signoff_top 4 \
         signoff/rast_top.toml --only lock,design,bench,coverage,mutants
     step top latency        make --no-print-directory latency
+    step top scan_enable    make --no-print-directory scan-enable
+    step top scan_enable_negative make --no-print-directory scan-enable-negative
 }
 
 tile_function() {
@@ -76,7 +78,7 @@ wait
 cat "$log_dir/top.result" "$log_dir/tile.result" "$log_dir/flow.result"
 passed=$(cat "$log_dir"/*.result | grep -c '^PASS')
 failed=$(cat "$log_dir"/*.result | grep -c '^FAIL')
-expected=12
+expected=14
 echo
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]

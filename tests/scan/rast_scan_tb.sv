@@ -4,6 +4,8 @@
 // =============================================================================
 `timescale 1ns/1ps
 
+`include "tb/rast_scan_en_check.sv"
+
 module rast_scan_tb;
 
   localparam real SHIFT_PERIOD_NS = 10.0;
@@ -14,8 +16,17 @@ module rast_scan_tb;
   // Shift mode holds scan_en high, the resets inactive and every other input
   // low. Both clocks run from the one shift clock.
   logic shift_clk = 1'b0;
+  logic scan_en   = 1'b1;
 
   always #(SHIFT_PERIOD_NS / 2.0) shift_clk = !shift_clk;
+
+  rast_scan_en_check #(
+    .SHIFT_PERIOD_NS (SHIFT_PERIOD_NS)
+  ) u_scan_en_check (
+    .core_clk   (shift_clk),
+    .fabric_clk (shift_clk),
+    .scan_en    (scan_en)
+  );
 
 `ifdef SCAN_TOP
   logic [9:0]   scan_in = '0;
@@ -63,7 +74,7 @@ module rast_scan_tb;
     .stamp_y       (stamp_y),
     .stamp_tag     (stamp_tag),
     .stamp_layer   (stamp_layer),
-    .scan_en       (1'b1),
+    .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -99,7 +110,7 @@ module rast_scan_tb;
     .st_tag       (st_tag),
     .st_layer     (st_layer),
     .st_credit    (1'b0),
-    .scan_en      (1'b1),
+    .scan_en      (scan_en),
     .scan_in      (scan_in[0]),
     .scan_out     (scan_out[0])
   );
