@@ -54,18 +54,89 @@ foreach iterm $macro_pins {
 puts "macro clock pins set aside: [llength $macro_pins]"
 
 # ============================================================================
+# Clock gates among their registers
+# ============================================================================
+# Placement leaves each clock gate by its enable logic, and the builder puts
+# the root of the gated tree at the centre of the registers. The gate's one
+# drive strength then drove that wire with 230 ps of slew (r03), so each gate
+# is moved to the centre of its registers and its enable takes the long wire.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    $inst setLocation [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] \
+        [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    incr gates
+}
+detailed_placement
+puts "clock gates moved among their registers: $gates"
+
+# ============================================================================
 # Trees
 # ============================================================================
 # Each clock gets its own tree from its west pin, with clock wires estimated
 # on M5. The stream outputs' 40 clock gates sit together at the east end,
 # where the double spacing of their roots cost global routing its rounds.
+# The builder puts the 57 core_clk clock gates on a tree of their own and
+# balances it against the free registers' tree with delay buffers. Counting
+# the gates' subtrees as insertion delay there, with three buffer sizes,
+# left the gated registers up to 270 ps after the free ones (r02). Of four
+# trees built on the same placement (r03), one buffer size without that
+# count gave the least setup and hold loss before repair: -108.8 ps setup
+# and -116.7 ps hold at FF, against -184.5 and -135.8 ps.
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
     -sink_clustering_enable \
     -repair_clock_nets \
+    -no_insertion_delay \
     -apply_ndr none
+
+# ============================================================================
+# Delay below the root
+# ============================================================================
+# A tile's own tree takes 244 ps at SS, and even the root buffer, 175 ps
+# from the port, sits up to 250 um from a tile's clock pin. Hung as early as
+# the tree allows, the tiles' registers were still clocked 97 ps after the
+# top's (r03). The top's tree therefore starts behind a chain of buffers
+# beside the root (BUFx12f, about 18 ps each at SS), and the tiles take the
+# root buffer's output ahead of it.
+set root_delay_buffers 5
+set root [$block findInst clkbuf_0_core_clk]
+if {$root eq "NULL"} {
+    error "no root buffer clkbuf_0_core_clk"
+}
+set root_net [[$root findITerm Y] getNet]
+set root_loads [lmap iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+}]
+lassign [$root getLocation] root_x root_y
+set input $root_net
+for {set stage 0} {$stage < $root_delay_buffers} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clkbuf_delay_${stage}_core_clk]
+    set net [odb::dbNet_create $block clkbuf_delay_${stage}_core_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $root_x $root_y
+    $buffer setPlacementStatus PLACED
+    set input $net
+}
+foreach iterm $root_loads {
+    $iterm disconnect
+    $iterm connect $input
+}
+detailed_placement
 
 # ============================================================================
 # Arrivals
@@ -158,16 +229,30 @@ foreach inst [$block getInsts] {
     lappend taps [list $inst [dict get $arrival ss] $x $y]
 }
 
-# The tap whose arrival is nearest the wanted one, a wire length weighed in
-proc nearest_tap {wanted x y} {
-    global taps
+# The tap whose arrival is nearest the wanted one, a wire length weighed in,
+# among those within the radius (um) where there are any. A long wire's own
+# delay grows with the square of its length (half RC on M5, ps/um2): without
+# it, the tiles took the root buffer across the die and came 100 ps late.
+set wire_delay 0.0017
+proc nearest_tap {wanted x y {radius 0}} {
+    global taps wire_delay
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best ""
     set best_cost 0
+    set near {}
     foreach tap $taps {
         lassign $tap inst arrival tap_x tap_y
+        if {$radius <= 0 || abs($tap_x - $x) + abs($tap_y - $y) <= $radius * $dbu} {
+            lappend near $tap
+        }
+    }
+    if {![llength $near]} {
+        set near $taps
+    }
+    foreach tap $near {
+        lassign $tap inst arrival tap_x tap_y
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set cost [expr {abs($arrival + 30.0 + 0.15 * $distance - $wanted)}]
+        set cost [expr {abs($arrival + 30.0 + 0.15 * $distance + $wire_delay * $distance ** 2 - $wanted)}]
         if {$best eq "" || $cost < $best_cost} {
             set best $inst
             set best_cost $cost
@@ -176,28 +261,71 @@ proc nearest_tap {wanted x y} {
     return $best
 }
 
+# A buffer hung far from its tap gets a second one beside the tap, so that
+# the long wire loads neither the tap nor the tree above it. With the eight
+# tiles' wires on it, the root buffer switched with 150 ps of slew (r03).
+proc hang_drive {buffer tap} {
+    global block cts_root_buffer hang_reach_um
+    set dbu [$block getDbUnitsPerMicron]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    set drive [$block findInst [$buffer getName]_drive]
+    lassign [$buffer getLocation] x y
+    lassign [[$tap findITerm Y] getAvgXY] - tap_x tap_y
+    if {abs($tap_x - $x) + abs($tap_y - $y) <= $hang_reach_um * $dbu} {
+        if {$drive ne "NULL"} {
+            set net [[$drive findITerm Y] getNet]
+            odb::dbInst_destroy $drive
+            odb::dbNet_destroy $net
+        }
+        $input connect [[$tap findITerm Y] getNet]
+        return ""
+    }
+    if {$drive eq "NULL"} {
+        set drive [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] [$buffer getName]_drive]
+        set net [odb::dbNet_create $block [$buffer getName]_drive]
+        [$drive findITerm Y] connect $net
+    } else {
+        [$drive findITerm A] disconnect
+    }
+    [$drive findITerm A] connect [[$tap findITerm Y] getNet]
+    $input connect [[$drive findITerm Y] getNet]
+    $drive setLocation $tap_x $tap_y
+    $drive setPlacementStatus PLACED
+    return $drive
+}
+set hang_reach_um 60
+
+# An SRAM takes a tap near it. Free to choose, all twelve took the root
+# buffer across the die, whose added load then made the registers 130 ps
+# later than measured, and the SRAMs were left 200 ps ahead of them (r03).
+set sram_tap_radius_um 60
 set hung {}
 foreach inst [concat $srams $tiles] {
     if {$inst in $tiles} {
         set pins [list [$inst findITerm core_clk]]
         set target [expr {$register_mean - $insertion}]
+        set radius 0
     } else {
         set pins [list [$inst findITerm rclk] [$inst findITerm wclk]]
         set target $register_mean
+        set radius $sram_tap_radius_um
     }
     lassign [[lindex $pins 0] getAvgXY] - x y
-    set tap [nearest_tap $target $x $y]
+    set tap [nearest_tap $target $x $y $radius]
     set name macro_clock_[llength $hung]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $name]
     set net [odb::dbNet_create $block $name]
-    [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     foreach pin $pins {
         $pin connect $net
     }
-    lappend hung [list $inst [lindex $pins 0] $buffer $tap $target]
+    set drive [hang_drive $buffer $tap]
+    lappend hung [list $inst [lindex $pins 0] $buffer $tap $target $radius $drive]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -205,17 +333,17 @@ sta::worst_slack -max -corner ss
 
 set macro_report {}
 foreach entry $hung {
-    lassign $entry inst pin buffer tap target
+    lassign $entry inst pin buffer tap target radius
     set pin_name [$inst getName]/[[$pin getMTerm] getName]
     set error [expr {[dict get [rise_arrivals $pin_name] ss] - $target}]
     lassign [$pin getAvgXY] - x y
-    set second [nearest_tap [expr {$target - $error}] $x $y]
+    set second [nearest_tap [expr {$target - $error}] $x $y $radius]
     if {$second ne $tap} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [[$second findITerm Y] getNet]
+        hang_drive $buffer $second
     }
     lappend macro_report [list [$inst getName] [$second getName] $target $error]
 }
+detailed_placement
 estimate_parasitics -placement
 puts [format "macros: register mean %.1f ps, tile insertion %.1f ps at SS" $register_mean $insertion]
 

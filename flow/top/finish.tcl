@@ -65,7 +65,7 @@ proc read_figure {file pattern} {
     }
     return $value
 }
-set overflow   [read_figure $build/reports/5_route.global.txt {^Total\s.*\s(\d+)\s*$}]
+set overflow   [read_figure $build/reports/5_grt.global.txt {^Total\s.*\s(\d+)\s*$}]
 set violations [read_figure $build/reports/5_route.summary.txt {^router violations\s+(\d+)}]
 
 set file [open $build/reports/6_final.summary.txt w]

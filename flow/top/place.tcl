@@ -276,6 +276,58 @@ foreach region [$block getRegions] {
 }
 
 # ============================================================================
+# Read stages beside their queues
+# ============================================================================
+# Each queue's read stage (stream_stamp, stream_valid and the inverters that
+# drive the run east) takes its data from the SRAM's pins and drives the
+# stream's first repeater in the next channel east. Global placement, which
+# sees no repeaters yet, put stream 4's read stage 200 to 270 um east of its
+# queue, with its inverters in the stream-output region, so each of its wires
+# ran east, back west to the first channel and east again, and global
+# routing read -586 ps of setup on it (r03). The read stages are moved
+# beside their queues' pins here, ahead of scan stitching, and legalization
+# places them.
+proc read_stage {stream} {
+    set block [ord::get_db_block]
+    lassign [stream_nets $stream] east
+    set cells {}
+    foreach net $east {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            lappend cells $driver
+            if {[regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+                set input [[$driver findITerm A] getNet]
+                foreach source [$input getITerms] {
+                    if {[$source isOutputSignal] && [regexp {^(SDF|DFF)} [[[$source getInst] getMaster] getName]]} {
+                        lappend cells [$source getInst]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+set moved 0
+foreach stream {0 1 2 4 5 6} {
+    set sram [$block findInst "g_tile\\\[$stream\\\].u_stamp_queue.u_sram.u_macro"]
+    if {$sram eq "NULL"} {
+        error "stream $stream: no queue SRAM"
+    }
+    set box [$sram getBBox]
+    # The kit's SRAMs have their pins on the west edge, the east one mirrored
+    set gap [expr {2 * [$block getDbUnitsPerMicron]}]
+    set pin_x [expr {[$sram getOrient] eq "MY" ? [$box xMax] + $gap : [$box xMin] - $gap}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach inst [read_stage $stream] {
+        $inst setLocation $pin_x $pin_y
+        incr moved
+    }
+}
+puts "read stages moved beside their queues: $moved cells"
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 # Chain 8 takes the top's core_clk flops and chain 9 its fabric_clk flops.

@@ -1,129 +1,43 @@
 # ----------------------------------------------------------------------------
 # route.tcl
-# Top global and detailed routing
+# Top detailed routing
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/../common/openroad.tcl
 source [file dirname [info script]]/settings.tcl
 
-read_db $build/4_cts.odb
+read_db $build/5_grt.odb
 source [file dirname [info script]]/../common/settings.tcl
 set ::clock_tree_built 1
 read_sdc constraints/rast_top.func.sdc
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 file mkdir $build/reports
-
-proc report_slack {label} {
-    puts [format "%-28s WNS %8.1f ps  TNS %10.1f ps  hold %8.1f ps" $label \
-        [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
-        [sta::worst_slack -min -corner ff]]
-}
-
-# ============================================================================
-# Global route
-# ============================================================================
-# The stage stops on any overflow, so detailed routing never starts on a
-# congested layout.
-set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
-tee -file $build/reports/5_route.global.txt -quiet [list global_route \
-    -congestion_iterations 20 \
-    -congestion_report_file $build/reports/5_route.congestion.rpt \
-    -verbose]
-estimate_parasitics -global_routing
-report_slack "global route"
-
-# ============================================================================
-# M6 band over the tiles
-# ============================================================================
-# Nets whose M6 guides cross the middle of a tile's band are the top's
-# east-west traffic over that tile. Stream repeater chains are counted apart.
-set m6 [[ord::get_db_tech] findLayer M6]
-set bands {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] ne $tile_master} continue
-    set covered 0
-    foreach obstruction [$master getObstructions] {
-        if {[$obstruction getTechLayer] eq $m6} {
-            set covered [expr {max($covered, [$obstruction yMax])}]
-        }
-    }
-    set box [$inst getBBox]
-    set height [expr {[$master getHeight] - $covered}]
-    set band_lo [expr {[$inst getOrient] eq "MX" ? [$box yMin] : [$box yMax] - $height}]
-    lappend bands [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
-        $band_lo [expr {$band_lo + $height}] [expr {$height / [$m6 getPitch]}]]
-}
-
-set crossing [dict create]
-foreach net [$block getNets] {
-    set stream [string match stream_repeater_* [$net getName]]
-    foreach band $bands {
-        lassign $band name middle band_lo band_hi
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            if {[$guide getLayer] eq $m6 && [$box xMin] < $middle && [$box xMax] > $middle &&
-                [$box yMax] > $band_lo && [$box yMin] < $band_hi} {
-                dict incr crossing "$name [expr {$stream ? "stream" : "other"}]"
-                break
-            }
-        }
-    }
-}
-
-set file [open $build/reports/5_route.band.txt w]
-puts $file [format "%-24s %10s %10s %10s" "M6 band over" "streams" "other" "tracks"]
-foreach band [lsort -index 0 $bands] {
-    lassign $band name - - - tracks
-    set counts {}
-    foreach kind {stream other} {
-        lappend counts [expr {[dict exists $crossing "$name $kind"] ? [dict get $crossing "$name $kind"] : 0}]
-    }
-    puts $file [format "%-24s %10d %10d %10d" $name {*}$counts $tracks]
-}
-close $file
-
-# ============================================================================
-# Repair on global-route parasitics
-# ============================================================================
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_passes 10
-if {[catch {repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin} message]} {
-    puts "hold repair stopped: $message"
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_route.congestion_repair.rpt
-estimate_parasitics -global_routing
-report_slack "repair after global route"
 
 # ============================================================================
 # Fill and detailed route
 # ============================================================================
+# Each gap takes fill of its neighbours' flavour, so every flavour is offered
+set fill_cells {}
+foreach vt $kit_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
 filler_placement $fill_cells
+global_connect
 check_placement -verbose
 
-detailed_route \
-    -output_drc $build/reports/5_route.drc.rpt \
-    -bottom_routing_layer $min_layer \
-    -top_routing_layer $max_layer \
-    -droute_end_iter $route_iterations \
-    -save_guide_updates \
-    -verbose 1
+set drc_report $build/reports/5_route.drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
 
 # The kit's technology LEF states no antenna rule and the kit has no diode
 # cell, so antennas are checked but never repaired.
 check_antennas -report_file $build/reports/5_route.antenna.txt
 
 set violations 0
-if {[file exists $build/reports/5_route.drc.rpt]} {
-    set file [open $build/reports/5_route.drc.rpt]
-    while {[gets $file line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        }
-    }
+if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
 }
 set file [open $build/reports/5_route.summary.txt w]
@@ -131,7 +45,8 @@ puts $file [format "router violations          %8d" $violations]
 close $file
 puts "router violations: $violations"
 
-write_db $build/5_route.odb
 if {$violations > 0} {
-    error "detailed route left $violations violations"
+    write_db $build/5_route.rejected.odb
+    error "detailed route left $violations violations, listed in $drc_report"
 }
+write_db $build/5_route.odb

@@ -121,7 +121,7 @@ set scan_en_node_buffer BUFx12f_ASAP7_75t_R
 # LVT buffers on M5 wires, which the platform's default estimate (51 ohm/um)
 # would take for much slower than they route
 set cts_root_buffer     BUFx12f_ASAP7_75t_L
-set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_buffers         {BUFx12f_ASAP7_75t_L}
 set cts_wire_layer      M5
 
 # Repair margins after the tree (ps)

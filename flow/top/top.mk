@@ -14,7 +14,7 @@ TOP_TILE        := $(TOP_VIEWS)/rast_tile.lef $(TOP_VIEWS)/rast_tile.ss.lib \
                    $(TOP_VIEWS)/rast_tile.ff.lib
 
 .PHONY: floorplan-top pdn-top place-top sources-top ir-top congestion-top \
-        cts-top route-top finish-top gds-top image-top top
+        cts-top grt-top route-top finish-top gds-top image-top top
 
 floorplan-top:  $(TOP)/2_floorplan.odb
 pdn-top:        $(TOP)/2_pdn.odb
@@ -22,11 +22,12 @@ place-top:      $(TOP)/3_place.odb
 ir-top:         $(TOP)/reports/3_place.ir.txt
 congestion-top: $(TOP)/reports/3_place.congestion.txt
 cts-top:        $(TOP)/4_cts.odb
+grt-top:        $(TOP)/5_grt.odb
 route-top:      $(TOP)/5_route.odb
 finish-top:     $(TOP)/6_final.odb
 gds-top:        $(TOP)/6_final.gds
 image-top:      doc/images/rast_top_routed.png
-top: place-top ir-top cts-top route-top finish-top gds-top image-top
+top: place-top ir-top cts-top grt-top route-top finish-top gds-top image-top
 
 # ============================================================================
 # Floorplan and grid
@@ -90,7 +91,14 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.key
 	$(call run,$(TOP),4_cts,$(TOP_ENV) $(OPENROAD) flow/top/cts.tcl)
 	@cat $(TOP)/reports/4_cts.summary.txt
 
-$(TOP)/5_route.key: $(TOP)/4_cts.odb FORCE
+$(TOP)/5_grt.key: $(TOP)/4_cts.odb FORCE
+	@$(KEY) $@ $(TOP_SCRIPTS) flow/top/grt.tcl $(TOP_CONSTRAINTS) $<
+
+$(TOP)/5_grt.odb: $(TOP)/5_grt.key
+	$(call run,$(TOP),5_grt,$(TOP_ENV) $(OPENROAD) flow/top/grt.tcl)
+	@cat $(TOP)/reports/5_grt.summary.txt
+
+$(TOP)/5_route.key: $(TOP)/5_grt.odb FORCE
 	@$(KEY) $@ $(TOP_SCRIPTS) flow/top/route.tcl $(TOP_CONSTRAINTS) $<
 
 $(TOP)/5_route.odb: $(TOP)/5_route.key
