@@ -258,7 +258,7 @@ lists them, and the Reset column gives the output values while
    ``bc_valid``        in   1                 a triangle for this tile on ``bc_data``
    ``bc_data``         in   247               broadcast word (specification, Section 5.2)
    ``bc_credit``       out  1      0          one pulse per freed register-file entry
-   ``bc_idle``         out  1      1          no triangle and no stamp in the tile
+   ``bc_idle``         out  1      0          no triangle and no stamp in the tile
    ``cfg_mode``        in   2                 0 one view, 1 two views, 2 three or four views
    ``cfg_slot``        in   3                 slot of the tile in its view
    ``cfg_layer``       in   2                 view of the tile, written into each stamp
@@ -314,8 +314,10 @@ specification, Table 4.
 --------------
 
 ``core_rst_n`` of the tile is a synchronous reset. It frees all entries, sets
-the queue credits to 128 and discards any triangle and stamp. ``bc_idle`` is
-high and ``bc_credit`` and ``st_valid`` are low from the first edge in reset.
+the queue credits to 128 and discards any triangle and stamp. ``bc_idle``,
+``bc_credit`` and ``st_valid`` are low from the first edge in reset.
+``bc_idle`` rises at the first edge after the release, unless a triangle
+arrives in that cycle.
 The top core logic and the tiles leave reset at the same edge, so the top
 sends no ``bc_valid`` while a tile is in reset, and no ``st_credit``, because
 its queues are empty. A ``bc_valid`` in the first

@@ -14,7 +14,8 @@ from rast_model import Config, Setup, Triangle
 TRIANGLE_DIGITS = 28
 REGISTER_DIGITS = 8
 RECORD_DIGITS   = 20
-GENERATED       = ("triangles.hex", "config_", "readback_", "expect_", "summary_")
+GENERATED       = ("triangles.hex", "broadcast.hex", "config_", "readback_", "expect_",
+                   "summary_")
 
 
 # ------------------------------------------------------------------------------
@@ -599,6 +600,103 @@ def directed_case():
 
 
 # ------------------------------------------------------------------------------
+# tile
+# ------------------------------------------------------------------------------
+
+BROADCAST_DIGITS = 62
+EDGE_OFFSET      = 512
+
+
+# Setup culls a triangle that no tile takes, but the tile bench still sends
+# it, so the word is formed here for every triangle of nonzero area.
+def tile_broadcast_word(setup):
+    fields = []
+    for edge in setup.edges:
+        fields += [(model.pack_signed(edge.a, 17), 17), (model.pack_signed(edge.b, 17), 17),
+                   (model.pack_signed(edge.c, 33), 33)]
+    fields += [(model.pack_unsigned(value, 9), 9) for value in setup.box]
+    fields.append((model.pack_unsigned(setup.tag, 10), 10))
+    return model.pack_fields(fields)
+
+
+def write_broadcasts(root, name, triangles):
+    words = [tile_broadcast_word(Setup(triangle, Config.reset())) for triangle in triangles]
+    write_lines(os.path.join(root, name, "broadcast.hex"),
+                [hex_line(len(words), BROADCAST_DIGITS)]
+                + [hex_line(word, BROADCAST_DIGITS) for word in words])
+
+
+# The tile bench sends every triangle to one tile, whatever the tile mask, so
+# every view mask is F and nothing is culled but for want of a tile. The
+# tile's records are then exactly what it must emit. Three triangles lie past
+# the right edge, the bottom edge or both of a full-scale view at offset
+# (512, 512) pixels. Their view box there is empty while they cover the
+# pixels beyond that edge, and a tile of that view must emit nothing for them.
+def tile_case():
+    generator = random.Random(6006)
+    triangles = []
+
+    def add(points):
+        triangles.append(units_shape(points, len(triangles), 0xF))
+
+    # past the view edges
+    start = 4096 - EDGE_OFFSET
+    beyond = [
+        [(start, start - 64), (start + 160, start - 64), (start, start + 96)],
+        [(start - 64, start), (start - 64, start + 160), (start + 96, start)],
+        [(start, start), (start + 128, start), (start, start + 128)],
+    ]
+    beyond_stamps = [(1024, 1022), (1022, 1024), (1024, 1024)]
+    beyond_index = []
+
+    for index in range(150):
+        if index in (3, 70, 146):
+            for points in beyond:
+                beyond_index.append(len(triangles))
+                add([(fixed(x), fixed(y)) for x, y in points])
+        kind = generator.random()
+        if kind < 0.55:
+            extent = generator.randrange(2 * 16, 12 * 16)
+        elif kind < 0.85:
+            extent = generator.randrange(12 * 16, 40 * 16)
+        else:
+            extent = generator.randrange(40 * 16, 120 * 16)
+        base_x = generator.randrange(0, 600 * 16)
+        base_y = generator.randrange(0, 600 * 16)
+        while True:
+            points = [(base_x + generator.randrange(extent), base_y + generator.randrange(extent))
+                      for _ in range(3)]
+            if model.doubled_area(units_shape(points, 0, 0xF)) != 0:
+                break
+        add(points)
+
+    configs = [
+        [0x00000000, 0x00000000, view_word(EDGE_OFFSET, EDGE_OFFSET), 0, 0, 0],
+        [0x00000001, 0x00000001, view_word(-40.5, 12.25), view_word(EDGE_OFFSET, EDGE_OFFSET),
+         0, 0],
+        [0x00000003, 0x00000060, view_word(8, -16), view_word(EDGE_OFFSET, EDGE_OFFSET),
+         view_word(-60, -30.5), view_word(100, 3.75)],
+    ]
+    edge_views = [0, 1, 1]
+
+    for index, written in enumerate(configs):
+        config = Config.from_registers(written[0], written[1], written[2:])
+        for position, triangle in enumerate(triangles):
+            setup = Setup(triangle, config)
+            if setup.culled and setup.cull_reason != "no tile":
+                raise AssertionError("tile triangle %d culled for %s" % (position,
+                                                                        setup.cull_reason))
+        view = edge_views[index]
+        for position, (column, row) in zip(beyond_index, beyond_stamps * 3):
+            setup = Setup(triangles[position], config)
+            if setup.view_boxes[view] is not None or \
+                    not model.stamp_mask(setup, config, view, column, row):
+                raise AssertionError("tile triangle %d is not past the edge of view %d"
+                                     % (position, view))
+    return triangles, configs, ()
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -611,7 +709,10 @@ CASES = [
     ("commit", commit_case),
     ("stall", stall_case),
     ("directed", directed_case),
+    ("tile", tile_case),
 ]
+
+BROADCAST_CASES = ("tile",)
 
 
 def main(arguments):
@@ -620,6 +721,8 @@ def main(arguments):
     for name, build in CASES:
         triangles, configs, phases = build()
         counts = write_case(root, name, triangles, configs, phases)
+        if name in BROADCAST_CASES:
+            write_broadcasts(root, name, triangles)
         print("%-12s %5d triangles  stamps %s" % (name, len(triangles),
                                                   " ".join(str(count) for count in counts)))
     return 0
