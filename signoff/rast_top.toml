@@ -34,6 +34,11 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite HTRANS[0] tells SEQ from NONSEQ; single registers treat both alike"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -62,6 +67,11 @@ reason = "commit request, a level held until the acknowledge is seen"
 scheme = "synchroniser"
 from   = ["commit_ack"]
 reason = "commit acknowledge, a level held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.sync_stage2"]
+reason = "STATUS.CORE_RESET, the synchronized core reset level read by software"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -384,12 +384,15 @@ if {"band" in $sections} {
                         continue
                     }
                     lassign [lindex $entry 1] band_x_lo band_y_lo band_x_hi band_y_hi
-                    if {[$shape yMin] >= $band_y_lo && [$shape yMax] <= $band_y_hi} {
+                    # A spine wire may overhang the tile's edge beside the band by
+                    # part of its width; only a reach into the covered part counts.
+                    if {[$shape yMin] < $band_y_lo && $band_y_lo > $y_lo ||
+                        [$shape yMax] > $band_y_hi && $band_y_hi < $y_hi} {
+                        incr outside
+                    } else {
                         incr inside
                         set length [expr {$length + min([$shape xMax], $x_hi) - max([$shape xMin], $x_lo)}]
                         dict set tracks [list [lindex $entry 0] [expr {([$shape yMin] + [$shape yMax]) / 2}]] 1
-                    } else {
-                        incr outside
                     }
                 }
             }

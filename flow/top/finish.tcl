@@ -14,6 +14,20 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 
 # ============================================================================
+# Net names
+# ============================================================================
+# The clock hookups name each buffer and its output net alike, and Yosys
+# reading the netlist refuses a cell that shares a wire's name.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
+# ============================================================================
 # Database, layout and netlist
 # ============================================================================
 # Both are written ahead of extraction, which drops the router's patches.
