@@ -43,3 +43,8 @@ r02c,2026-12-21,rast_top,global route,-5.2,-5.2,,524,,4401.6,28707,as r02b with 
 r02,2026-12-21,rast_top,global route,1.0,0.0,-30.7,0,,,,route-top global route (20 rounds) clean; WNS and hold after CTS; 7601 hold buffers (RSZ-0060); -586.1 ps at global-route parasitics unexamined; stage stopped before detailed route; routed tile views
 o01,2026-12-21,rast_tile,signoff,11.6,0.0,3.4,0,0,4629.3,32745,SIGNOFF PASS on t10 (26 checks); IR 0.366%; 6.31 mW; figures recorded in runs/signoff.csv
 c06,2026-12-21,both,ci,,,,,,,,CI from a clean clone of b83dee4: 12 steps passed in 14.5 min
+r03,2026-12-21,rast_top,global route,7.5,0.0,14.3,0,,,,read stages beside their queues; tree of one buffer size without insertion-delay count; gates among their registers; SRAM taps within 60 um; five buffers below the root; resistance-aware global route; -37.6 ps setup and -15.2 ps hold before repair; routed tile views (t10)
+r04,2026-12-21,rast_top,final,-1.3,-1.3,-1.8,0,0,4965.8,35080,detailed route clean after 30 passes (5305 s); nets renamed apart from instances before extraction (hold at FF -50.6 ps before); GDS with the tile GDS merged
+o02,2026-12-21,rast_tile,signoff,11.6,0.0,3.4,0,0,4629.3,32745,SIGNOFF PASS on t10 with the tile bench as an extra bench (27 checks); mutants 30/30 and 20/20
+o03,2026-12-21,rast_top,signoff,-1.3,-2.6,-0.6,0,,4965.8,35080,SIGNOFF FAIL on r04 (21 passed; failed gatesim structure crossings drc lvs slack clocks electrical record); IR 1.51%; 187 mW; mutants 30/30 and 20/20
+o04,2026-12-21,rast_top,signoff,,,,,,,,--only structure and crossings on r04 with HTRANS[0] and the reset-status crossing listed: both pass
