@@ -83,9 +83,9 @@ Open (each sign-off miss with its figure stands in `signoff/pending`):
 - Top timing misses by picoseconds: -1.3 ps setup at SS on stream 0's
   return run, -0.6 ps hold at FF into tile 5's queue SRAM. No ECO stage
   exists yet.
-- Top electrical: 189 pins over the 320 ps slew limit at SS, mostly on the
-  stream hops, which the global router takes through the spine rather than
-  the tiles' M6 band.
+- Top electrical: 189 pins over the 320 ps slew limit at SS, the worst at
+  stream repeaters' inputs. The global router takes most stream hops
+  through the spine rather than the tiles' M6 band.
 - Top clocks: port registers up to 167 ps from the mean clock arrival
   against 45 ps, and one clock pin at 71.4 ps slew against 60 ps at TT.
 - Top DRC (on 238 of 1188 windows): M5 bends, widths and spacing and M6
