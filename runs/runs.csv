@@ -48,3 +48,4 @@ r04,2026-12-21,rast_top,final,-1.3,-1.3,-1.8,0,0,4965.8,35080,detailed route cle
 o02,2026-12-21,rast_tile,signoff,11.6,0.0,3.4,0,0,4629.3,32745,SIGNOFF PASS on t10 with the tile bench as an extra bench (27 checks); mutants 30/30 and 20/20
 o03,2026-12-21,rast_top,signoff,-1.3,-2.6,-0.6,0,,4965.8,35080,SIGNOFF FAIL on r04 (21 passed; failed gatesim structure crossings drc lvs slack clocks electrical record); IR 1.51%; 187 mW; mutants 30/30 and 20/20
 o04,2026-12-21,rast_top,signoff,,,,,,,,--only structure and crossings on r04 with HTRANS[0] and the reset-status crossing listed: both pass
+c07,2026-12-21,both,ci,,,,,,,,CI from a clean clone of ec7c6a7: 14 steps passed in 17 min
