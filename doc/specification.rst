@@ -1134,5 +1134,20 @@ and r01 were built from. Its last changes came from the second review of the
 plan (DR-17, DR-18). The benches cover 100% of its lines and branches at both
 levels, and coverage is run on every landing from here on. A later change to
 the RTL needs a reason from a report, a review or a failing test. The routed
-tile outline is 123.984 x 78.300 um. The die is 531.360 x 214.380 um as
-floorplanned over the routed tile views, and its routed outline will be stated once the top is routed.
+tile outline is 123.984 x 78.300 um. The routed die is 531.360 x 214.380 um
+(r04).
+
+The changes made to the frozen RTL are listed in the following table.
+
+=========  ==================================================  ==============================
+Files      Change                                              Reason
+=========  ==================================================  ==============================
+rast_tile  The three tile assertions start at the first        Top gate simulation (o03)
+           reset seen on core_clk.                             failed at time 0 in every run
+                                                               from an all-ones start
+=========  ==================================================  ==============================
+
+The top's reset synchronizers have no asynchronous clear (DR-18), so a tile
+runs from its power-up state for a few cycles before its reset arrives, and
+its assertions checked that state. The change adds only simulation state,
+which synthesis removes with the assertions.

@@ -379,9 +379,18 @@ module rast_tile #(
 
   assign scan_out = 1'b0;
 
+  // The top's reset synchronizers have no asynchronous clear, so the tile
+  // can run from its power-up state for a few cycles before reset arrives.
+  // The checks start at the first reset.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) reset_seen <= 1'b1;
+  end
+
   // An entry is placed again only after the last block of its triangle has
   // left the walker
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
                    !(place_write && block_valid && (block_index == place_index)));
 
 endmodule

@@ -49,7 +49,17 @@ module rast_tile_entry_control #(
     end
   end
 
+  // The top's reset synchronizers have no asynchronous clear, so the tile
+  // can run from its power-up state for a few cycles before reset arrives.
+  // The checks start at the first reset.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) reset_seen <= 1'b1;
+  end
+
   // The top sends only against a credit
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(arrival && (used == ALL_USED)));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+                   !(arrival && (used == ALL_USED)));
 
 endmodule

@@ -55,8 +55,18 @@ module rast_tile_stamp_output (
     end
   end
 
+  // The top's reset synchronizers have no asynchronous clear, so the tile
+  // can run from its power-up state for a few cycles before reset arrives.
+  // The checks start at the first reset.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) reset_seen <= 1'b1;
+  end
+
   // The queue returns no more credits than it holds stamps
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) credits <= QUEUE_ENTRIES);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+                   credits <= QUEUE_ENTRIES);
 
   // Output register
   rast_clock_gate u_out_gate (
