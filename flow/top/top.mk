@@ -116,19 +116,25 @@ $(TOP)/6_final.odb: $(TOP)/6_final.key
 	@cat $(TOP)/reports/6_final.summary.txt
 
 # The fakeregfiles have no layout, so they stay empty cells. The tile's own
-# GDS is merged once its routed run has written one.
+# GDS is merged once its routed run has written one, with its vias renamed
+# apart from the top's.
 KIT_DIR       := $(FLOW_HOME)/platforms/asap7
+KIT_GDS       := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_TILE_GDS  := $(wildcard $(TILE)/6_final.gds)
-TOP_GDS_FILES := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
+TOP_GDS_FILES := $(KIT_GDS) $(if $(TOP_TILE_GDS),$(TOP)/rast_tile.merge.gds)
 TOP_LEF_FILES := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
                  $(TOP_VIEWS)/rast_tile.lef
 
 $(TOP)/6_final.gds.key: $(TOP)/6_final.odb FORCE
-	@$(KEY) $@ $(TOP)/6_final.def $(TOP_GDS_FILES) $(TOP_VIEWS)/rast_tile.lef
+	@$(KEY) $@ $(TOP)/6_final.def $(KIT_GDS) $(TOP_TILE_GDS) flow/top/tile_gds.py \
+	    $(TOP_VIEWS)/rast_tile.lef
 
 $(TOP)/6_final.gds: $(TOP)/6_final.gds.key
+	$(if $(TOP_TILE_GDS),$(call run,$(TOP),6_gds_tile,klayout -zz -rd in_gds=$(TOP_TILE_GDS) \
+	    -rd out_gds=$(TOP)/rast_tile.merge.gds -rd tile_name=rast_tile -rd kit_files="$(KIT_GDS)" \
+	    -r flow/top/tile_gds.py))
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(KIT_DIR)/KLayout/asap7.lyt --output $(TOP)/klayout.lyt \
 	    --lef-files $(TOP_LEF_FILES) --reference-dir $(TOP)
