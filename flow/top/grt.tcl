@@ -109,9 +109,9 @@ foreach net [$block getNets] {
     }
 }
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_passes 10
-if {[catch {repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin} message]} {
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10
+if {[catch {repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_setup_margin} message]} {
     puts "hold repair stopped: $message"
 }
 detailed_placement

@@ -9,6 +9,7 @@ read_db $build/2_floorplan.odb
 source [file dirname [info script]]/../common/settings.tcl
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
 # ============================================================================
@@ -111,6 +112,61 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
+
+# ============================================================================
+# Stacks at the tile edges
+# ============================================================================
+# An M8 strap that ends on a tile's north edge takes both the tile grid's
+# M7 via arrays and the spine straps' stacks, whose V7 cuts then overlap and
+# break the V7 width and spacing rules (o03). The spine stack's V7 array is
+# removed where it meets a wider one, and its M7 landing, which lies inside
+# the tile's M7 strap, joins M8 through that strap's array.
+set overlapping 0
+set bucket_width [expr {2 * $dbu}]
+foreach net_name {VDD VSS} {
+    set arrays {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [$sbox getBlockVia]
+            set via_name [expr {$via eq "NULL" ? [[$sbox getTechVia] getName] : [$via getName]}]
+            if {[string match via7_8_* $via_name]} {
+                lappend arrays [list $sbox [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+
+    # Arrays by 2 um columns, so that each is held only to its neighbours
+    set columns [dict create]
+    foreach array $arrays {
+        lassign $array - x0 - x1
+        for {set column [expr {$x0 / $bucket_width}]} {$column <= $x1 / $bucket_width} {incr column} {
+            dict lappend columns $column $array
+        }
+    }
+
+    set doomed {}
+    foreach array $arrays {
+        lassign $array sbox x0 y0 x1 y1
+        set neighbours {}
+        for {set column [expr {$x0 / $bucket_width}]} {$column <= $x1 / $bucket_width} {incr column} {
+            lappend neighbours {*}[dict get $columns $column]
+        }
+        foreach other $neighbours {
+            lassign $other - other_x0 other_y0 other_x1 other_y1
+            if {$other_x1 - $other_x0 > $x1 - $x0 && $x0 < $other_x1 && $x1 > $other_x0 &&
+                $y0 < $other_y1 && $y1 > $other_y0} {
+                lappend doomed $sbox
+                break
+            }
+        }
+    }
+    foreach sbox $doomed {
+        odb::dbSBox_destroy $sbox
+    }
+    incr overlapping [llength $doomed]
+}
+puts "pdn: $overlapping spine V7 arrays removed under tile arrays"
 
 # ============================================================================
 # Checks

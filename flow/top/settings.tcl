@@ -135,4 +135,12 @@ set cts_hold_margin     15
 # router's pin access.
 set route_adjustment    0.25
 set route_iterations    64
-set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Repair margins at global route (percent, ps)
+# Repaired without margins, 189 stream-repeater and spine pins came out over
+# the 320 ps slew limit at SS once extracted, and setup missed by 1.3 ps
+# after +7.5 ps at global route (r03, o03).
+set grt_slew_margin     25
+set grt_cap_margin      20
+set grt_setup_margin    20
+set grt_hold_margin     20
