@@ -9,23 +9,24 @@ set -u
 cd "$(dirname "$0")/../.."
 
 threads="${THREADS:-8}"
+side_jobs="${SIDE_JOBS:-4}"
 log_dir=build/signoff_logs
+results="$log_dir/results.txt"
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failed_steps=""
+: >"$results"
 
+# Steps append their verdicts to one file, so that a step run in the
+# background is counted too
 step() {
     local name="$1"
     shift
     local start
     start=$(date +%s)
     if "$@" >"$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS  $name" >>"$results"
         echo "PASS  $name  ($(( $(date +%s) - start )) s)"
     else
-        failed=$((failed + 1))
-        failed_steps="$failed_steps $name"
+        echo "FAIL  $name" >>"$results"
         echo "FAIL  $name  ($(( $(date +%s) - start )) s), last lines of $log_dir/$name.log:"
         tail -n 15 "$log_dir/$name.log" | sed 's/^/    /'
     fi
@@ -35,7 +36,8 @@ step() {
 verdict() {
     local config="$1"
     local out="$2"
-    signoff run "$config" --out "$out" -j "$threads"
+    local jobs="$3"
+    signoff run "$config" --out "$out" -j "$jobs"
     python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
         "$out/report.json"
 }
@@ -44,31 +46,44 @@ verdict() {
 # Tile
 # ============================================================================
 step tile_flow       make --no-print-directory handoff-tile image-tile THREADS="$threads"
-step tile_signoff    verdict signoff/rast_tile.toml build/signoff/rast_tile
+
+# The top's flow needs only the tile's views and GDS, so the tile's sign-off
+# runs beside it
+step tile_signoff    verdict signoff/rast_tile.toml build/signoff/rast_tile "$side_jobs" &
+tile_signoff=$!
 
 # ============================================================================
 # Top
 # ============================================================================
 step top_flow        make --no-print-directory top THREADS="$threads"
-step top_signoff     verdict signoff/rast_top.toml build/signoff/rast_top
+wait "$tile_signoff"
 
 # ============================================================================
-# Own checks
+# Own checks, beside the top's sign-off
 # ============================================================================
-step floorplan_check make --no-print-directory check-floorplan
-step xcheck          make --no-print-directory xcheck
-step scan_tile       make --no-print-directory scan-sim-tile
-step scan_top        make --no-print-directory scan-sim-top
-step flat_timing     make --no-print-directory flat-timing
-step figures_tile    make --no-print-directory figures-tile
-step figures_top     make --no-print-directory figures-top
-step rf_ports        make --no-print-directory rf-ports
-step latency         make --no-print-directory latency
-step check_negative  make --no-print-directory check-negative check-floorplan-negative
+own_checks() {
+    step floorplan_check make --no-print-directory check-floorplan
+    step xcheck          make --no-print-directory xcheck
+    step scan_tile       make --no-print-directory scan-sim-tile
+    step scan_top        make --no-print-directory scan-sim-top
+    step flat_timing     make --no-print-directory flat-timing
+    step figures_tile    make --no-print-directory figures-tile
+    step figures_top     make --no-print-directory figures-top
+    step rf_ports        make --no-print-directory rf-ports
+    step latency         make --no-print-directory latency
+    step check_negative  make --no-print-directory check-negative check-floorplan-negative
+}
+own_checks &
+own_checks=$!
 
+step top_signoff     verdict signoff/rast_top.toml build/signoff/rast_top "$threads"
+wait "$own_checks"
+
+passed=$(grep -c '^PASS' "$results" || true)
+failed=$(grep -c '^FAIL' "$results" || true)
 echo
 if [ "$failed" -ne 0 ]; then
-    echo "failed steps:$failed_steps"
+    echo "failed steps: $(grep '^FAIL' "$results" | awk '{print $2}' | xargs)"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
