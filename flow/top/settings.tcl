@@ -124,6 +124,20 @@ set cts_root_buffer     BUFx12f_ASAP7_75t_L
 set cts_buffers         {BUFx12f_ASAP7_75t_L}
 set cts_wire_layer      M5
 
+# Register balance after the tree (ps, um)
+# The target sits a little above the gated registers' mean, so that fewer
+# gates must be hung earlier. A step is one BUFx12f with a short wire, at
+# each corner. Port registers are steered into a window around the mean
+# that leaves routing a third of sign-off's 5% of the period.
+set cts_balance_lift_ps       10
+set cts_balance_late_ps       15
+set cts_balance_step_ps       {ss 16.0 tt 12.0 ff 9.5}
+set cts_balance_leaf_ps       15
+set cts_balance_passes        3
+set cts_balance_cluster_um    40
+set cts_balance_reach_um      80
+set cts_port_window_ps        30
+
 # Repair margins after the tree (ps)
 set cts_setup_margin    10
 set cts_hold_margin     15

@@ -85,7 +85,8 @@ $(TOP)/reports/3_place.congestion.txt: $(TOP)/reports/3_place.congestion.key
 # Clock tree and routing
 # ============================================================================
 $(TOP)/4_cts.key: $(TOP)/3_place.odb $(TOP_TILE) FORCE
-	@$(KEY) $@ $(TOP_SCRIPTS) flow/top/cts.tcl $(TOP_CONSTRAINTS) $(filter-out FORCE,$^)
+	@$(KEY) $@ $(TOP_SCRIPTS) flow/common/port_registers.tcl flow/top/cts.tcl $(TOP_CONSTRAINTS) \
+	    $(filter-out FORCE,$^)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.key
 	$(call run,$(TOP),4_cts,$(TOP_ENV) $(OPENROAD) flow/top/cts.tcl)
