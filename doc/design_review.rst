@@ -136,10 +136,11 @@ run table of the repository. A cover that has not run yet is marked so.
    DR-10  top global route r02 (routed tile views)    no overflow (8,509 in r01 before the        yes
                                                       stream-output region took its logic)
    DR-11  sign-off ir check of the tile t09           2.563 mV, 0.37% against 0.5%                yes
-   DR-11  sign-off ir check of the top                not run, the top is not routed              open
+   DR-11  sign-off ir check of the routed top o03     1.51% against 2.5%, at the typical-only     yes
+                                                      SRAM views (estimate)
    DR-14  utilization script on the routed tile t09   49.8% against 54%, growth from the scan     no
                                                       netlist to routing 7.1% against 16%
-   DR-15  top floorplan p04                           twelve SRAMs at R0 or MY, pins facing       yes
+   DR-15  top floorplan p04, sign-off o03             twelve SRAMs at R0 or MY, pins facing       yes
                                                       their logic; sign-off grid and macro
-                                                      checks not run
+                                                      checks pass on the routed top
    =====  ==========================================  ==========================================  =========

@@ -52,12 +52,17 @@ set m9_offset [strap_offset $die_x $core_x $m9_pitch_um $m9_width_um]
 # ============================================================================
 # IR budget at the top: 2.5% of 0.7 V, 17.5 mV a rail. Each pad feeds a
 # 40 um square, about 4.3 mA at the die's average of 2.7 A/mm2, with the
-# tiles at 1.6 W/mm2 and the SRAMs at their 44 mW. M8 and M9 at 1.6 um every
-# 8 um give an effective sheet of 1.8 ohm (0.36 ohm a square), so the mesh
-# spends about 1 mV between pads and the rest of the budget is left to the
-# stacks down to the spine's rails, the SRAMs and the tiles. In the spine the
-# stacks from M5 take the M6 tracks under every M8 strap, about 40% of them,
-# which the spine's lanes make up for.
+# tiles at 1.6 W/mm2 and the SRAMs at their 44 mW. M9 at 1.6 um every 8 um
+# and M8 at 0.6 um every 4 um keep the mesh to about 1 mV between pads, and
+# the rest of the budget is left to the stacks down to the spine's rails, the
+# SRAMs and the tiles.
+#
+# Each stack from M5 lands on M6 with a pad as tall as the M8 strap, and the
+# deck allows M6 no taller than 640 nm. Under 1.6 um straps every pad broke
+# that rule (4,013 of 4,143, o03), and limiting those stacks to six rows of
+# cuts raised the drop at placement from 1.60% to 2.96%. Straps of 0.6 um
+# at twice the density keep 14 cuts a net every 8 um, read 2.26% there, and
+# their pads take 27% of the spine's M6 tracks, against 40% before.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width $rail_width_um -followpins

@@ -79,8 +79,8 @@ set sram_m5_pitch_um    1.08
 # Tile feed and top mesh
 set m7_width_um         0.544
 set m7_pitch_um         8.0
-set m8_width_um         1.6
-set m8_pitch_um         8.0
+set m8_width_um         0.6
+set m8_pitch_um         4.0
 set m9_width_um         1.6
 set m9_pitch_um         8.0
 
