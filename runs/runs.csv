@@ -49,3 +49,7 @@ o02,2026-12-21,rast_tile,signoff,11.6,0.0,3.4,0,0,4629.3,32745,SIGNOFF PASS on t
 o03,2026-12-21,rast_top,signoff,-1.3,-2.6,-0.6,0,,4965.8,35080,SIGNOFF FAIL on r04 (21 passed; failed gatesim structure crossings drc lvs slack clocks electrical record); IR 1.51%; 187 mW; mutants 30/30 and 20/20
 o04,2026-12-21,rast_top,signoff,,,,,,,,--only structure and crossings on r04 with HTRANS[0] and the reset-status crossing listed: both pass
 c07,2026-12-21,both,ci,,,,,,,,CI from a clean clone of ec7c6a7: 14 steps passed in 17 min
+o05a,2026-12-21,rast_top,signoff,,,,,,,,--only gatesim on r04 netlists with the tile assertions starting at the first reset: 22 of 22 runs pass
+o05b,2026-12-21,rast_top,signoff,,,,,,,,--only drc and lvs on r04 streamed again with the tile's cells renamed: LVS shorts 0 (was 1); M5 rules pass; M6.W.2 1939 and V7 166/64 remain (grid faults)
+p05a,2026-12-21,rast_top,place,-3.7,-3.7,,,,,,r04 floorplan with M5-M8 stacks limited to six rows: no M6 pad over 640 nm; placement drop estimate 2.61% VDD and 2.96% VSS against 2.5%; dropped
+p05b,2026-12-21,rast_top,place,-3.7,-3.7,,,,,,r04 floorplan with M8 at 0.6 um every 4 um: no M6 pad over 640 nm (8476 shapes); placement drop estimate 2.26% VDD and 1.87% VSS; taken

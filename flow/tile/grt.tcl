@@ -41,10 +41,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 # Extracted wires read about 12 ps slower than the global-route estimate
-# (t09), so setup is repaired with 15 ps in hand.
+# (t09), so setup is repaired with 15 ps in hand. Hold is repaired with
+# 15 ps: with 10 ps the routed tile kept 3.6 ps at FF in the flow's own
+# timing, and the sign-off's input-port hold check read -0.35 ps on
+# cfg_mode[1] into the mode register (m01).
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 
 global_route -start_incremental
 detailed_placement
