@@ -27,6 +27,14 @@ proc report_slack {label} {
 # congested layout.
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 
+# Slew and load are repaired on placement parasitics first. Left to the
+# repair after global routing, a 183 um net from a placement buffer to tile
+# 4's stream register stopped the incremental router (GRT-0183, heap
+# underflow in 3D maze routing) on the floorplan of the 124.092 um tile.
+estimate_parasitics -placement
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+detailed_placement
+
 # Routed by length alone, the streams' hops and the long paths through the
 # spine went on M2 and read -236 ps of setup. Routing the worst tenth of the
 # nets first, on the layers of least resistance, read -9.2 ps on the same
