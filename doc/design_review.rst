@@ -133,14 +133,15 @@ run table of the repository. A cover that has not run yet is marked so.
                                                       ps, into the walker +30.3 ps
    DR-9   workload run, latency test                  1000 and 500 triangles per 1000 cycles      yes
                                                       (worst bin order), credit loop 10 cycles
-   DR-10  top global route r02 (routed tile views)    no overflow (8,509 in r01 before the        yes
-                                                      stream-output region took its logic)
-   DR-11  sign-off ir check of the tile t09           2.563 mV, 0.37% against 0.5%                yes
-   DR-11  sign-off ir check of the routed top o03     1.51% against 2.5%, at the typical-only     yes
-                                                      SRAM views (estimate)
-   DR-14  utilization script on the routed tile t09   49.8% against 54%, growth from the scan     no
-                                                      netlist to routing 7.1% against 16%
-   DR-15  top floorplan p04, sign-off o03             twelve SRAMs at R0 or MY, pins facing       yes
+   DR-10  top global route r02 (routed tile views),   no overflow in both (8,509 in r01 before    yes
+          and m03 from a clean clone                  the stream-output region took its logic)
+   DR-11  sign-off ir check of the tile m03           2.591 mV, 0.37% against 0.5%                yes
+   DR-11  sign-off ir check of the routed top m03     1.54% on VDD and 1.46% on VSS against       yes
+                                                      2.5%, with M8 at 0.6 um every 4 um, at the
+                                                      typical-only SRAM views (estimate)
+   DR-14  utilization script on the routed tile m02   50.1% against 54%, growth from the scan     no
+                                                      netlist to routing 8.4% against 16%
+   DR-15  top floorplan p04, sign-off o03 and m03     twelve SRAMs at R0 or MY, pins facing       yes
                                                       their logic; sign-off grid and macro
                                                       checks pass on the routed top
    =====  ==========================================  ==========================================  =========

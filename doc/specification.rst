@@ -1109,14 +1109,14 @@ slack with the built clock tree and extracted parasitics.
                                                       two per synchronizer, the two core reset
                                                       synchronizers not merged
    ``RF_ENTRIES``                4                    s01, nearest 28,000 cells (27,826)
-   tile cells, synthesized       29,792               t09, delay-oriented mapping
+   tile cells, synthesized       29,742               m02, delay-oriented mapping
    top cells, synthesized        25,555               synthesis of the frozen RTL, tile and SRAMs
                                                       as black boxes
-   tile outline                  123.984 x 78.300 um  t10, 49.9% routed utilization
-   tile routed worst slack       +11.6 ps, hold       t10, extracted, setup at SS and hold at FF
-                                 +3.4 ps
+   tile outline                  124.092 x 78.840 um  m02, 50.1% routed utilization
+   tile routed worst slack       +6.9 ps, hold        m02, extracted, setup at SS and hold at FF
+                                 +10.4 ps
    top placed worst slack        -4.1 ps              p04b, placed tile views (estimate)
-   top die                       531.360 x 214.380    r02, as floorplanned over the routed tile
+   top die                       531.468 x 214.920    m02, as floorplanned over the routed tile
                                  um                   views
    ============================  ===================  ==========================================
 
@@ -1134,8 +1134,11 @@ and r01 were built from. Its last changes came from the second review of the
 plan (DR-17, DR-18). The benches cover 100% of its lines and branches at both
 levels, and coverage is run on every landing from here on. A later change to
 the RTL needs a reason from a report, a review or a failing test. The routed
-tile outline is 123.984 x 78.300 um. The routed die is 531.360 x 214.380 um
-(r04).
+tile outline is 124.092 x 78.840 um and the routed die is 531.468 x 214.920
+um (m02, m03). The outline follows the scan netlist's area. The assertion
+change below is the only change to the tile's RTL and synthesis since t10,
+and the tile now synthesizes to 29,742 cells where t10 had 29,792, so the
+outline moved from the 123.984 x 78.300 um of t10.
 
 The changes made to the frozen RTL are listed in the following table.
 

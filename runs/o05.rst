@@ -106,5 +106,6 @@ drc V7.S.1-2-3, V7.W.1          166, 64             166, 64
 ==============================  ==================  ==================
 
 The grid fixes need the top rebuilt from its grid, so their DRC figures come
-from the next routed run. Only the V7 fix is in the run that ``make
-signoff`` made from commit 29fa1a5.
+from the next routed run. The ``make signoff`` run m01 (commit 29fa1a5),
+which held only the V7 fix, was cut off by a machine stop before the top
+was routed. Both grid fixes are in m03.

@@ -53,3 +53,6 @@ o05a,2026-12-21,rast_top,signoff,,,,,,,,--only gatesim on r04 netlists with the 
 o05b,2026-12-21,rast_top,signoff,,,,,,,,--only drc and lvs on r04 streamed again with the tile's cells renamed: LVS shorts 0 (was 1); M5 rules pass; M6.W.2 1939 and V7 166/64 remain (grid faults)
 p05a,2026-12-21,rast_top,place,-3.7,-3.7,,,,,,r04 floorplan with M5-M8 stacks limited to six rows: no M6 pad over 640 nm; placement drop estimate 2.61% VDD and 2.96% VSS against 2.5%; dropped
 p05b,2026-12-21,rast_top,place,-3.7,-3.7,,,,,,r04 floorplan with M8 at 0.6 um every 4 um: no M6 pad over 640 nm (8476 shapes); placement drop estimate 2.26% VDD and 1.87% VSS; taken
+m02,2026-12-21,rast_tile,signoff,6.9,0.0,10.4,0,0,4686.2,33413,make signoff from a clean clone of 48201ad: tile routed and extracted (setup at SS, hold at FF); tile sign-off fails only the record (wire length 147980 um against 141319 um) and passes once recorded; top stopped at global route (GRT-0183)
+g01,2026-12-21,rast_top,grt,-2.1,-2.2,-22.6,0,,,,trials on m02's clock tree: GRT-0183 on one net in five; slew and load repaired on placement parasitics before the global route lets the stage run through; 4 threads
+m03,2026-12-21,rast_top,signoff,13.6,0.0,2.1,0,4,5308.8,38010,make signoff resumed in m02's clone at 32d9ca9 (tile stages kept by their keys): top routed with 0 router violations in 31 passes and extracted (setup at SS, hold at FF); 1979 hold buffers at global route

@@ -13,55 +13,69 @@ macros.
 
 ![Routed top: eight tiles in two rows around the spine of top logic and SRAMs](doc/images/rast_top_routed.png)
 
-The picture shows the routed top of run r04 (tiles as abstracts, their M6
-band in pink, supply grid and fill hidden).
+The picture shows the routed top of the `make signoff` run m03 (tiles as
+abstracts, their M6 band in pink, supply grid and fill hidden).
 
 **Not signed off as a whole.** The tile `rast_tile` is routed to GDS and
-signed off (`SIGNOFF PASS`, run o02). The top is routed to GDS over the
-tile's views with no router violation and has run the whole sign-off
-(o03), which fails on the misses listed below.
+signed off (`SIGNOFF PASS` in m03). The top is routed to GDS over the
+tile's views with no router violation and meets setup and hold at SS and FF
+with extracted parasitics, and its sign-off run in m03 fails on the misses
+listed below.
 
 ## Targets and results
 
-The figures below come from commit `86f7d5c` (RTL of `2038589`, frozen):
-the routed tile t10 and its sign-off run o02, the top runs r03 and r04 and
-the top's sign-off run o03, and CI run c07 from a clean clone. Runs are
-listed in `runs/runs.csv`.
+The figures below come from commit `32d9ca9` (RTL of `fa80e73`, frozen), as
+built by `make signoff` from a clean clone: run m02 built the tile from
+`48201ad`, and run m03 resumed in the same clone at `32d9ca9`, whose only
+change to the flow is the top's global route stage, so the tile's stages
+were kept by their keys. CI run c07 and the runs before it are listed in
+`runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, extracted | 909 ps, slack at least 0 | +11.6 ps setup at SS, +3.4 ps hold at FF | t10, o02 |
-| Core clock, top, extracted | 909 ps, slack at least 0 | -1.3 ps setup at SS (2 endpoints), -0.6 ps hold at FF (1 endpoint) | o03 |
-| Flat timing, top and tiles | slack at least 0 | func: -1.3 ps setup at SS, -7.5 ps hold at FF on scan ports through the tiles; shift: met at SS and FF | r04 |
-| Top global route | no overflow | 0 | r03 |
-| Top detailed route | no violation | 0 after 30 passes | r04 |
+| Core clock, tile, extracted | 909 ps, slack at least 0 | +6.9 ps setup at SS, +10.4 ps hold at FF | m03 |
+| Core clock, top, extracted | 909 ps, slack at least 0 | +13.6 ps setup at SS, +2.1 ps hold at FF (flow); sign-off slack met in both modes at SS, TT and FF | m03 |
+| Flat timing, top and tiles | slack at least 0 | func: +9.5 ps setup and +4.6 ps hold at SS, -8.7 ps hold at FF on 3 endpoints into tile 7's queue SRAM (SRAM hold an estimate); shift: met at SS and FF | m03 |
+| Top global route | no overflow | 0 | m03 |
+| Top detailed route | no violation | 0 after 31 passes | m03 |
+| Top slew | 320 ps | 8 pins over at SS (worst 340.8 ps), none at TT and FF | m03 |
+| Top clocks | port registers within 45 ps of the mean, slew 60 ps | met | m03 |
 | Throughput, two views | 1000 triangles per 1000 cycles | 1000 (worst of random, bin-row and bin-column order) | bench `workload` |
 | Throughput, four views | 500 triangles per 1000 cycles | 500 (worst of the three orders) | bench `workload` |
 | Latency to first queued stamp | at most 24 cycles | 19 | `make latency` |
 | Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 | `make latency` |
-| Tile cells | 28,000 planned | 29,792 synthesized, 32,745 routed | t09, t10 |
-| Top cells | 14,000 planned, 28,000 in the limits | 25,555 synthesized, 35,080 routed (fill and taps aside) | synthesis of 2038589, r04 |
+| Tile cells | 28,000 planned | 29,742 synthesized, 33,413 routed (fill and taps aside) | m02 |
+| Top cells | 14,000 planned, 28,000 in the limits | 25,555 synthesized, 38,010 routed (fill and taps aside) | m03 |
 | `RF_ENTRIES` | 3 to 5 | 4 | s01 |
-| SLVT share | at most 32% at each level | tile 13.1%, top 14.9%, both routed | t10, r04 |
-| Tile utilization | 54% after routing | 49.9% | t10 |
-| Tile IR drop | 0.5% | 0.37% on VSS, 0.34% on VDD, at 6.31 mW | o02 |
-| Top IR drop | 2.5% | 1.51% on VSS, 1.43% on VDD, at 187 mW (SRAM power an estimate) | o03 |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | o02, o03 |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 (19 of 20 by the top's bench alone) | o02, o03 |
+| SLVT share | at most 32% at each level | tile 14.9%, top 14.0%, both routed | m02, m03 |
+| Tile utilization | 54% after routing | 50.1% | m02 |
+| Tile IR drop | 0.5% | 0.37% (2.59 mV) at 6.41 mW | m03 |
+| Top IR drop | 2.5% | 1.54% on VDD, 1.46% on VSS, at 191 mW (SRAM power an estimate) | m03 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | m03 |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | m03 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
 ## Status
 
 Closed:
-- The tile passes the whole sign-off run (o02): bench, coverage, mutants,
+- The tile passes the whole sign-off run (m03): bench, coverage, mutants,
   gate-level simulation, equivalence, crossings, timing in both modes at SS
-  and FF with extracted parasitics, electrical, clocks, IR drop, DRC and LVS.
+  and FF with extracted parasitics, electrical, clocks, IR drop, DRC, LVS
+  and the record of its figures.
+- `make signoff` has run from a clean clone through every level to GDS,
+  both sign-off runs and the own checks (m02 and m03).
+- Top: timing with extracted parasitics (setup and hold in both modes at
+  SS, TT and FF), port-register skew and clock slew, LVS, gate-level
+  simulation, IR drop and the grid, equivalence, crossings, coverage and
+  mutants, the GDS merge under the tile's own cell names, and every DRC
+  rule but one (m03).
 - Reference model, generated cases, full RTL of both levels and the
   self-checking testbenches (twelve runs of the top's bench and nine of the
-  tile's own). RTL freeze is declared at the RTL of `2038589`; the routed
-  tile outline is 123.984 x 78.300 um and the routed top die 531.360 x
-  214.380 um.
+  tile's own). RTL freeze is declared at the RTL of `2038589`, with one
+  change since (the tile's assertions start at the first reset, for the
+  top's gate-level simulation). The routed tile outline is 124.092 x
+  78.840 um and the routed top die 531.468 x 214.920 um.
 - Second review of the plan: two-view bin ownership is (bx + by) mod 4
   (DR-17), and the core reset is synchronized on both edges so that the
   ports change only on a clock edge (DR-18).
@@ -70,37 +84,37 @@ Closed:
   GDS, and the hand-off views (LEF with the M6 band open, Liberty at SS, TT
   and FF, one corner a session).
 - Top: scan-enable tree, chains 8 and 9, clock trees with the clock gates
-  among their registers and the SRAM and tile clock pins hung on the
-  register tree, read stages beside their queues, resistance-aware global
-  routing with no overflow, detailed routing with no violation, extraction,
-  netlist, SDC, SPEF and GDS with the tile's GDS merged (r03, r04).
+  among their registers, the port registers balanced on the mean arrival,
+  the SRAM and tile clock pins hung on the register tree, read stages beside
+  their queues, resistance-aware global routing with no overflow, detailed
+  routing with no violation, extraction, netlist, SDC, SPEF and GDS with the
+  tile's GDS merged under its own cell names.
 - Own checks, each seen to fail on a bad input: floorplan and chain check,
   four-state simulation, scan shift simulation (all ten chains of the
   routed top pass), flat timing, floorplan figures, the register-file port
   report and the `scan_en` usage checker.
 
 Open (each sign-off miss with its figure stands in `signoff/pending`):
-- Top timing misses by picoseconds: -1.3 ps setup at SS on stream 0's
-  return run, -0.6 ps hold at FF into tile 5's queue SRAM. No ECO stage
-  exists yet.
-- Top electrical: 189 pins over the 320 ps slew limit at SS, the worst at
-  stream repeaters' inputs. The global router takes most stream hops
-  through the spine rather than the tiles' M6 band.
-- Top clocks: port registers up to 167 ps from the mean clock arrival
-  against 45 ps, and one clock pin at 71.4 ps slew against 60 ps at TT.
-- Top DRC (on 238 of 1188 windows): M5 bends, widths and spacing and M6
-  heights near the east end, and V7 spacing in the tile grid's M7-M8 via
-  arrays, whose connection has no cut pitch.
-- Top LVS finds one short that joins VDD, VSS and two signal nets: the
-  GDS has M5 metal at the west edge that the database lacks.
-- Top gate-level simulation fails at time 0 from random starts: the tiles
-  see their reset released for the first cycles, and their RTL assertions
-  check arbitrary state.
+- Top electrical: 8 pins over the 320 ps slew limit at SS, the worst
+  340.8 ps. No post-route repair or ECO stage exists yet.
+- Top DRC: 4 markers of one rule (M7 may not bend) where an M6-M7 grid via
+  at the north end of the tile grid's VDD M7 straps over tiles 5 and 7
+  reaches 2 to 18 nm past the strap's edge. Every other rule passes on the
+  238 windows drawn.
 - Flat timing of the top with the tiles' netlists and SPEF misses hold at
-  FF by 7.5 ps in `func` mode, on the scan ports' paths through the tiles.
-- The routed tile is at 49.9% utilization against 54%: cells grew 7.1% from
-  the scan netlist to routing, where the outline assumed 16%.
-- `make signoff` has not yet run end to end from a clean checkout.
+  FF by 8.7 ps in `func` mode, on three of tile 7's stamp outputs into its
+  queue SRAM, whose hold time comes from the typical-only view.
+- The top has no row in `runs/signoff.csv`, since it is recorded only once
+  it passes.
+- The routed tile is at 50.1% utilization against 54%: cell area grows
+  8.4% from the scan netlist to routing, where the outline assumes 16%.
+  The figures script's band of 50 to 54% passes it, so that script does
+  not hold the tile to the 54% target.
+- The global router takes most stream hops through the spine rather than
+  the tiles' M6 band (0 to 26 stream nets over each tile's band, m03).
+- The top's sign-off verdict in m03 is FAIL, not OPEN, because four pending
+  rows (setup, hold, port skew and clock slew) found nothing left to fail
+  and were removed after the run.
 
 ## Use
 
