@@ -84,9 +84,10 @@ drc            4 markers of M7.AUX.3 (M7 may not bend) at (189.54,
 record         no row for rast_top yet
 =============  ===========================================================
 
-The four stale rows are removed from ``signoff/pending`` after the run, so
-the next full run of the same design gives SIGNOFF OPEN where this one
-gave FAIL. The worst slew lines of the report::
+The four stale rows are removed from ``signoff/pending`` after the run.
+With the renewed list, ``signoff run signoff/rast_top.toml --only
+slack,clocks,electrical`` on the same databases reads PASS, PASS and OPEN
+(SIGNOFF PARTIAL). Every other miss of m03 stands on the list. The worst slew lines of the report::
 
    _28995_/A                               0.320000    0.340777   -0.020776 (VIOLATED)
    _28884_/B                               0.320000    0.334269   -0.014269 (VIOLATED)

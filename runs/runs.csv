@@ -56,3 +56,4 @@ p05b,2026-12-21,rast_top,place,-3.7,-3.7,,,,,,r04 floorplan with M8 at 0.6 um ev
 m02,2026-12-21,rast_tile,signoff,6.9,0.0,10.4,0,0,4686.2,33413,make signoff from a clean clone of 48201ad: tile routed and extracted (setup at SS, hold at FF); tile sign-off fails only the record (wire length 147980 um against 141319 um) and passes once recorded; top stopped at global route (GRT-0183)
 g01,2026-12-21,rast_top,grt,-2.1,-2.2,-22.6,0,,,,trials on m02's clock tree: GRT-0183 on one net in five; slew and load repaired on placement parasitics before the global route lets the stage run through; 4 threads
 m03,2026-12-21,rast_top,signoff,13.6,0.0,2.1,0,4,5308.8,38010,make signoff resumed in m02's clone at 32d9ca9 (tile stages kept by their keys): top routed with 0 router violations in 31 passes and extracted (setup at SS, hold at FF); 1979 hold buffers at global route
+c08,2026-12-21,both,ci,,,,,,,,CI from a clean clone of 2f1035d: 14 steps passed
