@@ -28,7 +28,7 @@ The figures below come from commit `32d9ca9` (RTL of `fa80e73`, frozen), as
 built by `make signoff` from a clean clone: run m02 built the tile from
 `48201ad`, and run m03 resumed in the same clone at `32d9ca9`, whose only
 change to the flow is the top's global route stage, so the tile's stages
-were kept by their keys. CI run c07 and the runs before it are listed in
+were kept by their keys. CI run c08 passed on `2f1035d`. All runs are listed in
 `runs/runs.csv`.
 
 | Item | Target | Measured | Run |
