@@ -30,7 +30,12 @@ own checks               m03        10 of 11 pass, see section 4
 The tile's record failed in m02 on the wire length (147,980 um against
 141,319 um of o02). The figures were recorded from m02's tile with
 ``signoff run --record`` (SIGNOFF PASS, 26 checks passed) and committed
-before m03, whose tile sign-off compared them and passed.
+before m03, whose tile sign-off compared them and passed. Between 14:33
+and 14:35, while m02's tile sign-off ran, /dev/null on the machine was
+briefly replaced by a link to an unrelated file and then restored, and some
+of that run's simulation and DRC processes read it as their input. m02's
+tile verdict is therefore not cited here. The record run (15:00) and m03's
+tile sign-off ran after the restore.
 
 2. Flow figures
 ===============
