@@ -17,7 +17,7 @@ built them, and rebuilt the top from its global route.
 Step                     Run        Result                          Time
 =======================  =========  ==============================  =========
 tile flow                m02        routed, extracted, views, GDS   3,303 s
-tile sign-off            m02        FAIL on the record alone        1,621 s
+tile sign-off            m02        FAIL, see below                 1,621 s
 top flow to clock tree   m02        placed, clock tree              706 s
 top global route         m02        GRT-0183, stopped               688 s
 tile flow                m03        kept by its keys                2 s
