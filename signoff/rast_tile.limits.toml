@@ -21,3 +21,9 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: routed cell area 4,686 um2 at 54% utilization,
+# 1.6:1, with the row margins and grid rounding
+[[goal]]
+figure = "die_area_um2"
+max = 9150

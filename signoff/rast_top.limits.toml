@@ -91,3 +91,9 @@ min = 1000
 [[goal]]
 figure = "bench_triangles_per_kcycle_four_views"
 min = 500
+
+# Outline at RTL freeze: four tiles of the 54% outline a row, three channels,
+# the spine and the edges as routed
+[[goal]]
+figure = "die_area_um2"
+max = 108800

@@ -55,9 +55,9 @@ proc is_physical {master} {
 # ============================================================================
 # Utilization
 # ============================================================================
-# The tile outline is sized for 54% once routed. A routed tile above that
-# has lost the read-port wiring margin, and one more than four points below
-# it has an outline larger than the logic needs.
+# The tile outline is sized for 54% once routed, within the half point that
+# the specification allows. A routed tile above that has lost the read-port
+# wiring margin, and one below it has an outline larger than the logic needs.
 if {"utilization" in $sections} {
     set area 0.0
     foreach inst [$block getInsts] {
@@ -68,8 +68,8 @@ if {"utilization" in $sections} {
     }
     set core [$block getCoreArea]
     set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-    figure "utilization" [format "%.1f %%" $utilization] "50 to 54 %" \
-        [expr {$utilization >= 50.0 && $utilization <= 54.0}]
+    figure "utilization" [format "%.1f %%" $utilization] "53.5 to 54.5 %" \
+        [expr {$utilization >= 53.5 && $utilization <= 54.5}]
 }
 
 # ============================================================================

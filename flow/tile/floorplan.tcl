@@ -64,13 +64,14 @@ puts "scan flops: $swapped swapped, $kept synchronizer flops kept"
 # ============================================================================
 # Outline
 # ============================================================================
-# The scan netlist grows about 16% through repair, clock tree and routing,
-# and the routed tile must sit at 54% utilization. The core is 1.6 times as
+# The scan netlist grew 8.4% through repair, clock tree and routing in the
+# routed tile of run m02 (4,323.4 to 4,686.2 um2), and the routed tile must
+# sit at 54% utilization, within half a point. The core is 1.6 times as
 # wide as it is tall, with an even row count so that a mirrored copy keeps
 # its rails on the top's rows, and a margin of four rows on every side.
 set row_height  0.27
 set site_width  0.054
-set growth      1.16
+set growth      1.084
 set utilization 0.54
 set aspect      1.6
 set margin      1.08
