@@ -30,6 +30,18 @@ source [file dirname [info script]]/derates.sdc
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
+# The tile's timing views carry one arc an output, from its latest path
+# (OpenSTA's write_timing_model writes no early arcs). On the routed tile of
+# m03 the earliest path to an output, with the tile's own 0.95 early derate,
+# was down to 0.885 of the view's arc at FF and 0.877 at SS (st_tag[7]), so
+# the top read hold from the tile's outputs 11 ps kinder than flat timing.
+# Early arcs of the views are derated to 0.87. Flat timing, which reads the
+# tile's netlist, holds the top to this. Where the tile is a netlist, there
+# is no such library cell and no derate.
+if {[llength [get_lib_cells -quiet */rast_tile]]} {
+    set_timing_derate -early 0.87 -cell_delay [get_lib_cells */rast_tile]
+}
+
 # ============================================================================
 # Port budgets
 # ============================================================================

@@ -153,7 +153,15 @@ flat-timing-%:
 	    || (sed -n '/^FLAT/,$$p' $(FLAT)/$*.log; exit 1)
 	@sed -n '/^FLAT/,$$p' $(FLAT)/$*.log
 
-flat-timing: flat-timing-ss-func flat-timing-ff-func flat-timing-ss-shift flat-timing-ff-shift
+# Every corner and mode runs, and the target fails at the end if any missed
+FLAT_RUNS := ss-func ff-func ss-shift ff-shift
+
+flat-timing:
+	@failed=""; for run in $(FLAT_RUNS); do \
+	    $(MAKE) --no-print-directory flat-timing-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing missed in:$$failed"; exit 1; fi; \
+	echo "flat timing met in $(FLAT_RUNS)"
 
 # A missing tile netlist and a tile SPEF that names nothing of the tile
 # must each fail

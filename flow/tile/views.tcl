@@ -93,5 +93,24 @@ if {$::env(VIEW) eq "liberty"} {
     }
     write_timing_model -library_name rast_tile_$corner -cell_name rast_tile \
         $views/rast_tile.$corner.lib
+
+    # The model gives the tile's pins no slew limit, so the top drove the
+    # tile's inputs with any slew: on m03's routed top, 767 tile inputs were
+    # over 320 ps at SS, up to 975 ps on configuration nets, which no check
+    # of the top saw. The kit's cell libraries limit every pin to 320 ps,
+    # and each input of the model takes the same limit, so that the top
+    # repairs and checks the tile's inputs as it does its own cells' pins.
+    # (A library default_max_transition in the model flagged none of them.)
+    set file [open $views/rast_tile.$corner.lib]
+    set text [read $file]
+    close $file
+    set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : 320;" text]
+    if {$inputs == 0} {
+        error "views: no input pin in $views/rast_tile.$corner.lib"
+    }
+    set file [open $views/rast_tile.$corner.lib w]
+    puts -nonewline $file $text
+    close $file
+    puts "views: slew limit of 320 ps on $inputs input pins and buses"
     puts "views: $views/rast_tile.$corner.lib from $stage"
 }

@@ -54,11 +54,120 @@ report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_cou
     -format full_clock_expanded -fields {fanout capacitance slew} >> $timing
 write_db $build/5_grt.global.odb
 
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+# The wires between stream repeaters stay fixed against repair, which can
+# still size the repeaters: they are given their route through the band
+# below, once global routing is done.
+global_route -start_incremental
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10
+if {[catch {repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_setup_margin} message]} {
+    puts "hold repair stopped: $message"
+}
+
+# Hold buffers drive the long scan links and stream hops they were put on,
+# and in m03 the only pins over the slew limit after routing were behind
+# them (u_setup.s1_a[24]$_DFF_P_/SI at 305 ps here and 332 ps extracted):
+# slew and load are repaired once more with the same margins.
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_grt.congestion_repair.rpt
+estimate_parasitics -global_routing
+report_slack "repair after global route"
+
+# ============================================================================
+# Stream hops through the band
+# ============================================================================
+# Each hop of an outer stream runs from its repeater in one channel to the
+# next repeater at the same height in the next channel east, across a tile's
+# M6 band. Global routing takes most hops down into the spine's pin lane
+# and east on M2 or M4 there (m03: 66 of 306 hops had an M6 guide across a
+# band), since that lane is as short and needs fewer vias. The band is kept
+# for them, so each hop's guides are replaced by a stack at each repeater,
+# three gcells square, and an M6 run three gcells tall between them, with
+# M5 at the far repeater where legalization has moved it off the run's row.
+set gcell_grid [$block getGCellGrid]
+set grid_x [$gcell_grid getGridX]
+set grid_y [$gcell_grid getGridY]
+set die    [$block getDieArea]
+
+proc gcell_index {grid value} {
+    set index 0
+    for {set i 0} {$i < [llength $grid]} {incr i} {
+        if {[lindex $grid $i] <= $value} {
+            set index $i
+        }
+    }
+    return $index
+}
+
+proc gcell_span {grid limit first last} {
+    set lo [lindex $grid [expr {max(0, $first)}]]
+    set next [expr {$last + 1}]
+    set hi [expr {$next < [llength $grid] ? [lindex $grid $next] : $limit}]
+    return [list $lo $hi]
+}
+
+proc hop_guide {net layer via_layer column_lo column_hi row_lo row_hi} {
+    global grid_x grid_y die
+    lassign [gcell_span $grid_x [$die xMax] $column_lo $column_hi] x_lo x_hi
+    lassign [gcell_span $grid_y [$die yMax] $row_lo $row_hi] y_lo y_hi
+    set tech [ord::get_db_tech]
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+        [odb::new_Rect $x_lo $y_lo $x_hi $y_hi] 0
+}
+
+set stack {M1 M2 M3 M4 M5 M6}
+set hops 0
+foreach inst [$block getInsts] {
+    if {![string match stream_repeater_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![string match stream_repeater_* [[[lindex $loads 0] getInst] getName]]} {
+        continue
+    }
+    set ends {}
+    foreach iterm [list [$inst findITerm Y] [lindex $loads 0]] {
+        set box [$iterm getBBox]
+        lappend ends [list [gcell_index $grid_x [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                           [gcell_index $grid_y [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    lassign $ends source sink
+    lassign $source source_column source_row
+    lassign $sink sink_column sink_row
+    $net clearGuides
+    foreach end $ends {
+        lassign $end column row
+        for {set i 0} {$i < 5} {incr i} {
+            hop_guide $net [lindex $stack $i] [lindex $stack [expr {$i + 1}]] \
+                [expr {$column - 1}] [expr {$column + 1}] [expr {$row - 1}] [expr {$row + 1}]
+        }
+        hop_guide $net M6 M5 [expr {$column - 1}] [expr {$column + 1}] [expr {$row - 1}] [expr {$row + 1}]
+    }
+    hop_guide $net M6 M6 [expr {min($source_column, $sink_column) - 1}] \
+        [expr {max($source_column, $sink_column) + 1}] [expr {$source_row - 1}] [expr {$source_row + 1}]
+    if {$sink_row != $source_row} {
+        hop_guide $net M5 M6 [expr {$sink_column - 1}] [expr {$sink_column + 1}] \
+            [expr {min($source_row, $sink_row) - 1}] [expr {max($source_row, $sink_row) + 1}]
+    }
+    incr hops
+}
+puts "stream hops routed through the band: $hops"
+
 # ============================================================================
 # M6 band over the tiles
 # ============================================================================
 # Nets whose M6 guides cross the middle of a tile's band are the top's
-# east-west traffic over that tile. Stream repeater chains are counted apart.
+# east-west traffic over that tile, counted with the guides that detailed
+# routing follows. Stream repeater chains are counted apart.
 set m6 [[ord::get_db_tech] findLayer M6]
 set bands {}
 foreach inst [$block getInsts] {
@@ -104,28 +213,6 @@ foreach band [lsort -index 0 $bands] {
     puts $file [format "%-24s %10d %10d %10d" $name {*}$counts $tracks]
 }
 close $file
-
-# ============================================================================
-# Repair on global-route parasitics
-# ============================================================================
-# The wires between stream repeaters were kept from repair until routed.
-# Global routing still takes some of them through the spine on M2 rather
-# than the band, so repair may now buffer them where they lie.
-foreach net [$block getNets] {
-    if {[string match stream_repeater_* [$net getName]]} {
-        $net setDoNotTouch 0
-    }
-}
-global_route -start_incremental
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10
-if {[catch {repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_setup_margin} message]} {
-    puts "hold repair stopped: $message"
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_grt.congestion_repair.rpt
-estimate_parasitics -global_routing
-report_slack "repair after global route"
 
 # ============================================================================
 # Reports

@@ -173,6 +173,70 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $overlapping spine V7 arrays removed under tile arrays"
 
+# A spine stack whose M7 landing lies partly over a tile grid's M7 strap
+# bends that strap's outline, which the deck forbids (M7.AUX.3, m03: 18 and
+# 2 nm past the strap's west edge at the tiles' north edges). Such a stack's
+# V6 array is removed: its M5 strap keeps its other crossings with the mesh,
+# and its V5 array and M6 pad stay on the strap. Afterwards every via array
+# with an M7 part that touches a tile strap lies wholly inside it.
+proc via_layer_box {sbox layer_name} {
+    set via [$sbox getBlockVia]
+    set boxes [expr {$via eq "NULL" ? [[$sbox getTechVia] getBoxes] : [$via getBoxes]}]
+    lassign [$sbox getViaXY] x y
+    foreach box $boxes {
+        if {[[$box getTechLayer] getName] eq $layer_name} {
+            return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                         [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+    }
+    return {}
+}
+
+proc bent_m7_vias {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set bent {}
+    foreach net_name {VDD VSS} {
+        set straps {}
+        set vias {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set m7 [via_layer_box $sbox M7]
+                    if {$m7 ne {}} {
+                        lappend vias [list $sbox {*}$m7]
+                    }
+                } elseif {[[$sbox getTechLayer] getName] eq "M7" &&
+                          [$sbox getWireShapeType] eq "STRIPE" &&
+                          [$sbox getDX] >= $dbu / 2} {
+                    lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                }
+            }
+        }
+        foreach via $vias {
+            lassign $via sbox x0 y0 x1 y1
+            foreach strap $straps {
+                lassign $strap sx0 sy0 sx1 sy1
+                if {$x0 < $sx1 && $x1 > $sx0 && $y0 < $sy1 && $y1 > $sy0 &&
+                    !($x0 >= $sx0 && $x1 <= $sx1 && $y0 >= $sy0 && $y1 <= $sy1)} {
+                    lappend bent $sbox
+                    break
+                }
+            }
+        }
+    }
+    return $bent
+}
+
+set bent [bent_m7_vias $block]
+foreach sbox $bent {
+    odb::dbSBox_destroy $sbox
+}
+puts "pdn: [llength $bent] spine V6 arrays removed that stood partly over tile M7 straps"
+set left [llength [bent_m7_vias $block]]
+if {$left} {
+    error "pdn: $left via arrays still stand partly over a tile M7 strap"
+}
+
 # ============================================================================
 # Checks
 # ============================================================================

@@ -153,8 +153,12 @@ set route_iterations    64
 # Repair margins at global route (percent, ps)
 # Repaired without margins, 189 stream-repeater and spine pins came out over
 # the 320 ps slew limit at SS once extracted, and setup missed by 1.3 ps
-# after +7.5 ps at global route (r03, o03).
-set grt_slew_margin     25
+# after +7.5 ps at global route (r03, o03). On m03's routed top, over the
+# 2,804 pins above 200 ps in both, extracted slew at SS was 1.03 times the
+# global-route estimate at the median, 1.19 at the 90th percentile and 1.35
+# at the 99th (up to 1.62 on a few broadcast pins into the tiles). A 30%
+# margin leaves 224 ps, which 1.35 times takes to 302 ps.
+set grt_slew_margin     30
 set grt_cap_margin      20
 set grt_setup_margin    20
 set grt_hold_margin     20
