@@ -386,8 +386,11 @@ foreach stream {0 1 2 4 5 6} {
     set index 0
     foreach net $nets {
         set y [expr {$slot_lo + ($index + 0.5) * $third / [llength $nets]}]
+        # A scan flop's SI on the stream net is the chain's next link and
+        # stays at the driver: moved to the chain's end, it ran across the
+        # die and back (m03: up to 354 um, stream_stamp[9] of tile 0).
         set loads [lmap iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
             set iterm
         }]
         set order [expr {$net eq $west ? [lreverse $hops] : $hops}]
