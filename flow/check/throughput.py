@@ -85,7 +85,7 @@ def find_logs(folder, failures):
     if not folder.is_dir():
         failures.append(f"missing folder {folder}")
         return []
-    logs = sorted(path for path in folder.glob("run.test=workload*.log"))
+    logs = sorted(folder.glob("run.test=workload*.log"))
     commands = sorted(folder.glob("run.test=workload*.log.cmd"))
     for command in commands:
         log = command.with_suffix("")
