@@ -21,7 +21,7 @@ TOP_CHAINS         ?= $(TOP)/reports/scan_chains.txt
 
 .PHONY: xcheck xcheck-negative scan-sim-tile scan-sim-top scan-negative \
         scan-negative-tile scan-negative-top flat-timing flat-timing-negative \
-        figures-tile figures-top figures-negative rf-ports rf-ports-negative \
+        figures-tile figures-top figures-negative rf-ports rf-ports-negative throughput throughput-negative \
         check-negative
 
 # ============================================================================
@@ -229,6 +229,33 @@ figures-negative:
 	@grep -q '^SLVT share .*MISSED' $(FIGURES)/fault/rast_tile.txt
 	@grep -q '^tile pins on the spine edge .*MISSED' $(FIGURES)/fault/rast_tile.txt
 	@echo "figures rejected the moved tile, the moved pins, the stray M6 wire and the SLVT tile"
+
+# ============================================================================
+# Throughput
+# ============================================================================
+# The sign-off bench's throughput figures by order and view count, from the
+# top's sign-off run: RTL, synthesis netlist and final netlists
+THROUGHPUT       := $(CHECK)/throughput
+SIGNOFF_TOP_RUN  ?= $(BUILD)/signoff/rast_top
+THROUGHPUT_FAULT := $(THROUGHPUT)/fault
+
+throughput:
+	@mkdir -p $(THROUGHPUT)
+	python3 flow/check/throughput.py --run $(SIGNOFF_TOP_RUN) --out $(THROUGHPUT)/throughput.rst
+
+# A copy of the logs with one order removed and one figure lowered must fail
+throughput-negative:
+	@rm -rf $(THROUGHPUT_FAULT)
+	@for folder in bench gatesim/synth gatesim/final; do mkdir -p $(THROUGHPUT_FAULT)/$$folder; \
+	    cp $(SIGNOFF_TOP_RUN)/$$folder/run.test=workload*.log* $(THROUGHPUT_FAULT)/$$folder/; done
+	sed -i '/^triangles_per_kcycle_four_views rows:/d' $(THROUGHPUT_FAULT)/bench/run.test=workload.log
+	sed -i 's/^FIGURE triangles_per_kcycle_four_views 500$$/FIGURE triangles_per_kcycle_four_views 480/' \
+	    $(THROUGHPUT_FAULT)/gatesim/final/run.test=workload.seed1.log
+	@if python3 flow/check/throughput.py --run $(THROUGHPUT_FAULT) > $(THROUGHPUT_FAULT)/run.log 2>&1; then \
+	    cat $(THROUGHPUT_FAULT)/run.log; echo "throughput check passed a missing order and a low figure"; exit 1; fi
+	@grep 'four views, order rows missing' $(THROUGHPUT_FAULT)/run.log
+	@grep 'four views, FIGURE 480 below the target 500' $(THROUGHPUT_FAULT)/run.log
+	@echo "throughput check rejected the missing order and the low figure"
 
 # ============================================================================
 # Register-file ports

@@ -121,22 +121,36 @@ foreach path $reached {
 # ============================================================================
 # Worst paths
 # ============================================================================
+# A port's endpoints can fall into more than one path group, so the path
+# with the lowest slack is taken rather than the first one returned. The
+# path is written out at once, because the next search frees it.
 proc worst {corner delay from to} {
     set options [list -corner $corner -path_delay $delay -group_path_count 1]
     if {$from ne ""} {
         lappend options -from $from
     }
-    set paths [find_timing_paths {*}$options -to $to]
-    if {[llength $paths] == 0} {
+    if {$to ne ""} {
+        lappend options -to $to
+    }
+    set worst_path ""
+    foreach path [find_timing_paths {*}$options] {
+        if {$worst_path eq "" || [$path slack] < [$worst_path slack]} {
+            set worst_path $path
+        }
+    }
+    if {$worst_path eq ""} {
         return {}
     }
-    set path [lindex $paths 0]
-    set start [get_full_name [[[$path path] start_path] pin]]
-    return [list [sta::time_sta_ui [$path slack]] $start [get_full_name [$path pin]]]
+    set start [get_full_name [[[$worst_path path] start_path] pin]]
+    sta::redirect_string_begin
+    sta::report_path_ends [list $worst_path]
+    set text [sta::redirect_string_end]
+    return [list [sta::time_sta_ui [$worst_path slack]] $start [get_full_name [$worst_path pin]] $text]
 }
 
 set failures {}
 set rows {}
+set details {}
 foreach port {W0 W1 R0 R1 R2 R3} {
     if {[string match W* $port]} {
         set from ""
@@ -156,16 +170,29 @@ foreach port {W0 W1 R0 R1 R2 R3} {
             lappend failures "$port at $corner: no constrained path"
             continue
         }
-        lappend rows [list $port $corner {*}$setup {*}$hold]
+        lappend rows [list $port $corner {*}[lrange $setup 0 2] {*}[lrange $hold 0 2]]
         foreach {check result} [list setup $setup hold $hold] {
             if {[lindex $result 0] < 0.0} {
                 lappend failures [format "%s %s at %s: %.1f ps" $port $check $corner [lindex $result 0]]
             }
         }
+        # Setup closes at SS and hold at FF, so those paths are written out
+        if {$corner eq "ss"} {
+            dict set details "$port setup at ss" [lindex $setup 3]
+        } else {
+            dict set details "$port hold at ff" [lindex $hold 3]
+        }
     }
 }
 if {[llength $stray] > 0} {
     lappend failures "[llength $stray] storage endpoints belong to no read port, first [lindex $stray 0]"
+}
+
+# Worst paths of the whole tile, for the port nearest to them
+set tile_setup [worst ss max "" ""]
+set tile_hold  [worst ff min "" ""]
+if {$tile_setup eq "" || $tile_hold eq ""} {
+    lappend failures "no constrained path in the tile"
 }
 
 # ============================================================================
@@ -177,14 +204,59 @@ foreach row $rows {
     lappend table [format "%-4s %-6s %9.1f %9.1f  %s -> %s" $port $corner $setup $hold $setup_from $setup_to]
     lappend table [format "%-4s %-6s %9s %9s  %s -> %s" "" "" "" "" $hold_from $hold_to]
 }
-set header "register-file ports of $database, $parasitics parasitics, $clocks clocks"
+
+set nearest {}
+foreach {check corner column tile} [list setup ss 2 $tile_setup hold ff 5 $tile_hold] {
+    if {$tile eq ""} {
+        continue
+    }
+    set best ""
+    foreach row $rows {
+        if {[lindex $row 1] eq $corner && ($best eq "" || [lindex $row $column] < [lindex $best $column])} {
+            set best $row
+        }
+    }
+    set line [format "tile worst %s at %s %9.1f ps  %s -> %s" $check $corner {*}[lrange $tile 0 2]]
+    if {$best ne ""} {
+        set margin [expr {[lindex $best $column] - [lindex $tile 0]}]
+        if {$margin < 0.05} {
+            append line [format "\n  set by register-file port %s" [lindex $best 0]]
+        } else {
+            append line [format "\n  nearest register-file port %s at %.1f ps, %.1f ps above it" \
+                [lindex $best 0] [lindex $best $column] $margin]
+        }
+    }
+    lappend nearest $line
+}
+
+set header "register-file ports of $database, $parasitics parasitics, $clocks clocks, func mode"
 set file [open $report w]
 puts $file "$header\n"
 puts $file [join $table \n]
+puts $file "\n[join $nearest \n]"
+dict for {title text} $details {
+    puts $file "\n[string repeat = 76]\n$title\n[string repeat = 76]\n$text"
+}
 close $file
 
 puts $header
 puts [join $table \n]
+puts [join $nearest \n]
+
+# Startpoint, endpoint, logic depth and slack of each written path
+dict for {title text} $details {
+    set lines [split $text \n]
+    set cells [llength [lsearch -all -regexp $lines {^\s+[-0-9.]+\s+[-0-9.]+ [v^] \S+/\S+ \(}]]
+    puts "$title, $cells pins on the path"
+    set shown {}
+    foreach line $lines {
+        if {[regexp {^(Startpoint|Endpoint):|data arrival time|data required time|slack \(} $line key]
+                && $key ni $shown} {
+            lappend shown $key
+            puts "    [string trim $line]"
+        }
+    }
+}
 foreach failure $failures {
     puts "  $failure"
 }

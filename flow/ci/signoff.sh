@@ -79,6 +79,10 @@ own_checks=$!
 step top_signoff     verdict signoff/rast_top.toml build/signoff/rast_top "$threads"
 wait "$own_checks"
 
+# Throughput by order and view count, from the sign-off run's bench and
+# gate-level logs, once that run has written them
+step throughput      make --no-print-directory throughput throughput-negative
+
 passed=$(grep -c '^PASS' "$results" || true)
 failed=$(grep -c '^FAIL' "$results" || true)
 echo
