@@ -788,25 +788,35 @@ the defaults. That edge moves with the phase of the two clocks.
 ----------------
 
 The tile outline is set so that the routed tile, with scan, repair and clock
-tree, is at 54% utilization. Because cell area grows by about 16% from the
-scan netlist to the routed design, the outline is sized so that 1.16 times
-the synthesized area fills 54% of it. Table 16 derives the planned outline
-from the planned cell count and a mean cell area of 0.14 um2. Trial synthesis
-replaces the cell area, and the first full pass corrects the growth factor.
+tree, is at 54% utilization, within half a point (53.5% to 54.5%), at an
+aspect of 1.6:1 with four rows of margin on every side. The plan assumed
+that cell area grows by 16% from the scan netlist to the routed tile. The
+first full pass (m02) measured 8.4% (4,323.4 um2 to 4,686.2 um2) and left the
+tile at 50.1%, so the outline is now sized so that 1.084 times the scan
+netlist's area fills 54% of the core. Table 16 gives the plan and the
+outline as built from the frozen RTL.
 
-.. table:: Table 16. Planned tile outline
+.. table:: Table 16. Tile outline
 
-   ========================  ==================  ================================
-   Quantity                  Planned             Derivation
-   ========================  ==================  ================================
-   synthesized cell area     3,920 um2           28,000 x 0.14 um2
-   routed cell area          4,547 um2           x 1.16
-   core area                 8,421 um2           / 0.54
-   outline at 1.6:1          116.07 x 72.55 um   width = sqrt(1.6 x area)
-   outline on the grid       116.64 x 72.90 um   2,160 sites of 0.054 um, 270 rows
-                                                 of 0.27 um
-   utilization               53.5%               4,547 / 8,503
-   ========================  ==================  ================================
+   ========================  ==================  ====================  ================================
+   Quantity                  Planned             Built                 Derivation
+   ========================  ==================  ====================  ================================
+   cell area to size from    3,920 um2           4,323.4 um2           planned: 28,000 x 0.14 um2;
+                                                                       built: scan netlist
+   routed cell area          4,547 um2           4,686.6 um2           x 1.16 planned, x 1.084 built
+   core area                 8,421 um2           8,678.9 um2           / 0.54
+   core at 1.6:1             116.07 x 72.55 um   117.84 x 73.65 um     width = sqrt(1.6 x area)
+   core on the grid          116.64 x 72.90 um   117.882 x 73.980 um   2,183 sites of 0.054 um,
+                                                                       274 rows of 0.27 um (even)
+   outline                   (core only)         120.042 x 76.140 um   core and 1.08 um margins
+   die area                                      9,140.0 um2           goal: at most 9,150 um2
+   ========================  ==================  ====================  ================================
+
+The die-area goal of the tile, at most 9,150 um2, is the routed cell area of
+m02 (4,686 um2) at 54% utilization and 1.6:1, with the row margins and the
+grid rounding. The goal of the top, at most 108,800 um2, is four such tiles a
+row, three channels, the spine and the edges as routed in m03 (Section 9.3).
+The floorplan figures check holds the routed tile to 53.5% to 54.5%.
 
 9.2 Tile pins and the M6 band
 -----------------------------
@@ -1042,31 +1052,71 @@ ports.
 12.2 Area and cells
 -------------------
 
-Table 25 gives the planned cell counts and the ceilings. All cell counts are
-estimates until trial synthesis. SLVT cells are at most 32% of the cells at
-each level.
+Table 25 gives the planned cell counts and the ceilings. SLVT cells are at
+most 32% of the cells at each level.
 
 .. table:: Table 25. Cells
 
    ====================  =========  ========  ==================================
    Item                  Planned    Ceiling   Note
    ====================  =========  ========  ==================================
-   tile                  28,000     56,000    register file about 2,000 at four
-                                              entries (estimate)
-   top                   14,000     28,000
+   tile                  28,000     56,000    29,742 synthesized (m02, frozen
+                                              RTL); register file about 2,000
+                                              at four entries (estimate)
+   top                   14,000     28,000    25,555 synthesized (m03, frozen
+                                              RTL)
    block                 238,000              eight tiles and the top
    macros                12                   3,183 um2 (8 x 280.9 and
                                               4 x 234.1 um2)
    ====================  =========  ========  ==================================
 
+The top synthesizes to 25,555 standard cells (m03), with the tiles and SRAMs
+as black boxes: 11,555 more than the plan of 14,000, and within the
+ceiling. The flow's synthesis flattens the top, so its netlist
+has no unit boundaries. Table 26 counts the units in a second synthesis of
+the frozen RTL by the same script with the module hierarchy kept (run u01,
+``make units-top``). That netlist has 26,810 cells, 1,255 more than the flat
+one, because no logic is shared or simplified across module boundaries there
+(22 flip-flops, 25 tie cells and 78 port buffers of the difference). The
+units add up to the hierarchical total; they are not scaled to the flat one.
+Each clock gate is counted in the unit that holds it.
+
+.. table:: Table 26. Top cells by unit, hierarchical synthesis (u01)
+
+   ========================  =========  ======  ==========  ==========================
+   Unit                      Instances  Cells   Flip-flops  Contents
+   ========================  =========  ======  ==========  ==========================
+   link input                1          300     119         input register, ready
+   setup                     1          5,739   1,359       four stages, without the
+                                                            two units below
+   edge constant             3          6,288   0           two 16x16 products each
+   view box                  4          1,768   0           bin range of each view
+   triangle buffer           1          143     20          four SRAMs not counted
+   dispatch                  1          1,241   535         credits, broadcast root
+   stamp queues              8          2,216   600         eight SRAMs not counted
+   stream output             8          5,736   1,992       four-entry prefetch FIFO
+   config slave              1          997     292         AHB-Lite registers
+   commit                    1          2,330   510         holding and active
+                                                            configuration
+   resets and synchronizers  6          32      14          two reset and four bit
+                                                            synchronizers, reset
+                                                            pipeline
+   glue                                 20      1           core idle, port buffers,
+                                                            tie cell
+   total                                26,810  5,442
+   ========================  =========  ======  ==========  ==========================
+
+Setup with its edge constants and view boxes (13,795 cells) and the stream
+outputs (5,736) make up 73% of the top's cells in this count.
+
 12.3 Figures that runs replace
 ------------------------------
 
-The figures in Table 26 are planned values. Each is replaced by the figure of
+The figures in Table 27 are planned values. Each is replaced by the figure of
 the run named, and the outline joins the locked limits as a die-area goal at
 RTL freeze.
 
-.. table:: Table 26. Planned figures and their runs
+.. table:: Table 27. Planned figures and their runs
 
    ============================  =========  =====================================
    Figure                        Section    Replaced by
@@ -1086,12 +1136,12 @@ RTL freeze.
 12.4 Measured figures
 ---------------------
 
-Table 27 gives the figures measured so far, with the run that made each one.
+Table 28 gives the figures measured so far, with the run that made each one.
 Runs are listed in the run table of the repository. Placed slack is taken at
 SS with ideal clocks, 5% derates and the 27 ps setup uncertainty, and routed
 slack with the built clock tree and extracted parasitics.
 
-.. table:: Table 27. Measured figures
+.. table:: Table 28. Measured figures
 
    ============================  ===================  ==========================================
    Figure                        Measured             Run

@@ -21,7 +21,7 @@ TOP_CHAINS         ?= $(TOP)/reports/scan_chains.txt
 
 .PHONY: xcheck xcheck-negative scan-sim-tile scan-sim-top scan-negative \
         scan-negative-tile scan-negative-top flat-timing flat-timing-negative \
-        figures-tile figures-top figures-negative rf-ports rf-ports-negative throughput throughput-negative \
+        figures-tile figures-top figures-negative rf-ports rf-ports-negative throughput throughput-negative units-top units-negative \
         check-negative
 
 # ============================================================================
@@ -231,6 +231,26 @@ figures-negative:
 	@echo "figures rejected the moved tile, the moved pins, the stray M6 wire and the SLVT tile"
 
 # ============================================================================
+# Top cells by unit
+# ============================================================================
+# The top synthesized once more with its hierarchy kept, and its cells
+# counted by unit; the flat netlist of the flow must be refused
+UNITS := $(CHECK)/units
+
+units-top:
+	$(call run,$(UNITS),units,LEVEL=rast_top OUT_DIR=$(UNITS) \
+	    RTL_FILES="$(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)" RTL_PARAMETERS="$(RTL_PARAMETERS)" \
+	    $(YOSYS) -c flow/synth/units.tcl)
+	python3 flow/synth/units.py $(UNITS)/1_synth.v | tee $(UNITS)/units.txt
+
+units-negative: $(TOP)/1_synth.v
+	@mkdir -p $(CHECK)
+	@if python3 flow/synth/units.py $< > $(UNITS)-negative.log 2>&1; then \
+	    cat $(UNITS)-negative.log; echo "unit count passed the flat netlist"; exit 1; fi
+	@grep 'has no unit hierarchy' $(UNITS)-negative.log
+	@echo "unit count refused the flat netlist"
+
+# ============================================================================
 # Throughput
 # ============================================================================
 # The sign-off bench's throughput figures by order and view count, from the
@@ -325,4 +345,4 @@ scan-enable-negative: $(SCAN_ENABLE)/obj/bench
 	@echo "scan_en checker stopped the run at speed and the run close to an edge"
 
 check-negative: xcheck-negative scan-negative flat-timing-negative figures-negative \
-                rf-ports-negative scan-enable-negative
+                rf-ports-negative scan-enable-negative units-negative
