@@ -57,3 +57,4 @@ m02,2026-12-21,rast_tile,signoff,6.9,0.0,10.4,0,0,4686.2,33413,make signoff from
 g01,2026-12-21,rast_top,grt,-2.1,-2.2,-22.6,0,,,,trials on m02's clock tree: GRT-0183 on one net in five; slew and load repaired on placement parasitics before the global route lets the stage run through; 4 threads
 m03,2026-12-21,rast_top,signoff,13.6,0.0,2.1,0,4,5308.8,38010,make signoff resumed in m02's clone at 32d9ca9 (tile stages kept by their keys): top routed with 0 router violations in 31 passes and extracted (setup at SS, hold at FF); 1979 hold buffers at global route
 c08,2026-12-21,both,ci,,,,,,,,CI from a clean clone of 2f1035d: 14 steps passed
+u01,2026-12-21,rast_top,synth,,,,,,,26810,make units-top on the frozen RTL: the top synthesized with its module hierarchy kept for cells by unit (flat netlist 25555 cells); its 33.9% SLVT is not judged since only the flat netlist is built

@@ -80,8 +80,9 @@ handoff:
 # Negative run
 # ============================================================================
 # A copy of the checked hand-off with the first corner's tile Liberty cut in
-# half and without the top GDS must fail the read-back on both, and a level
-# folder without its final files must stop the hand-off before any copy.
+# half, the top GDS left out and the tile's shift constraints without their
+# propagated clock must fail the read-back on each, and a level folder
+# without its final files must stop the hand-off before any copy.
 HANDOFF_CUT_LIB := rast_tile/rast_tile.$(firstword $(HANDOFF_CORNERS)).lib
 
 handoff-negative:
@@ -93,21 +94,25 @@ handoff-negative:
 	@for file in $(HANDOFF_DIR)/rast_tile/* $(HANDOFF_DIR)/rast_top/* $(HANDOFF_DIR)/logs/*.slack; do \
 	    ln -s "$$(realpath "$$file")" "$(HANDOFF_NEGATIVE)/views/$${file#$(HANDOFF_DIR)/}"; \
 	done
-	@rm $(HANDOFF_NEGATIVE)/views/$(HANDOFF_CUT_LIB) $(HANDOFF_NEGATIVE)/views/rast_top/rast_top.gds
+	@rm $(HANDOFF_NEGATIVE)/views/$(HANDOFF_CUT_LIB) $(HANDOFF_NEGATIVE)/views/rast_top/rast_top.gds \
+	    $(HANDOFF_NEGATIVE)/views/rast_tile/rast_tile.shift.sdc
 	@head -c $$(($$(stat -c %s $(HANDOFF_DIR)/$(HANDOFF_CUT_LIB)) / 2)) $(HANDOFF_DIR)/$(HANDOFF_CUT_LIB) \
 	    > $(HANDOFF_NEGATIVE)/views/$(HANDOFF_CUT_LIB)
+	@grep -v '^set_propagated_clock' $(HANDOFF_DIR)/rast_tile/rast_tile.shift.sdc \
+	    > $(HANDOFF_NEGATIVE)/views/rast_tile/rast_tile.shift.sdc
 	@if $(HANDOFF_CHECK) $(HANDOFF_NEGATIVE)/views > $(HANDOFF_NEGATIVE)/check.log 2>&1; then \
-	    cat $(HANDOFF_NEGATIVE)/check.log; echo "read-back passed a cut Liberty and a missing GDS"; exit 1; \
+	    cat $(HANDOFF_NEGATIVE)/check.log; echo "read-back passed the faulted copy"; exit 1; \
 	fi
 	@grep -E '^READBACK FAIL missing rast_top/rast_top.gds$$' $(HANDOFF_NEGATIVE)/check.log
 	@grep -E '^READBACK FAIL rast_top gds: unreadable' $(HANDOFF_NEGATIVE)/check.log
 	@grep -m 1 -E '^READBACK FAIL rast_tile func: tile Liberty $(firstword $(HANDOFF_CORNERS)) unreadable' \
 	    $(HANDOFF_NEGATIVE)/check.log
+	@grep -m 1 -E '^READBACK FAIL rast_tile shift: SDC shift at [a-z]+ gives' $(HANDOFF_NEGATIVE)/check.log
 	@if $(MAKE) --no-print-directory -f flow/handoff/handoff.mk handoff TILE=$(HANDOFF_NEGATIVE)/empty \
 	        TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_NEGATIVE)/collect HANDOFF_SOURCE=$(HANDOFF_SOURCE) \
 	        > $(HANDOFF_NEGATIVE)/collect.log 2>&1; then \
 	    cat $(HANDOFF_NEGATIVE)/collect.log; echo "hand-off passed without the tile's files"; exit 1; \
 	fi
 	@grep -E '^handoff: missing $(HANDOFF_NEGATIVE)/empty/6_final.gds' $(HANDOFF_NEGATIVE)/collect.log
-	@test ! -e $(HANDOFF_NEGATIVE)/collect/rast_top || (echo "hand-off copied files with inputs missing"; exit 1)
-	@echo "hand-off rejected the cut Liberty, the missing GDS and the missing tile files"
+	@test ! -e $(HANDOFF_NEGATIVE)/collect || (echo "hand-off copied files with inputs missing"; exit 1)
+	@echo "hand-off rejected the cut Liberty, the missing GDS, the changed constraints and the missing tile files"

@@ -237,13 +237,15 @@ if {$level eq "rast_tile"} {
 # ============================================================================
 # Parasitics
 # ============================================================================
-# Drivers without parasitics count only where their net reaches a load, so
-# that open outputs (clock tree load cells) do not fail the read
+# A SPEF that does not parse or names what the netlist lacks fails in the
+# read. Drivers without parasitics count only where their net reaches a
+# load, so that open outputs (clock tree load cells) do not fail it.
+set spef_read 0
 foreach corner $corners {
-    if {![load "SPEF $corner" $here/$level.$corner.spef [list read_spef -name $corner -corner $corner]]} {
-        continue
-    }
-    capture {report_parasitic_annotation -name $corner -report_unannotated} annotation
+    incr spef_read [load "SPEF $corner" $here/$level.$corner.spef [list read_spef -corner $corner]]
+}
+if {$spef_read} {
+    capture {report_parasitic_annotation -report_unannotated} annotation
     set kind        ""
     set partial     -1
     set unannotated {}
@@ -267,12 +269,12 @@ foreach corner $corners {
         }
     }
     if {$partial < 0} {
-        fail "SPEF $corner: annotation report unreadable"
-        continue
-    }
-    note "SPEF $corner: [llength $unannotated] loaded drivers without parasitics, $partial partial"
-    if {[llength $unannotated] || $partial} {
-        fail "SPEF $corner leaves [llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
+        fail "parasitic annotation report unreadable"
+    } else {
+        note "SPEF: [llength $unannotated] loaded drivers without parasitics, $partial partial"
+        if {[llength $unannotated] || $partial} {
+            fail "SPEF leaves [llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
+        }
     }
 }
 
