@@ -270,6 +270,7 @@ include model/model.mk
 ci:
 	bash flow/ci/ci.sh
 -include flow/check/check.mk
+-include flow/handoff/handoff.mk
 
 # ============================================================================
 # Every level to GDS, sign-off and own checks (hours, outside CI)

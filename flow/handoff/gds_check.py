@@ -160,6 +160,6 @@ if arguments.macro:
                 note(f"{placed} instances of {name}, {renamed} of its cells under its name")
 
 if failures:
-    print(f"READBACK FAIL {arguments.top} gds: {len(failures)} failures")
+    print(f"READBACK FAIL {arguments.top} gds: {len(failures)} checks failed")
     sys.exit(1)
 print(f"READBACK PASS {arguments.top} gds")

@@ -61,19 +61,104 @@ proc load {name path command} {
     return 1
 }
 
-# Signal pins of a LEF master
-proc master_pins {master} {
-    set names {}
+# ============================================================================
+# Tile views
+# ============================================================================
+# Abstract: outline, pins on the spine edge and the open M6 band. Returns
+# the signal pins.
+proc read_tile_abstract {} {
+    global tile_dir
+    if {![load "tile LEF" $tile_dir/rast_tile.lef read_lef]} {
+        return {}
+    }
+    set db     [ord::get_db]
+    set master [$db findMaster rast_tile]
+    if {$master eq "NULL"} {
+        fail "tile LEF holds no macro rast_tile"
+        return {}
+    }
+    set dbu    [[$db getTech] getDbUnitsPerMicron]
+    set height [$master getHeight]
+
+    set pins     {}
+    set off_edge {}
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} {
-            lappend names [$mterm getName]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        lappend pins [$mterm getName]
+        if {[[$mterm getBBox] yMax] != $height} {
+            lappend off_edge [$mterm getName]
         }
     }
-    return [lsort $names]
+
+    # M6 is open above the highest M6 shape of the abstract
+    set m6     [[$db getTech] findLayer M6]
+    set m6_top 0
+    foreach obstruction [$master getObstructions] {
+        if {[$obstruction getTechLayer] eq $m6} {
+            set m6_top [expr {max($m6_top, [$obstruction yMax])}]
+        }
+    }
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq $m6} {
+                    set m6_top [expr {max($m6_top, [$box yMax])}]
+                }
+            }
+        }
+    }
+    set band [expr {$height - $m6_top}]
+
+    note [format "tile LEF: %s %.3f x %.3f um, %d signal pins, M6 open over the top %.3f um" \
+        [$master getType] [expr {[$master getWidth] / double($dbu)}] [expr {$height / double($dbu)}] \
+        [llength $pins] [expr {$band / double($dbu)}]]
+    if {[$master getType] ne "BLOCK"} {
+        fail "tile LEF macro is of class [$master getType], not BLOCK"
+    }
+    if {[llength $off_edge]} {
+        fail "[llength $off_edge] tile pins off the north edge, first [lindex $off_edge 0]"
+    }
+    if {$band < $height / 3 - [$m6 getPitch]} {
+        fail [format "M6 band %.3f um, less than a third of the tile" [expr {$band / double($dbu)}]]
+    }
+    return [lsort $pins]
+}
+
+# Timing views, one a corner, each with the abstract's pins. Bus names are
+# dropped, so that bits and single pins remain.
+proc read_tile_liberty {lef_pins} {
+    global tile_dir corners
+    foreach corner $corners {
+        if {![load "tile Liberty $corner" $tile_dir/rast_tile.$corner.lib [list read_liberty -corner $corner]]} {
+            continue
+        }
+        set cell [get_lib_cells -quiet rast_tile_$corner/rast_tile]
+        if {$cell eq ""} {
+            fail "tile Liberty $corner holds no cell rast_tile_$corner/rast_tile"
+            continue
+        }
+        set names {}
+        foreach pin [get_lib_pins -of_objects $cell] {
+            set name [get_name $pin]
+            if {$name ni {VDD VSS}} {
+                lappend names $name
+            }
+        }
+        set bits {}
+        foreach name $names {
+            if {[lsearch -glob $names "$name\\\[*"] < 0} {
+                lappend bits $name
+            }
+        }
+        note "tile Liberty $corner: [llength $bits] pins"
+        if {$lef_pins ne "" && [lsort $bits] ne $lef_pins} {
+            fail "tile Liberty $corner pins differ from the tile LEF"
+        }
+    }
 }
 
 # ============================================================================
-# LEF
+# Kit
 # ============================================================================
 read_lef $kit_tech_lef
 foreach lef $kit_cell_lefs {
@@ -84,68 +169,8 @@ if {$level eq "rast_top"} {
         read_lef $lef
     }
 }
-set lef_read [load "tile LEF" $tile_dir/rast_tile.lef read_lef]
 
-set lef_pins {}
-if {$lef_read} {
-    set db     [ord::get_db]
-    set master [$db findMaster rast_tile]
-    if {$master eq "NULL"} {
-        fail "tile LEF holds no macro rast_tile"
-    } else {
-        set dbu      [[$db getTech] getDbUnitsPerMicron]
-        set width    [expr {[$master getWidth] / double($dbu)}]
-        set height   [expr {[$master getHeight] / double($dbu)}]
-        set lef_pins [master_pins $master]
-
-        # Pins on the north edge, which faces the spine
-        set off_edge {}
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] in {POWER GROUND}} continue
-            if {[[$mterm getBBox] yMax] != [$master getHeight]} {
-                lappend off_edge [$mterm getName]
-            }
-        }
-
-        # M6 free of the tile above its highest M6 shape
-        set m6       [[$db getTech] findLayer M6]
-        set m6_top   0
-        foreach obstruction [$master getObstructions] {
-            if {[$obstruction getTechLayer] eq $m6} {
-                set m6_top [expr {max($m6_top, [$obstruction yMax])}]
-            }
-        }
-        foreach mterm [$master getMTerms] {
-            foreach mpin [$mterm getMPins] {
-                foreach box [$mpin getGeometry] {
-                    if {[$box getTechLayer] eq $m6} {
-                        set m6_top [expr {max($m6_top, [$box yMax])}]
-                    }
-                }
-            }
-        }
-        set band  [expr {([$master getHeight] - $m6_top) / double($dbu)}]
-        set pitch [expr {[$m6 getPitch] / double($dbu)}]
-
-        note [format "tile LEF: %s %.3f x %.3f um, %d signal pins, M6 open over the top %.3f um" \
-            [$master getType] $width $height [llength $lef_pins] $band]
-        if {[$master getType] ne "BLOCK"} {
-            fail "tile LEF macro is of class [$master getType], not BLOCK"
-        }
-        if {[llength $off_edge]} {
-            fail "[llength $off_edge] tile pins off the north edge, first [lindex $off_edge 0]"
-        }
-        if {$band < $height / 3 - $pitch} {
-            fail [format "M6 band %.3f um, less than a third of %.3f um" $band $height]
-        }
-    }
-}
-
-# ============================================================================
-# Liberty
-# ============================================================================
 define_corners {*}$corners
-set lib_pins {}
 foreach corner $corners {
     foreach lib [kit_libs [string toupper $corner]] {
         read_liberty -corner $corner $lib
@@ -155,47 +180,26 @@ foreach corner $corners {
             read_liberty -corner $corner $lib
         }
     }
-    if {![load "tile Liberty $corner" $tile_dir/rast_tile.$corner.lib [list read_liberty -corner $corner]]} {
-        continue
-    }
-    set cell [get_lib_cells -quiet rast_tile_$corner/rast_tile]
-    if {$cell eq ""} {
-        fail "tile Liberty $corner holds no cell rast_tile_$corner/rast_tile"
-        continue
-    }
+}
 
-    # Bus names are dropped, so that bits and single pins remain
-    set names {}
-    foreach pin [get_lib_pins -of_objects $cell] {
-        set name [get_name $pin]
-        if {$name ni {VDD VSS}} {
-            lappend names $name
-        }
-    }
-    set bits {}
-    foreach name $names {
-        if {[lsearch -glob $names "$name\\\[*"] < 0} {
-            lappend bits $name
-        }
-    }
-    set bits [lsort $bits]
-    dict set lib_pins $corner $bits
-    note "tile Liberty $corner: [llength $bits] pins"
-    if {$lef_pins ne "" && $bits ne $lef_pins} {
-        fail "tile Liberty $corner pins differ from the tile LEF"
-    }
+# The top links its tiles against their views. The tile's own netlist is
+# linked ahead of them, because a Liberty cell with the design's name makes
+# the link ask for that cell at every corner.
+if {$level eq "rast_top"} {
+    read_tile_liberty [read_tile_abstract]
 }
 
 # ============================================================================
 # Netlist
 # ============================================================================
 if {![load "netlist" $here/$level.v read_verilog]} {
-    puts "READBACK FAIL $level $mode: $failures failures"
+    puts "READBACK FAIL $level $mode: $failures checks failed"
     exit 1
 }
 if {[capture {link_design $level} output]} {
-    fail "netlist does not link: [lindex [split [string trim $output] \n] end]"
-    puts "READBACK FAIL $level $mode: $failures failures"
+    set errors [regexp -all -inline -line {^.*ERROR.*$} $output]
+    fail "netlist does not link: [lindex [concat $errors [list [string trim $output]]] 0]"
+    puts "READBACK FAIL $level $mode: $failures checks failed"
     exit 1
 }
 
@@ -222,9 +226,6 @@ if {$level eq "rast_tile"} {
     }
     set ports [lsort $ports]
     note "netlist: [llength [get_cells *]] instances, [llength $ports] ports"
-    if {$lef_pins ne "" && $ports ne $lef_pins} {
-        fail "netlist ports differ from the tile LEF pins"
-    }
 } else {
     set tiles  [get_cells -quiet -filter "ref_name == rast_tile" *]
     set srams  [get_cells -quiet -filter "ref_name =~ fakeregfile_*" *]
@@ -281,6 +282,8 @@ if {$spef_read} {
 # ============================================================================
 # Constraints
 # ============================================================================
+# The written constraints must time the netlist as the source constraints
+# timed the final database, corner by corner.
 if {[load "SDC $mode" $here/$level.$mode.sdc read_sdc]} {
     set expected {}
     set slack_file $views/logs/$level.$mode.slack
@@ -310,10 +313,21 @@ if {[load "SDC $mode" $here/$level.$mode.sdc read_sdc]} {
 }
 
 # ============================================================================
+# Tile views against the tile netlist
+# ============================================================================
+if {$level eq "rast_tile"} {
+    set lef_pins [read_tile_abstract]
+    read_tile_liberty $lef_pins
+    if {$lef_pins ne "" && $ports ne $lef_pins} {
+        fail "netlist ports differ from the tile LEF pins"
+    }
+}
+
+# ============================================================================
 # Verdict
 # ============================================================================
 if {$failures} {
-    puts "READBACK FAIL $level $mode: $failures failures"
+    puts "READBACK FAIL $level $mode: $failures checks failed"
     exit 1
 }
 puts "READBACK PASS $level $mode"

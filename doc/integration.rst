@@ -1,0 +1,464 @@
+========================
+Riberry-RAST integration
+========================
+
+1 Block
+=======
+
+Riberry-RAST is the multiview rasterizer of one shader slice. The GPU holds
+two copies of it, one for each slice, and both copies are the same hard macro.
+The macro is the top level ``rast_top``, which contains eight copies of the
+hardened tile ``rast_tile`` and twelve SRAM macros. Both levels are built for
+ASAP7 by the flow of this repository. ``doc/specification.rst`` gives the
+function, and ``doc/interface.rst`` the ports and registers.
+
+Figures measured on a build carry the name of their run. Those marked m03
+come from the routed databases of run m03 (``runs/m03.rst``), in which the
+tile built by m02 was kept by its keys. They are replaced by the figures of
+the closing run. The block is not signed off as a whole. The tile passed
+sign-off in m03, and the top failed there on the items of Section 11.
+
+2 Views
+=======
+
+2.1 Contents
+------------
+
+``make handoff`` collects the views of both levels into ``build/handoff/``.
+Table 1 lists the files and where each is taken from. ``TILE`` and ``TOP``
+stand for the level folders ``build/rast_tile`` and ``build/rast_top``.
+
+.. table:: Table 1. Hand-off files
+
+   ===================================  ==========================================  ====================================
+   File                                 Contents                                    Taken from
+   ===================================  ==========================================  ====================================
+   ``rast_tile/rast_tile.gds``          routed tile with the kit cells              ``TILE/6_final.gds``
+   ``rast_tile/rast_tile.lef``          abstract with the M6 band open              ``TILE/views/rast_tile.lef``
+   ``rast_tile/rast_tile.ss.lib``       timing model of the routed tile at SS       ``TILE/views/rast_tile.ss.lib``
+   ``rast_tile/rast_tile.ff.lib``       timing model of the routed tile at FF       ``TILE/views/rast_tile.ff.lib``
+   ``rast_tile/rast_tile.v``            routed netlist                              ``TILE/6_final.v``
+   ``rast_tile/rast_tile.ss.spef``      extracted parasitics, SS                    ``TILE/6_final.ss.spef``
+   ``rast_tile/rast_tile.ff.spef``      extracted parasitics, FF                    ``TILE/6_final.ff.spef``
+   ``rast_tile/rast_tile.func.sdc``     constraints in ``func`` mode, flattened     ``constraints/rast_tile.func.sdc``
+   ``rast_tile/rast_tile.shift.sdc``    constraints in ``shift`` mode, flattened    ``constraints/rast_tile.shift.sdc``
+   ``rast_top/rast_top.gds``            routed top with the tile merged             ``TOP/6_final.gds``
+   ``rast_top/rast_top.v``              routed netlist                              ``TOP/6_final.v``
+   ``rast_top/rast_top.ss.spef``        extracted parasitics, SS                    ``TOP/6_final.ss.spef``
+   ``rast_top/rast_top.ff.spef``        extracted parasitics, FF                    ``TOP/6_final.ff.spef``
+   ``rast_top/rast_top.func.sdc``       constraints in ``func`` mode, flattened     ``constraints/rast_top.func.sdc``
+   ``rast_top/rast_top.shift.sdc``      constraints in ``shift`` mode, flattened    ``constraints/rast_top.shift.sdc``
+   ``MANIFEST.tsv``                     size, SHA-256 and commit of every file      written last
+   ``READBACK.txt``, ``logs/``          read-back verdicts and tool logs            written by the read-back
+   ===================================  ==========================================  ====================================
+
+The target rebuilds nothing. It takes the final files as they stand and stops
+with the name of the first missing one, so the flow must have run to GDS at
+both levels and the tile's views must exist (``make handoff-tile``). The
+Liberty views are those of the views stage, which writes each corner in a
+session of its own from constraints without a driving cell. The manifest
+gives the commit of the work tree and marks it dirty when git sees any
+change in it.
+
+The top netlist instantiates ``rast_tile``, ``fakeregfile_64x64`` and
+``fakeregfile_128x64`` as cells. It links against the kit's cell libraries,
+the kit's views of the two SRAMs and the tile's LEF and Liberty views. The kit
+has one set of extraction rules, so the SPEF files of the two corners hold
+the same parasitics, and the corners differ in their cell libraries alone.
+
+The source constraints take every port budget against the mean clock arrival
+of the level's registers, through a procedure of the sign-off installation.
+The hand-off constraints are written by OpenROAD from the source constraints
+on the final database with its parasitics. They carry that arrival as a
+``-reference_pin`` on one register clock pin, so they source nothing, and
+they hold only for the netlist that they come with. Times are in ps and
+loads in fF.
+
+The tile's timing views carry one arc for each output, from its latest path,
+because OpenSTA's ``write_timing_model`` writes no early arcs. The top's
+constraints therefore derate the early arcs of the views to 0.87, and hold
+across the tile boundary is judged by flat timing with the tile netlist. The
+views of the current flow give every tile input a slew limit of 320 ps, and
+those of m03 have none.
+
+The top GDS holds the tile under its own cell names, ``rast_tile`` and
+``rast_tile_*`` for the tile's vias, merged from the tile's GDS. The kit has
+no layout for the SRAM macros, so ``fakeregfile_64x64`` and
+``fakeregfile_128x64`` are empty cells, and the chip's GDS must supply
+their layout.
+
+2.2 Read-back
+-------------
+
+Each view is read once by the tool that a user loads it with, and ``make
+handoff`` fails when any view is missing or cannot be read. Table 2 lists the
+checks. A reader error or warning counts as a failure.
+
+.. table:: Table 2. Read-back checks
+
+   =================  ========  ==================================================================
+   View               Tool      Check
+   =================  ========  ==================================================================
+   tile LEF           OpenROAD  macro ``rast_tile`` of class BLOCK, every signal pin on the north
+                                edge, M6 open over a third of the height, less one M6 pitch
+   tile Liberty       OpenROAD  cell ``rast_tile`` in each corner, with the pins of the LEF
+   netlists           OpenROAD  tile netlist linked against the kit, with the ports of the LEF;
+                                top netlist linked against the kit, the SRAM views and the tile
+                                views, with 8 tiles and 12 SRAMs and a timing model for every
+                                master but fill, decap and taps
+   SPEF               OpenROAD  ``read_spef`` at each corner on the linked netlist, no loaded
+                                driver without parasitics
+   SDC                OpenROAD  the written constraints give the netlist the worst setup and hold
+                                slack of the source constraints on the database, within 0.05 ps
+   GDS                KLayout   one top cell of the level's name, shapes on every metal up to the
+                                level's top layer and none above, no empty cell but the SRAMs;
+                                tile outline equal to the LEF; in the top, 8 instances of
+                                ``rast_tile`` whose shapes equal the tile GDS and every tile cell
+                                under the tile's name
+   =================  ========  ==================================================================
+
+``make handoff-negative`` runs the same read-back on a copy of the checked
+views with the SS tile Liberty cut in half, the top GDS left out and the
+propagated clock removed from the tile's ``shift`` constraints, and on a tile
+folder without its final files. Each fault must fail. On the m03 databases
+every view read back clean, and the written constraints gave the slack of the
+source constraints at both corners, for example +6.949 ps setup at SS and
++10.369 ps hold at FF for the tile in ``func`` mode, and +13.647 ps and
++2.064 ps for the top (m03).
+
+3 Ports
+=======
+
+The port list is given in the interface specification, Table 1, and the pin
+positions in Section 9. Table 3 gives the external delay, driver and load of
+each group in both modes. Each external delay counts from the mean clock
+arrival of the block's own registers on the clock named, not from the clock
+pin, so a register of the chip that meets a port must be clocked in step with
+that arrival (Table 4). The minimum external delay is 0 on every port.
+
+.. table:: Table 3. Port constraints
+
+   ==================================  ==============  ======================  ==============  ======================
+   Ports                               Clock           ``func``, max           ``shift``, max  Driver or load
+   ==================================  ==============  ======================  ==============  ======================
+   ``tri_*`` inputs                    ``core_clk``    370 ps                  2,500 ps        ``BUFx4_ASAP7_75t_R``
+   ``tri_ready``                       ``core_clk``    370 ps                  2,500 ps        4 fF
+   ``stamp_ready``                     ``core_clk``    410 ps                  2,500 ps        ``BUFx4_ASAP7_75t_R``
+   ``stamp_*`` outputs                 ``core_clk``    410 ps                  2,500 ps        12 fF
+   ``ahb_*`` inputs, ``fabric_rst_n``  ``fabric_clk``  1,250 ps                2,500 ps        ``BUFx4_ASAP7_75t_R``
+   ``ahb_*`` outputs                   ``fabric_clk``  1,250 ps                2,500 ps        8 fF
+   ``scan_en``                         ``core_clk``    228 ps, multicycle      held at 1       ``BUFx4_ASAP7_75t_R``
+                                                       (Section 7)
+   ``scan_in[8:0]``                    ``core_clk``    228 ps                  2,500 ps        ``BUFx4_ASAP7_75t_R``
+   ``scan_out[8:0]``                   ``core_clk``    228 ps                  2,500 ps        4 fF
+   ``scan_in[9]``                      ``fabric_clk``  625 ps                  2,500 ps        ``BUFx4_ASAP7_75t_R``
+   ``scan_out[9]``                     ``fabric_clk``  625 ps                  2,500 ps        4 fF
+   ``core_rst_n``                      none            909 ps to the reset     as in ``func``  ``BUFx4_ASAP7_75t_R``
+                                                       synchronizers, no hold
+   ``core_clk``, ``fabric_clk``                                                                ``BUFx4_ASAP7_75t_R``
+   ==================================  ==============  ======================  ==============  ======================
+
+The block's share of each functional budget is the period less the
+uncertainty and the external delay, which is 512 ps for ``tri_*``, 472 ps for
+``stamp_*`` and 1.175 ns for ``ahb_*`` (specification, Table 24). The scan
+ports get a quarter of their chain's clock period in both modes. In m03 every
+port met its budget at SS, TT and FF in both modes in the top's sign-off.
+
+4 Clocks
+========
+
+The block has two clocks, which are asynchronous to each other. Every signal
+that crosses between them ends in a two-flop synchronizer or in a holding
+register that a synchronized request qualifies, so the chip need not relate
+their phases. Table 4 gives the clocks with the mean arrival of their
+registers, which the chip's tree must meet at the port registers on the
+other side.
+
+.. table:: Table 4. Clocks
+
+   ==============  =========  =========  ===================  =====================================
+   Clock           ``func``   ``shift``  Uncertainty, setup   Mean register arrival at SS, TT and FF
+                                         and hold             (m03)
+   ==============  =========  =========  ===================  =====================================
+   ``core_clk``    909 ps     10 ns      27 ps and 8 ps       540.8, 412.8 and 343.4 ps
+   ``fabric_clk``  2.5 ns     10 ns      75 ps and 8 ps       204.0, 147.8 and 117.6 ps
+   ==============  =========  =========  ===================  =====================================
+
+Both clocks enter at the west edge. The constraints assume a 50% duty cycle.
+The port registers sat within 34.0 ps of the mean on ``core_clk`` and within
+100.6 ps on ``fabric_clk`` at SS, against sign-off limits of 45.45 ps and
+125 ps, and the clock slew at the registers was at most 51.3 ps at TT
+against 60 ps (m03). Inside each tile the tree starts at the tile's clock pin,
+and its registers' mean arrival was 244.5 ps at SS, 178.4 ps at TT and
+141.8 ps at FF (m03), which the tile's timing views carry and the top
+balances.
+
+5 Resets
+========
+
+Each clock domain has its own active-low reset. Either reset can be applied
+alone or with the other, and both clocks must run during a reset. Table 5
+gives what each reset does. The cycle counts after a reset are given in the
+interface specification, Table 4, and the outcome of a reset that meets a
+commit in the specification, Table 15.
+
+.. table:: Table 5. Resets
+
+   =================  ======================================  ======================================
+   Item               ``core_rst_n``                          ``fabric_rst_n``
+   =================  ======================================  ======================================
+   timing             asserted and released at any time;      AHB-Lite HRESETn, asserted and
+                      both edges pass a two-flop              released synchronously to
+                      synchronizer                            ``fabric_clk``, timed as an AHB input
+   minimum low        3 ``core_clk`` cycles                   one ``fabric_clk`` edge
+   ports in reset     ``tri_ready`` and ``stamp_valid`` low   ``ahb_hreadyout`` 1, ``ahb_hresp`` 0,
+                      from the second rising edge with the    ``ahb_hrdata`` 0, no transfer taken
+                      reset low; the AHB slave keeps working
+                      and STATUS.CORE_RESET reads 1
+   configuration      active configuration returns to its     staging and holding registers return
+                      defaults; a pending commit completes    to their defaults; the active
+                      after the release                       configuration is kept
+   traffic            triangles and stamps inside the block   link and streams keep working
+                      are lost, and the streams restart
+                      empty
+   first access       a triangle offered from the first       the transfer sampled at the first
+                      cycle after the release is taken at     edge with the reset high is taken
+                      the first edge with ``tri_ready`` high
+   =================  ======================================  ======================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``stamp_valid`` drops at once in a core reset, and the stamp on the port is
+lost.
+
+6 Configuration and commit
+==========================
+
+Software writes the configuration into staging registers and moves it into
+the active configuration with a commit. The sequence is as follows.
+
+1. Write CONTROL, VIEW_SCALE and VIEW0 to VIEW3 (interface specification,
+   Table 3).
+2. Write COMMIT. The response is OKAY and the commit starts, or ERROR while
+   STATUS.PENDING is 1, in which case nothing changes.
+3. Read STATUS until PENDING is 0. On an idle block this takes 9
+   ``fabric_clk`` cycles from the end of the COMMIT data phase.
+
+The core holds ``tri_ready`` low from the fourth ``core_clk`` edge after the
+request is set, waits until no triangle is left in the core, and applies the
+new configuration between two triangles. Triangles taken up to the third
+edge use the old configuration (interface specification, Table 7). On an
+idle block the link is held for 4 ``core_clk`` cycles. Under traffic it is
+held until the core has emptied, and a stalled stream holds the commit until
+its tile has placed its stamps in the queue. Stamps of old triangles still in
+the queues leave ahead of the new ones. A staging write while PENDING is 1
+changes only the staging register and is kept for the next commit.
+
+7 Scan
+======
+
+The block has ten scan chains, listed in Table 6. No chain mixes clocks, and
+the synchronizer flip-flops are in none of them. In ``shift`` mode
+``scan_en`` is 1, both clocks run at 100 MHz, every clock gate is held open
+and both resets stay free.
+
+.. table:: Table 6. Scan chains
+
+   ===========  ==============  ==============  ========================================
+   Chain        Clock           Flip-flops      Contents
+                                (m03)
+   ===========  ==============  ==============  ========================================
+   0 to 7       ``core_clk``    3,750 each      tile i on ``scan_in[i]`` and
+                                                ``scan_out[i]``
+   8            ``core_clk``    5,115           core-domain flip-flops of the top
+   9            ``fabric_clk``  292             fabric-domain flip-flops of the top
+   ===========  ==============  ==============  ========================================
+
+Chain 8 inverts the data between ``scan_in[8]`` and ``scan_out[8]``, and the
+other chains do not, as the scan shift simulation of the routed top found in
+m03. The longest chain takes 5,115 shift cycles, or 51.2 us at 100 MHz.
+
+``scan_en`` must be held at 0 throughout functional operation. It may change
+only while both clocks run at the 10 ns shift period, and at least one shift
+period before the next rising edge of either clock. The ``func`` constraints
+rely on this rule. They give each path from ``scan_en`` 11 ``core_clk``
+periods or 4 ``fabric_clk`` periods as a multicycle path, with hold at the
+launch edge, which is the 10 ns of the shift clock. A test controller that
+changes ``scan_en`` at functional speed breaks that exception. The testbench
+checks the rule with ``tb/rast_scan_en_check.sv``.
+
+The constraints hold no mode besides ``func`` and ``shift``. No test patterns
+are part of the hand-off.
+
+8 Power
+=======
+
+8.1 Supply and grid
+-------------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V typical, and its
+timing is signed off at SS with 0.63 V. Both nets leave the block on M9 only.
+The top's grid is a mesh of M8 straps 0.6 um wide every 4 um and M9 straps
+1.6 um wide every 8 um over the whole die. It reaches the tiles' M6 straps
+through M7 straps 0.544 um wide every 8 um, and the SRAMs' supply stripes
+from M5. Each tile has M1 and M2 rails with M5 and M6 straps, and its supply
+pins are its M6 straps.
+
+The block is fed from the bump array of the slice. Each rail has bump pads
+16 um wide every 40 um, with the second rail's pads offset by half a pitch in
+both directions. Sign-off models each pad as source points along the two M9
+straps under it, which gives 65 pads, 130 strap segments and 2,080 points for
+each rail (``flow/top/power_sources.toml``, m03 grid). The chip's bump array
+must put its pads on these points, or the drop figures below no longer hold.
+
+8.2 IR drop
+-----------
+
+The static drop limit of 3% a rail is shared between the levels, because
+their drops add. Table 7 gives the split and the drop found by sign-off at
+each level, in percent of 0.7 V, as the sign-off drop analysis takes it.
+
+.. table:: Table 7. Static IR drop
+
+   =====  =====  ==============================  ==============================
+   Level  Share  VDD (m03)                       VSS (m03)
+   =====  =====  ==============================  ==============================
+   tile   0.5%   0.370% (2.59 mV)                0.356% (2.49 mV)
+   top    2.5%   1.544% (10.81 mV)               1.456% (10.2 mV)
+   =====  =====  ==============================  ==============================
+
+The sum of the two, 1.91% on VDD and 1.81% on VSS (m03), bounds the drop
+from the bumps to any cell of the block. The analysis is static with ideal
+supplies at the source points, so the package and the chip's bumps are not
+part of it. The top's worst points lie at the stamp-queue SRAMs of tiles 2
+and 7. The tile's lie at clock buffers under its M6 band, where only the M5
+straps feed the cells.
+
+8.3 Power at the workload
+-------------------------
+
+Table 8 gives the power of one block in the workload run of the top's
+testbench (6,003.5 ns, ``func`` mode at TT, ``core_clk`` at 909 ps and
+``fabric_clk`` at 2.5 ns), split by instance type from the instance list of
+the power check (m03).
+
+.. table:: Table 8. Power at the workload
+
+   ============================================================  ==========
+   Part                                                          Power (m03)
+   ============================================================  ==========
+   top standard cells                                            23.3 mW
+   eight tiles at 6.41 mW, the power of tile 0 in the same run   51.2 mW
+   twelve SRAMs, from their typical Liberty views                72.9 mW
+   twelve SRAMs, 4 mW per 128x64 and 3 mW per 64x64 as stated    44.0 mW
+   in the limits, added by sign-off
+   total                                                         191.4 mW
+   ============================================================  ==========
+
+Both SRAM rows are in the total, so the SRAMs account for 116.9 mW of it,
+and every SRAM figure is an estimate. Activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+9 Outline, pins and layers
+==========================
+
+The views show the block at R0, with the west edge toward the geometry front
+end and the AHB-Lite fabric and the east edge toward pixel dispatch. Table 9
+gives the outline.
+
+.. table:: Table 9. Outline
+
+   =================  ==================================================
+   Item               Value (m03)
+   =================  ==================================================
+   die                531.468 x 214.920 um, 0.1142 mm2, 9,842 sites of
+                      0.054 um and 796 rows of 0.27 um
+   core               2.16 um inside the die edge on every side
+   tiles              124.092 x 78.840 um each, two rows of four, north
+                      row at MX and south row at R0
+   spine              from y = 81.000 um to y = 133.920 um
+   channels           10.260 um between neighbouring tiles
+   =================  ==================================================
+
+The tile outline of the current flow is 120.042 x 76.140 um (specification,
+Table 16), so the die of the closing run differs from m03. Every signal pin
+stands at the die edge within the spine's height, as Table 10 gives. Within
+each group the pins are ordered by name, and the streams follow one another
+from stream 0 in the north to stream 7 in the south, 50 pins each.
+
+.. table:: Table 10. Pins
+
+   =====  ============================================  ==========  ======================
+   Edge   Ports                                         Layers      y (m03)
+   =====  ============================================  ==========  ======================
+   west   ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``   M6          115.280 to 120.848 um
+   west   ``core_clk``, ``core_rst_n``, ``scan_*``      M4          108.588 to 109.644 um
+   west   ``tri_*``                                     M4          102.204 to 107.532 um
+   east   ``stamp_*``                                   M4 and M6   83.676 to 129.468 um
+   =====  ============================================  ==========  ======================
+
+The top routes its signals on M2 to M7 and its clock trees on M4 to M7, and
+M8 and M9 carry only the supply mesh over the whole die. The tiles route on
+M2 to M6 and keep the north third of their M6 tracks free for the top's
+stamp streams (26.312 um of the tile's 78.840 um height in the m03 abstract).
+The block therefore uses every layer from M1 to M9 over its whole outline,
+and the chip's wiring must go around it. Inside the block the SRAMs keep
+1.08 um clear to the east and west and 0.54 um to the north and south.
+
+10 Estimates
+============
+
+The kit gives the two SRAM macros only a typical Liberty view. Their timing
+therefore carries a 10% derate either way at SS and FF, and every figure in
+Table 11 rests on that view and is an estimate.
+
+.. table:: Table 11. Figures that rest on the typical SRAM views
+
+   ====================================  ==================================================
+   Figure                                Value
+   ====================================  ==================================================
+   slack of paths to and from SRAM pins  top worst hold +2.064 ps at FF, into the write data
+                                         of tile 7's queue SRAM (m03)
+   flat timing across the tiles          -8.7 ps hold at FF in ``func`` on three tile 7
+                                         outputs into its queue SRAM (m03)
+   SRAM hold time                        50 ps at the write data pins
+   SRAM power                            116.9 mW of the 191.4 mW total (m03)
+   IR drop of the top                    Table 7, with the SRAMs' power as its largest part
+   buffer and queue read stages          240 ps derated (specification, Table 23)
+   ====================================  ==================================================
+
+Three further approximations lie in the views themselves. The tile's timing
+views have no early arcs (Section 2.1), the SPEF files of both corners come
+from one extraction, and the power figures leave out glitches.
+
+11 Open items
+=============
+
+Table 12 lists the rows of ``signoff/pending`` and the misses of m03 for
+which the flow has since been changed. Their figures are those of m03 until
+the closing run replaces them, because no routed run has yet built the
+changed flow.
+
+.. table:: Table 12. Open items
+
+   ==========================  ==================================================  ==========================================
+   Item                        Figure                                              Status
+   ==========================  ==================================================  ==========================================
+   ``rast_top:record:*``       no row for the top in ``runs/signoff.csv``          recorded once the top passes
+   ``rast_tile:record:*``      the recorded tile is m02's at the 50.1% outline     recorded once the tile at the 54% outline
+                               (die 9,783.4 um2)                                   passes
+   top sign-off verdict        FAIL (m03)                                          closing run
+   top slew                    8 pins over 320 ps at SS in ``func`` and            slew margin of 30% at global route and
+                               ``shift``, worst 340.8 ps, none at TT or FF (m03)   repair after the hold buffers
+   top DRC                     4 markers of M7.AUX.3 (M7 may not bend) at the      grid vias kept off the ends of the tile
+                               M6-M7 grid vias at the north ends of the VDD        straps
+                               straps over tiles 5 and 7 (m03)
+   flat timing                 -8.7 ps hold at FF in ``func`` on 3 endpoints,      early arcs of the tile views derated to
+                               TNS -29.6 ps (m03)                                  0.87 in the top's constraints
+   tile utilization            50.1% routed against 54% (m02)                      outline sized for the measured growth of
+                                                                                   8.4%
+   stream band                 0 to 26 stream nets over each tile's M6 band at     stream hops guided through the band
+                               global route (m03)
+   ==========================  ==================================================  ==========================================
+
+Beyond these, the SRAM layouts are not part of the top GDS (Section 2.1), and
+no TT views are handed off.
