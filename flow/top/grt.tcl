@@ -61,32 +61,21 @@ write_db $build/5_grt.global.odb
 # The wires between stream repeaters stay fixed against repair, which can
 # still size the repeaters: they are given their route through the band
 # below, once global routing is done.
+global_route -start_incremental
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10
+if {[catch {repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_setup_margin} message]} {
+    puts "hold repair stopped: $message"
+}
+
 # Hold buffers drive the long scan links and stream hops they were put on,
 # and in m03 the only pins over the slew limit after routing were behind
 # them (u_setup.s1_a[24]$_DFF_P_/SI at 305 ps here and 332 ps extracted):
 # slew and load are repaired once more with the same margins.
-#
-# Legalization and the incremental route of the new cells move the estimate:
-# in m04 setup read +20.0 ps at the end of repair and -12.0 ps once the
-# changed nets were routed again (tile 7's st_valid into its queue's count).
-# While either check is below zero after a round, one more round repairs on
-# the new routes, up to three rounds in all.
-for {set round 1} {$round <= 3} {incr round} {
-    global_route -start_incremental
-    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10
-    if {[catch {repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_setup_margin} message]} {
-        puts "hold repair stopped: $message"
-    }
-    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build/reports/5_grt.congestion_repair.rpt
-    estimate_parasitics -global_routing
-    report_slack "repair round $round"
-    if {[sta::worst_slack -max -corner ss] >= 0 && [sta::worst_slack -min -corner ff] >= 0} {
-        break
-    }
-}
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_grt.congestion_repair.rpt
+estimate_parasitics -global_routing
 report_slack "repair after global route"
 
 # ============================================================================
