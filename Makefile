@@ -213,6 +213,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.key
 	@cat $(TOP)/1_synth.vt.txt
 
 -include flow/top/top.mk
+-include flow/common/eco.mk
 
 synth: synth-tile synth-top
 
