@@ -9,10 +9,11 @@
 # a tile that does not. The router's result depends on
 # the thread count, so the count is part of the key.
 
-.PHONY: eco-tile eco-top
+.PHONY: eco-tile eco-top eco2-top
 
 eco-tile: $(TILE)/5_eco.odb
 eco-top:  $(TOP)/5_eco.odb
+eco2-top: $(TOP)/5_eco2.odb
 
 # ============================================================================
 # Tile
@@ -35,3 +36,17 @@ $(TOP)/5_eco.key: $(TOP)/5_route.odb $(TOP_TILE) FORCE
 $(TOP)/5_eco.odb: $(TOP)/5_eco.key
 	$(call run,$(TOP),5_eco,$(TOP_ENV) $(OPENROAD) flow/common/eco.tcl)
 	@cat $(TOP)/reports/5_eco.summary.txt
+
+# A second round at the top, on the first round's extracted result: repair
+# reads the nets it changes on global-route estimates, which in m04 read
+# 31.6 ps kinder than the extraction after the first round, so this round
+# aims at 25 ps.
+TOP_ECO2 := ECO_INPUT=5_eco ECO_OUTPUT=5_eco2 ECO_SETUP_MARGIN=25
+
+$(TOP)/5_eco2.key: $(TOP)/5_eco.odb $(TOP_TILE) FORCE
+	@$(KEY) $@ $(TOP_SCRIPTS) flow/common/eco.tcl $(TOP_CONSTRAINTS) $(filter-out FORCE,$^) \
+	    -- "threads $(THREADS)" "round $(TOP_ECO2)"
+
+$(TOP)/5_eco2.odb: $(TOP)/5_eco2.key
+	$(call run,$(TOP),5_eco2,$(TOP_ENV) $(TOP_ECO2) $(OPENROAD) flow/common/eco.tcl)
+	@cat $(TOP)/reports/5_eco2.summary.txt

@@ -42,7 +42,11 @@ if {$level eq "rast_top"} {
     source [file dirname [info script]]/../top/settings.tcl
 }
 
-read_db $build/5_route.odb
+# A round reads the database of the stage before it: the first reads the
+# routed database and writes 5_eco, a later one reads the round before.
+set input  [expr {[info exists ::env(ECO_INPUT)]  ? $::env(ECO_INPUT)  : "5_route"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
+read_db $build/$input.odb
 source [file dirname [info script]]/settings.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
@@ -59,8 +63,8 @@ puts "nets renamed apart from instances: [rename_nets $block]"
 # ============================================================================
 # A check below its margin is repaired, and repair aims at the margin. Slew
 # and load are repaired where any pin is over its limit, with the margins in
-# percent. The tile's hold margin leaves room for the 4 to 6 ps that its
-# hold reads worse in the top's flat timing than alone.
+# percent. The tile's hold margin leaves room for flat timing of the top,
+# which has read hold inside a block 4 to 6 ps worse than the block alone.
 set margins [dict create \
     rast_tile {setup 5.0 hold 12.0 slew 10 cap 10} \
     rast_top  {setup 5.0 hold 0.0  slew 10 cap 10}]
@@ -69,6 +73,18 @@ dict with margins $level {
     set hold_margin  $hold
     set slew_margin  $slew
     set cap_margin   $cap
+}
+
+# A later round may aim higher: repair reads the nets that it changes on
+# global-route estimates, which on m04's top read 31.6 ps kinder than the
+# extracted result (setup estimated +14.0 ps, extracted -17.6 ps).
+foreach {name variable} {ECO_SETUP_MARGIN setup_margin ECO_HOLD_MARGIN hold_margin} {
+    if {[info exists ::env($name)]} {
+        if {![string is double -strict $::env($name)]} {
+            error "$name is '$::env($name)', not a time in ps"
+        }
+        set $variable $::env($name)
+    }
 }
 
 # ============================================================================
@@ -187,9 +203,9 @@ proc count_lines {file_name pattern} {
 # ============================================================================
 # Parasitics of the routed database
 # ============================================================================
-set spef $build/5_route.spef
+set spef $build/$input.spef
 file delete $spef
-set ::env(ECO_EXTRACT) [list $build/5_route.odb $spef]
+set ::env(ECO_EXTRACT) [list $build/$input.odb $spef]
 exec [info nameofexecutable] -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
 unset ::env(ECO_EXTRACT)
 foreach corner $corners {
@@ -209,8 +225,8 @@ set cells_before      [cell_count $block]
 # ============================================================================
 # Summary
 # ============================================================================
-set summary [open $build/reports/5_eco.summary.txt w]
-puts $summary "Post-route ECO of $build/5_route.odb, parasitics extracted, [ord::thread_count] threads"
+set summary [open $build/reports/$output.summary.txt w]
+puts $summary "Post-route ECO of $build/$input.odb, parasitics extracted, [ord::thread_count] threads"
 puts $summary ""
 puts $summary [format "%-32s %8.1f ps" "setup margin" $setup_margin]
 puts $summary [format "%-32s %8.1f ps" "hold margin" $hold_margin]
@@ -234,10 +250,10 @@ if {!$repair_electrical && !$repair_setup && !$repair_hold} {
     }
     puts $summary [format "%-32s %10d %10s" "cells, fill and taps aside" $cells_before -]
     puts $summary ""
-    puts $summary "No check below its margin: 5_eco.odb is a copy of 5_route.odb."
+    puts $summary "No check below its margin: $output.odb is a copy of $input.odb."
     close $summary
-    file copy -force $build/5_route.odb $build/5_eco.odb
-    puts [format "5_eco: no repair, setup %.1f ps SS, hold %.1f ps FF, database copied" $setup_ss $hold_ff]
+    file copy -force $build/$input.odb $build/$output.odb
+    puts [format "$output: no repair, setup %.1f ps SS, hold %.1f ps FF, database copied" $setup_ss $hold_ff]
     exit
 }
 
@@ -262,7 +278,7 @@ foreach net [$block getNets] {
 # first pin swap crashed the global router (signal 11 in addDirtyNet), and
 # repair stopped with RSZ-0074.
 if {![grt::have_routes]} {
-    error "$build/5_route.odb holds no global-route guides"
+    error "$build/$input.odb holds no global-route guides"
 }
 remove_fillers
 global_route -start_incremental
@@ -275,7 +291,7 @@ global_route -start_incremental
 if {$repair_electrical} {
     est::set_parasitics_src placement
     set nets [dict create]
-    foreach violation [violating_pins $build/reports/5_eco.electrical.txt] {
+    foreach violation [violating_pins $build/reports/$output.electrical.txt] {
         set net [sta::Pin_net [lindex $violation 0]]
         dict set nets [get_full_name $net] $net
     }
@@ -285,7 +301,7 @@ if {$repair_electrical} {
     }
 
     # Buffering does not help where the driver is too weak for its wire
-    foreach violation [violating_pins $build/reports/5_eco.electrical_left.txt] {
+    foreach violation [violating_pins $build/reports/$output.electrical_left.txt] {
         lassign $violation pin limit
         puts "upsizing the driver of [get_full_name $pin]"
         upsize_driver [sta::Pin_net $pin] $limit $slew_margin
@@ -353,7 +369,7 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $build/reports/5_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/$output.congestion.rpt
 
 # ============================================================================
 # Fill
@@ -404,8 +420,8 @@ puts "non-default rules set aside on [dict size $rules] routed nets"
 
 # A pin can lose its access point on a net that was not touched (DRT-1231).
 # That net's wires are removed and the route is run again, at most twice.
-set drc_report $build/reports/5_eco.drc.rpt
-set route_log  $build/reports/5_eco.route.log
+set drc_report $build/reports/$output.drc.rpt
+set route_log  $build/reports/$output.route.log
 set attempts 0
 while {1} {
     file delete $drc_report
@@ -418,12 +434,12 @@ while {1} {
     set text [read $file]
     close $file
     if {$attempts > 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-        write_db $build/5_eco.rejected.odb
+        write_db $build/$output.rejected.odb
         error "detailed route stopped in attempt $attempts: $message"
     }
     set iterm [$block findITerm [string map {\\ ""} $pin]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-        write_db $build/5_eco.rejected.odb
+        write_db $build/$output.rejected.odb
         error "detailed route stopped on $pin, whose net has no wires to remove"
     }
     puts "removing the wires of [[$iterm getNet] getName] for $pin, route again"
@@ -434,7 +450,7 @@ while {1} {
 set violations [detailed_route_num_drvs]
 set listed [count_lines $drc_report {^\s*violation type:}]
 if {$listed != $violations} {
-    write_db $build/5_eco.rejected.odb
+    write_db $build/$output.rejected.odb
     error "router reports $violations violations, $drc_report lists $listed"
 }
 
@@ -442,22 +458,22 @@ dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
 }
 
-check_antennas -report_file $build/reports/5_eco.antenna.txt
+check_antennas -report_file $build/reports/$output.antenna.txt
 
 if {$violations} {
-    write_db $build/5_eco.rejected.odb
+    write_db $build/$output.rejected.odb
     error "detailed route left $violations violations, listed in $drc_report"
 }
-write_db $build/5_eco.odb
+write_db $build/$output.odb
 
 # ============================================================================
 # Parasitics after repair
 # ============================================================================
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/5_eco.spef
+write_spef $build/$output.spef
 foreach corner $corners {
-    read_spef -corner $corner $build/5_eco.spef
+    read_spef -corner $corner $build/$output.spef
 }
 
 set after [timing_figures]
@@ -473,7 +489,7 @@ puts $summary [format "%-32s %10s %10d" "router runs" - $attempts]
 puts $summary [format "%-32s %10s %10d" "router violations" - $violations]
 close $summary
 
-set timing $build/reports/5_eco.timing.txt
+set timing $build/reports/$output.timing.txt
 report_checks -path_delay max -scenes ss -group_path_count 10 \
     -format full_clock_expanded -fields {fanout capacitance slew} > $timing
 report_checks -path_delay min -scenes ff -group_path_count 10 \
@@ -489,11 +505,11 @@ foreach {check old new} [list \
         "slew slack" $slew_slack $slew_after \
         "load slack" $cap_slack $cap_after] {
     if {$new < 0 && $new < $old} {
-        file rename -force $build/5_eco.odb $build/5_eco.rejected.odb
+        file rename -force $build/$output.odb $build/$output.rejected.odb
         error [format "ECO left %s at %.2f, worse than %.2f before" $check $new $old]
     }
 }
 
-puts [format "5_eco: setup %.1f -> %.1f ps SS, hold %.1f -> %.1f ps FF, slew violators %d -> %d, %d cells added or resized, %d nets routed again, %d violations" \
+puts [format "$output: setup %.1f -> %.1f ps SS, hold %.1f -> %.1f ps FF, slew violators %d -> %d, %d cells added or resized, %d nets routed again, %d violations" \
     $setup_ss $setup_after $hold_ff $hold_ff_after $slew_count [lindex $after 3] \
     [dict size $changed] $routed_nets $violations]

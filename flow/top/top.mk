@@ -109,9 +109,9 @@ $(TOP)/5_route.odb: $(TOP)/5_route.key
 # ============================================================================
 # Final database, parasitics and GDS
 # ============================================================================
-# The final stage reads the database that the post-route ECO wrote
-# (flow/common/eco.mk)
-$(TOP)/6_final.key: $(TOP)/5_eco.odb FORCE
+# The final stage reads the database that the second post-route ECO round
+# wrote (flow/common/eco.mk)
+$(TOP)/6_final.key: $(TOP)/5_eco2.odb FORCE
 	@$(KEY) $@ $(TOP_SCRIPTS) flow/top/finish.tcl $(TOP_CONSTRAINTS) $<
 
 $(TOP)/6_final.odb: $(TOP)/6_final.key
