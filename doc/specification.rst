@@ -816,7 +816,12 @@ The die-area goal of the tile, at most 9,150 um2, is the routed cell area of
 m02 (4,686 um2) at 54% utilization and 1.6:1, with the row margins and the
 grid rounding. The goal of the top, at most 108,800 um2, is four such tiles a
 row, three channels, the spine and the edges as routed in m03 (Section 9.3).
-The floorplan figures check holds the routed tile to 53.5% to 54.5%.
+Built over the tile of Table 16 (m04), the die is 515.754 x 210.060 um
+(108,339 um2): 4 x 120.042 um of tiles, 3 x 10.422 um of channels and 2 x
+2.16 um of edge across, 2 x 76.140 um of tiles, a 53.460 um spine and 2 x
+2.16 um of edge, rounded to the row grid, from south to north. The routed
+tile of m04 sits at 53.7%, and the floorplan figures check holds it to 53.5%
+to 54.5%.
 
 9.2 Tile pins and the M6 band
 -----------------------------
@@ -843,13 +848,23 @@ sits at the middle of the edge. Table 17 gives the pin budget.
 
 One third of the M6 tracks of the tile, as a band along the spine edge, is
 kept free of tile wiring and power. At 72.90 um the tile has 1,139 M6 tracks
-(pitch 0.064 um), and the band is 380 tracks and 24.32 um high. M6 is the only
+(pitch 0.064 um), and the band is 380 tracks and 24.32 um high. As built at
+76.140 um (Section 9.1), the tile has 1,190 M6 tracks and the band 397, from
+50.736 um to the tile's spine edge (25.404 um). M6 is the only
 horizontal layer that the top has over a tile, because M7 runs north to south.
 The band carries the stamp streams of the outer tiles east over the inner
 ones. The worst band, over the tile next to the east edge, carries three
 streams of 50 wires (48 stamp bits, a valid and a returned read), 150 wires
 in 380 tracks. The broadcast stays in the spine. Under the band the tile cells
 are fed by M5 straps from the M6 straps outside it.
+
+Each stream crosses a tile as hops from a repeater in one channel to the next
+repeater at the same height in the next channel east. Left to cost, the
+global router takes most hops down into the spine's pin lane and east on M2
+or M4 there, which is as short and needs fewer vias (m03: 66 of 306 hops had
+an M6 guide across a band). The top's global-route stage therefore gives each
+hop its route through the band: a via stack at each repeater and an M6 run
+between them, which detailed routing follows (m04: all 300 hops).
 
 9.3 Die
 -------
@@ -873,8 +888,8 @@ outputs.
         | tile 4 |   | tile 5 |   | tile 6 |   | tile 7 |    south row, R0
         +--------+   +--------+   +--------+   +--------+
 
-Channels between tiles are 10.80 um wide (at most 12 um is allowed) and hold
-only top repeaters. The spine height is set by the horizontal wiring at its
+Channels between tiles are 10.80 um wide in the plan and 10.422 um as built
+(at most 12 um is allowed), and hold only top repeaters. The spine height is set by the horizontal wiring at its
 busiest cut, which lies west of the buffer and passes a standing macro. Table
 18 counts that cut.
 
@@ -1162,12 +1177,15 @@ slack with the built clock tree and extracted parasitics.
    tile cells, synthesized       29,742               m02, delay-oriented mapping
    top cells, synthesized        25,555               synthesis of the frozen RTL, tile and SRAMs
                                                       as black boxes
-   tile outline                  124.092 x 78.840 um  m02, 50.1% routed utilization
-   tile routed worst slack       +6.9 ps, hold        m02, extracted, setup at SS and hold at FF
-                                 +10.4 ps
+   tile outline                  120.042 x 76.140 um  m04, 53.7% routed utilization
+                                                      (m02: 124.092 x 78.840 um,
+                                                      50.1%)
+   tile routed worst slack       +9.9 ps, hold        m04, extracted, setup at SS and hold at FF
+                                 +8.8 ps
    top placed worst slack        -4.1 ps              p04b, placed tile views (estimate)
-   top die                       531.468 x 214.920    m02, as floorplanned over the routed tile
-                                 um                   views
+   top die                       515.754 x 210.060    m04, as floorplanned over the routed tile
+                                 um                   views (108,339 um2; m03: 531.468 x
+                                                      214.920 um)
    ============================  ===================  ==========================================
 
 Four entries hold the throughput of both cases in every bin order of the
@@ -1184,8 +1202,10 @@ and r01 were built from. Its last changes came from the second review of the
 plan (DR-17, DR-18). The benches cover 100% of its lines and branches at both
 levels, and coverage is run on every landing from here on. A later change to
 the RTL needs a reason from a report, a review or a failing test. The routed
-tile outline is 124.092 x 78.840 um and the routed die is 531.468 x 214.920
-um (m02, m03). The outline follows the scan netlist's area. The assertion
+tile outline is 120.042 x 76.140 um and the routed die is 515.754 x 210.060
+um (m04), after the outline was sized from the growth that m02 measured
+(Section 9.1); m02 and m03 had 124.092 x 78.840 um and 531.468 x 214.920 um.
+The outline follows the scan netlist's area. The assertion
 change below is the only change to the tile's RTL and synthesis since t10,
 and the tile now synthesizes to 29,742 cells where t10 had 29,792, so the
 outline moved from the 123.984 x 78.300 um of t10.
