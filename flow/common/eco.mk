@@ -39,14 +39,16 @@ $(TOP)/5_eco.odb: $(TOP)/5_eco.key
 
 # A second round at the top, on the first round's extracted result: repair
 # reads the nets it changes on global-route estimates, which in m04 read
-# 31.6 ps kinder than the extraction after the first round, so this round
-# aims at 25 ps.
-TOP_ECO2 := ECO_INPUT=5_eco ECO_OUTPUT=5_eco2 ECO_SETUP_MARGIN=25
+# 31.6 ps kinder than the extraction after the first round, and a second
+# repair_timing there stopped with RSZ-0074. This round swaps the cells of
+# the paths still below the margin to SLVT of the same size, which moves no
+# cell and no wire (flow/common/eco_vt.tcl).
+TOP_ECO2 := ECO_INPUT=5_eco ECO_OUTPUT=5_eco2 ECO_SETUP_MARGIN=5
 
 $(TOP)/5_eco2.key: $(TOP)/5_eco.odb $(TOP_TILE) FORCE
-	@$(KEY) $@ $(TOP_SCRIPTS) flow/common/eco.tcl $(TOP_CONSTRAINTS) $(filter-out FORCE,$^) \
-	    -- "threads $(THREADS)" "round $(TOP_ECO2)"
+	@$(KEY) $@ $(TOP_SCRIPTS) flow/common/eco_vt.tcl $(TOP_CONSTRAINTS) $(filter-out FORCE,$^) \
+	    $(TOP)/5_eco.spef -- "threads $(THREADS)" "round $(TOP_ECO2)"
 
 $(TOP)/5_eco2.odb: $(TOP)/5_eco2.key
-	$(call run,$(TOP),5_eco2,$(TOP_ENV) $(TOP_ECO2) $(OPENROAD) flow/common/eco.tcl)
+	$(call run,$(TOP),5_eco2,$(TOP_ENV) $(TOP_ECO2) $(OPENROAD) flow/common/eco_vt.tcl)
 	@cat $(TOP)/reports/5_eco2.summary.txt
