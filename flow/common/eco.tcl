@@ -217,9 +217,38 @@ lassign $before setup_ss hold_ss hold_ff slew_count slew_slack cap_count cap_sla
 puts [format "before ECO: setup %.1f ps SS, hold %.1f ps SS and %.1f ps FF, %d slew and %d load violators" \
     $setup_ss $hold_ss $hold_ff $slew_count $cap_count]
 
+# Clock buffers whose register clock pins see more than the clock slew
+# limit: sign-off holds register clock pins to 60 ps at TT, and SS reads
+# about 4% above TT there. In m04 the tree builder left the leaf buffer of
+# one stream-output FIFO entry 26 um east of its twelve flops (71.2 ps at
+# SS, 68.2 ps at TT). Such a buffer is moved to the middle of its sinks'
+# box, the tree builder's dummy loads aside, and its nets are routed again.
+set clock_slew_limit 60.0
+proc far_clock_buffers {limit} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        # Register clock pins only, which the limit applies to: a buffer
+        # that feeds clock gates and balance buffers is left where the tree
+        # put it (moved on trial, one such buffer's gates went from 87.9 to
+        # 122.9 ps)
+        if {![regexp {^(DFF|SDF)} [get_name [get_lib_cells -of_objects [sta::Pin_instance $pin]]]]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || ![sta::Pin_is_leaf $driver]} continue
+        set inst [sta::Pin_instance $driver]
+        if {![string match BUF* [get_name [get_lib_cells -of_objects $inst]]]} continue
+        dict set drivers [get_full_name $inst] $net
+    }
+    return $drivers
+}
+set far_clock [far_clock_buffers [expr {$clock_slew_limit * 1.04}]]
+
 set repair_electrical [expr {$slew_count + $cap_count > 0}]
 set repair_setup      [expr {$setup_ss < $setup_margin}]
 set repair_hold       [expr {min($hold_ss, $hold_ff) < $hold_margin}]
+set repair_clock      [expr {[dict size $far_clock] > 0}]
 set cells_before      [cell_count $block]
 
 # ============================================================================
@@ -243,7 +272,7 @@ set rows {
     {"worst load slack (fF)"       %.2f}
 }
 
-if {!$repair_electrical && !$repair_setup && !$repair_hold} {
+if {!$repair_electrical && !$repair_setup && !$repair_hold && !$repair_clock} {
     foreach row $rows value $before {
         lassign $row label form
         puts $summary [format "%-32s %10s %10s" $label [format $form $value] -]
@@ -306,6 +335,39 @@ if {$repair_electrical} {
         puts "upsizing the driver of [get_full_name $pin]"
         upsize_driver [sta::Pin_net $pin] $limit $slew_margin
     }
+}
+
+# Each far clock buffer goes to the middle of its sinks' box; legalization
+# then finds it a site, and its nets count as changed below.
+dict for {name net} $far_clock {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "no instance $name in the database"
+    }
+    set xs {}
+    set ys {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        # The tree builder's dummy loads sit at the buffer and set no slew
+        if {[string match clkload* [get_full_name [sta::Pin_instance $pin]]]} continue
+        set sink [$block findInst [string map {[ \\[ ] \\]} [get_full_name [sta::Pin_instance $pin]]]]
+        if {$sink eq "NULL"} {
+            set sink [$block findInst [get_full_name [sta::Pin_instance $pin]]]
+        }
+        if {$sink eq "NULL"} continue
+        set box [$sink getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set master [$inst getMaster]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$master getHeight] / 2}]
+    puts [format "clock buffer %s moved from (%.3f, %.3f) to the middle of its %d sinks (%.3f, %.3f)" \
+        $name {*}[lmap v [$inst getLocation] {expr {$v / 1000.0}}] [llength $xs] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    $inst setLocation $x $y
 }
 
 # On a routed design timing repair keeps the extracted parasitics of the
