@@ -335,9 +335,12 @@ if {"band" in $sections} {
     }
     set band_height [expr {$height - $covered}]
 
+    # Tracks are counted to the nearest whole pitch: the band starts half a
+    # pitch below its first track, so whole-pitch division undercounts both
+    # (m04: 396 of 1,189 where the tile's grid has 397 of 1,190)
     set m6_pitch    [$m6 getPitch]
-    set band_tracks [expr {$band_height / $m6_pitch}]
-    set all_tracks  [expr {$height / $m6_pitch}]
+    set band_tracks [expr {int(round(double($band_height) / $m6_pitch))}]
+    set all_tracks  [expr {int(round(double($height) / $m6_pitch))}]
     figure "M6 band of the tile" [format "%.3f um, %d of %d tracks" [um $band_height] $band_tracks $all_tracks] \
         "a third of the tracks" [expr {3 * $band_tracks >= $all_tracks}]
 
