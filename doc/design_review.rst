@@ -133,15 +133,16 @@ run table of the repository. A cover that has not run yet is marked so.
                                                       ps, into the walker +30.3 ps
    DR-9   workload run, latency test                  1000 and 500 triangles per 1000 cycles      yes
                                                       (worst bin order), credit loop 10 cycles
-   DR-10  top global route r02 (routed tile views),   no overflow in both (8,509 in r01 before    yes
-          and m03 from a clean clone                  the stream-output region took its logic)
-   DR-11  sign-off ir check of the tile m03           2.591 mV, 0.37% against 0.5%                yes
-   DR-11  sign-off ir check of the routed top m03     1.54% on VDD and 1.46% on VSS against       yes
+   DR-10  top global route r02 (routed tile views),   no overflow in r02, m03 and m04c (8,509     yes
+          m03 and m04c from a clean clone             in r01 before the stream-output region
+                                                      took its logic)
+   DR-11  sign-off ir check of the tile m04d          2.97 mV, 0.42% against 0.5%                 yes
+   DR-11  sign-off ir check of the routed top m04h    1.56% on VDD and 1.42% on VSS against       yes
                                                       2.5%, with M8 at 0.6 um every 4 um, at the
                                                       typical-only SRAM views (estimate)
-   DR-14  utilization script on the routed tile m02   50.1% against 54%, growth from the scan     no
-                                                      netlist to routing 8.4% against 16%
-   DR-15  top floorplan p04, sign-off o03 and m03     twelve SRAMs at R0 or MY, pins facing       yes
+   DR-14  utilization of the routed tile m04a         53.7% against 54% within half a point,      yes
+          (outline from m02's measured growth)        from 8.4% growth; m02 had 50.1%
+   DR-15  top floorplan p04, sign-off m04h            twelve SRAMs at R0 or MY, pins facing       yes
                                                       their logic; sign-off grid and macro
                                                       checks pass on the routed top
    =====  ==========================================  ==========================================  =========

@@ -12,11 +12,13 @@ hardened tile ``rast_tile`` and twelve SRAM macros. Both levels are built for
 ASAP7 by the flow of this repository. ``doc/specification.rst`` gives the
 function, and ``doc/interface.rst`` the ports and registers.
 
-Figures measured on a build carry the name of their run. Those marked m03
-come from the routed databases of run m03 (``runs/m03.rst``), in which the
-tile built by m02 was kept by its keys. They are replaced by the figures of
-the closing run. The block is not signed off as a whole. The tile passed
-sign-off in m03, and the top failed there on the items of Section 11.
+Figures measured on a build carry the name of their run. Those marked m04h
+come from the closing run m04 (``runs/m04.rst``), which signed off both
+levels; those still marked m03 come from the routed databases of run m03
+(``runs/m03.rst``), in which the tile built by m02 was kept by its keys,
+and describe the block at its earlier outline (124.092 x 78.840 um tiles);
+they have not been measured again on m04. Both levels give ``SIGNOFF PASS``
+in m04 (Section 11).
 
 2 Views
 =======
@@ -307,7 +309,8 @@ The block is fed from the bump array of the slice. Each rail has bump pads
 16 um wide every 40 um, with the second rail's pads offset by half a pitch in
 both directions. Sign-off models each pad as source points along the two M9
 straps under it, which gives 65 pads, 130 strap segments and 2,080 points for
-each rail (``flow/top/power_sources.toml``, m03 grid). The chip's bump array
+each rail (``flow/top/power_sources.toml``, m04 grid; the VSS rail has
+2,000 points there). The chip's bump array
 must put its pads on these points, or the drop figures below no longer hold.
 
 8.2 IR drop
@@ -320,17 +323,17 @@ each level, in percent of 0.7 V, as the sign-off drop analysis takes it.
 .. table:: Table 7. Static IR drop
 
    =====  =====  ==============================  ==============================
-   Level  Share  VDD (m03)                       VSS (m03)
+   Level  Share  VDD (m04)                       VSS (m04)
    =====  =====  ==============================  ==============================
-   tile   0.5%   0.370% (2.59 mV)                0.356% (2.49 mV)
-   top    2.5%   1.544% (10.81 mV)               1.456% (10.2 mV)
+   tile   0.5%   0.424% (2.97 mV, m04d)          0.400% (2.80 mV, m04d)
+   top    2.5%   1.558% (10.91 mV, m04h)         1.420% (9.94 mV, m04h)
    =====  =====  ==============================  ==============================
 
-The sum of the two, 1.91% on VDD and 1.81% on VSS (m03), bounds the drop
+The sum of the two, 1.98% on VDD and 1.82% on VSS (m04), bounds the drop
 from the bumps to any cell of the block. The analysis is static with ideal
 supplies at the source points, so the package and the chip's bumps are not
 part of it. The top's worst points lie at the stamp-queue SRAMs of tiles 2
-and 7. The tile's lie at clock buffers under its M6 band, where only the M5
+and 4 (m04h). The tile's lie at clock buffers under its M6 band, where only the M5
 straps feed the cells.
 
 8.3 Power at the workload
@@ -339,7 +342,8 @@ straps feed the cells.
 Table 8 gives the power of one block in the workload run of the top's
 testbench (6,003.5 ns, ``func`` mode at TT, ``core_clk`` at 909 ps and
 ``fabric_clk`` at 2.5 ns), split by instance type from the instance list of
-the power check (m03).
+the power check (m03; the m04h total is 191.0 mW, of which the top's own
+cells take 23.1 mW and the tiles and SRAMs 167.9 mW).
 
 .. table:: Table 8. Power at the workload
 
@@ -368,19 +372,18 @@ gives the outline.
 .. table:: Table 9. Outline
 
    =================  ==================================================
-   Item               Value (m03)
+   Item               Value (m04h)
    =================  ==================================================
-   die                531.468 x 214.920 um, 0.1142 mm2, 9,842 sites of
-                      0.054 um and 796 rows of 0.27 um
+   die                515.754 x 210.060 um, 0.1083 mm2, 9,471 sites of
+                      0.054 um and 762 rows of 0.27 um
    core               2.16 um inside the die edge on every side
-   tiles              124.092 x 78.840 um each, two rows of four, north
+   tiles              120.042 x 76.140 um each, two rows of four, north
                       row at MX and south row at R0
-   spine              from y = 81.000 um to y = 133.920 um
-   channels           10.260 um between neighbouring tiles
+   spine              from y = 78.300 um to y = 131.760 um
+   channels           10.422 um between neighbouring tiles
    =================  ==================================================
 
-The tile outline of the current flow is 120.042 x 76.140 um (specification,
-Table 16), so the die of the closing run differs from m03. Every signal pin
+The tile outline is that of the specification's Table 16. Every signal pin
 stands at the die edge within the spine's height, as Table 10 gives. Within
 each group the pins are ordered by name, and the streams follow one another
 from stream 0 in the north to stream 7 in the south, 50 pins each.
@@ -388,18 +391,20 @@ from stream 0 in the north to stream 7 in the south, 50 pins each.
 .. table:: Table 10. Pins
 
    =====  ============================================  ==========  ======================
-   Edge   Ports                                         Layers      y (m03)
+   Edge   Ports                                         Layers      y (m04h)
    =====  ============================================  ==========  ======================
-   west   ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``   M6          115.280 to 120.848 um
-   west   ``core_clk``, ``core_rst_n``, ``scan_*``      M4          108.588 to 109.644 um
-   west   ``tri_*``                                     M4          102.204 to 107.532 um
-   east   ``stamp_*``                                   M4 and M6   83.676 to 129.468 um
+   west   ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``   M6          113.168 to 118.672 um
+   west   ``core_clk``, ``core_rst_n``, ``scan_*``      M4          106.192 to 107.600 um
+   west   ``tri_*``                                     M4          99.804 to 105.132 um
+   east   ``stamp_*``                                   M4 and M6   81.808 to 128.016 um
    =====  ============================================  ==========  ======================
 
 The top routes its signals on M2 to M7 and its clock trees on M4 to M7, and
 M8 and M9 carry only the supply mesh over the whole die. The tiles route on
 M2 to M6 and keep the north third of their M6 tracks free for the top's
-stamp streams (26.312 um of the tile's 78.840 um height in the m03 abstract).
+stamp streams (25.404 um of the tile's 76.140 um height, 397 of its 1,190
+M6 tracks), and the top routes the outer tiles' streams there (300 of 300
+stream hops, m04c).
 The block therefore uses every layer from M1 to M9 over its whole outline,
 and the chip's wiring must go around it. Inside the block the SRAMs keep
 1.08 um clear to the east and west and 0.54 um to the north and south.
@@ -416,10 +421,9 @@ Table 11 rests on that view and is an estimate.
    ====================================  ==================================================
    Figure                                Value
    ====================================  ==================================================
-   slack of paths to and from SRAM pins  top worst hold +2.064 ps at FF, into the write data
-                                         of tile 7's queue SRAM (m03)
-   flat timing across the tiles          -8.7 ps hold at FF in ``func`` on three tile 7
-                                         outputs into its queue SRAM (m03)
+   slack of paths to and from SRAM pins  top worst hold +7.2 ps at FF (m04h sign-off)
+   flat timing across the tiles          +6.1 ps hold at FF in ``func``, +20.9 ps on the
+                                         paths out of the tiles (m04h)
    SRAM hold time                        50 ps at the write data pins
    SRAM power                            116.9 mW of the 191.4 mW total (m03)
    IR drop of the top                    Table 7, with the SRAMs' power as its largest part
@@ -433,32 +437,27 @@ from one extraction, and the power figures leave out glitches.
 11 Open items
 =============
 
-Table 12 lists the rows of ``signoff/pending`` and the misses of m03 for
-which the flow has since been changed. Their figures are those of m03 until
-the closing run replaces them, because no routed run has yet built the
-changed flow.
+Both levels give ``SIGNOFF PASS`` in run m04 and ``signoff/pending`` is
+empty. The m03 misses that the flow was changed for are closed there, each
+with its figure in Table 12.
 
-.. table:: Table 12. Open items
+.. table:: Table 12. Misses of m03 and their figures in m04
 
-   ==========================  ==================================================  ==========================================
-   Item                        Figure                                              Status
-   ==========================  ==================================================  ==========================================
-   ``rast_top:record:*``       no row for the top in ``runs/signoff.csv``          recorded once the top passes
-   ``rast_tile:record:*``      the recorded tile is m02's at the 50.1% outline     recorded once the tile at the 54% outline
-                               (die 9,783.4 um2)                                   passes
-   top sign-off verdict        FAIL (m03)                                          closing run
-   top slew                    8 pins over 320 ps at SS in ``func`` and            slew margin of 30% at global route and
-                               ``shift``, worst 340.8 ps, none at TT or FF (m03)   repair after the hold buffers
-   top DRC                     4 markers of M7.AUX.3 (M7 may not bend) at the      grid vias kept off the ends of the tile
-                               M6-M7 grid vias at the north ends of the VDD        straps
-                               straps over tiles 5 and 7 (m03)
-   flat timing                 -8.7 ps hold at FF in ``func`` on 3 endpoints,      early arcs of the tile views derated to
-                               TNS -29.6 ps (m03)                                  0.87 in the top's constraints
-   tile utilization            50.1% routed against 54% (m02)                      outline sized for the measured growth of
-                                                                                   8.4%
-   stream band                 0 to 26 stream nets over each tile's M6 band at     stream hops guided through the band
-                               global route (m03)
-   ==========================  ==================================================  ==========================================
+   ==========================  ==========================================  ==========================================
+   Item                        m03                                         m04
+   ==========================  ==========================================  ==========================================
+   top slew                    8 pins over 320 ps at SS, worst 340.8 ps    0 pins over, worst 318.9 ps (m04h)
+   top DRC                     4 markers of M7.AUX.3 at the M6-M7 grid     0 markers judged on 229 of 1,144 windows
+                               vias over tiles 5 and 7                     (m04h)
+   flat timing                 -8.7 ps hold at FF in ``func``              +6.1 ps (m04h)
+   tile utilization            50.1% routed (m02)                          53.7% (m04a)
+   stream band                 66 of 306 hops with M6 guides across a      300 of 300 routed there (m04c)
+                               band
+   top record                  none                                        recorded (m04i)
+   ==========================  ==========================================  ==========================================
 
-Beyond these, the SRAM layouts are not part of the top GDS (Section 2.1), and
-no TT views are handed off.
+Still open: the release run (``make signoff`` and ``--release`` from a clean
+checkout, then ``make handoff``) has not been made; the SRAM layouts are not
+part of the top GDS (Section 2.1); no TT views are handed off; the command's
+DRC has judged 229 of the top's 1,144 windows and 36 of the tile's 104; the
+worst slew at SS is 318.9 ps against 320 ps.

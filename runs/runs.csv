@@ -58,3 +58,10 @@ g01,2026-12-21,rast_top,grt,-2.1,-2.2,-22.6,0,,,,trials on m02's clock tree: GRT
 m03,2026-12-21,rast_top,signoff,13.6,0.0,2.1,0,4,5308.8,38010,make signoff resumed in m02's clone at 32d9ca9 (tile stages kept by their keys): top routed with 0 router violations in 31 passes and extracted (setup at SS, hold at FF); 1979 hold buffers at global route
 c08,2026-12-21,both,ci,,,,,,,,CI from a clean clone of 2f1035d: 14 steps passed
 u01,2026-12-21,rast_top,synth,,,,,,,26810,make units-top on the frozen RTL: the top synthesized with its module hierarchy kept for cells by unit (flat netlist 25555 cells); its 33.9% SLVT is not judged since only the flat netlist is built
+m04a,2026-12-21,rast_tile,final,9.9,0.0,8.8,0,0,4680.7,33398,make final-tile in a clean clone of d8d60d6: outline 120.042 x 76.140 um from m02's measured growth of 8.4%; 53.7% routed; 0 router violations after 4 passes; wire 146342 um
+m04c,2026-12-21,rast_top,final,-75.2,-161.0,6.2,0,,5398.6,38884,make signoff in m04a's clone at ef3f8ac (tile kept by its keys): die 515.754 x 210.060 um; 300 of 300 stream hops guided through the bands; 0 router violations after 6 passes; setup -75.2 ps at SS once extracted where global route read -12.0 ps
+m04d,2026-12-21,rast_tile,signoff,9.9,0.0,8.8,0,0,4680.9,33398,signoff --record on m04a's tile: SIGNOFF PASS (27 checks); die 9140 um2 against the goal of 9150
+e02,2026-12-21,both,eco,,,,,0,,,post-route ECO stage trials on copies of m03's routed tile and top (records runs/e02.rst): tile 7 hold buffers and top 8 slew pins to 0 with 0 router violations; 3 threads
+m04e,2026-12-21,rast_top,eco,-17.6,,6.2,0,0,,37967,first post-route ECO round at 61c07dc on m04c's routed top: 3 threshold swaps and 5 slew pins repaired; 12 nets routed again with 0 violations; repair estimated +14.0 ps
+m04g,2026-12-22,rast_top,signoff,23.4,0.0,6.2,0,0,5398.9,38886,second ECO round by threshold swaps at 47d0367 (9 cells to SLVT): sign-off FAIL on clocks only (9 flops at 68.2 ps against 60 ps at TT); record open
+m04h,2026-12-22,rast_top,signoff,22.0,0.0,7.2,0,0,5398.9,38886,make signoff at 2cb72dd (tile and top to route kept by their keys): ECO moved one clock leaf buffer to its flops; SIGNOFF OPEN with the record open only; tile SIGNOFF PASS; every own check passes (figures-top once its track count was corrected)

@@ -13,108 +13,126 @@ macros.
 
 ![Routed top: eight tiles in two rows around the spine of top logic and SRAMs](doc/images/rast_top_routed.png)
 
-The picture shows the routed top of the `make signoff` run m03 (tiles as
-abstracts, their M6 band in pink, supply grid and fill hidden).
+The picture shows the routed top of the `make signoff` run m04h (tiles as
+abstracts, their M6 band in pink, supply grid and fill hidden). The four
+cyan bundles over tiles 1, 2, 5 and 6 are the outer tiles' stamp streams on
+M6 in the bands.
 
-**Not signed off as a whole.** The tile `rast_tile` is routed to GDS and
-signed off (`SIGNOFF PASS` in m03). The top is routed to GDS over the
-tile's views with no router violation and meets setup and hold at SS and FF
-with extracted parasitics, and its sign-off run in m03 fails on the misses
-listed below.
+**Signed off at both levels.** The tile `rast_tile` gives `SIGNOFF PASS`
+at its 54% outline (m04d with `--record`, and m04h against the record), and
+the top `rast_top` gives `SIGNOFF PASS` (m04i with `--record`), with the
+die-area goals of both levels met. Every own check passes in m04h. The
+figures rest on the SRAMs' typical-only Liberty views where those are
+involved, and are estimates there. What is still open is listed below.
 
 ## Targets and results
 
-The figures below come from commit `32d9ca9` (RTL of `fa80e73`, frozen), as
-built by `make signoff` from a clean clone: run m02 built the tile from
-`48201ad`, and run m03 resumed in the same clone at `32d9ca9`, whose only
-change to the flow is the top's global route stage, so the tile's stages
-were kept by their keys. CI run c08 passed on `2f1035d`. All runs are listed in
-`runs/runs.csv`.
+The figures below come from run m04 (records `runs/m04.rst`), built by
+`make signoff THREADS=8` in one clone with an empty build folder at the
+start: the tile from `d8d60d6`, the top from `ef3f8ac` to its routed
+database, and the top's post-route ECO, final stage, GDS, both sign-off runs
+and the own checks at `2cb72dd` (m04h), each stage kept by its keys where
+its inputs had not changed. The figures script's correction (`b010750`)
+came after m04h and was rerun on its databases. The RTL is that of
+`fa80e73` (frozen). All runs are listed in `runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, extracted | 909 ps, slack at least 0 | +6.9 ps setup at SS, +10.4 ps hold at FF | m03 |
-| Core clock, top, extracted | 909 ps, slack at least 0 | +13.6 ps setup at SS, +2.1 ps hold at FF (flow); sign-off slack met in both modes at SS, TT and FF | m03 |
-| Flat timing, top and tiles | slack at least 0 | func: +9.5 ps setup and +4.6 ps hold at SS, -8.7 ps hold at FF on 3 endpoints into tile 7's queue SRAM (SRAM hold an estimate); shift: met at SS and FF | m03 |
-| Top global route | no overflow | 0 | m03 |
-| Top detailed route | no violation | 0 after 31 passes | m03 |
-| Top slew | 320 ps | 8 pins over at SS (worst 340.8 ps), none at TT and FF | m03 |
-| Top clocks | port registers within 45 ps of the mean, slew 60 ps | met | m03 |
-| Throughput, two views | 1000 triangles per 1000 cycles | 1000 (worst of random, bin-row and bin-column order) | bench `workload` |
-| Throughput, four views | 500 triangles per 1000 cycles | 500 (worst of the three orders) | bench `workload` |
-| Latency to first queued stamp | at most 24 cycles | 19 | `make latency` |
-| Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 | `make latency` |
-| Tile cells | 28,000 planned | 29,742 synthesized, 33,413 routed (fill and taps aside) | m02 |
-| Top cells | 14,000 planned, 28,000 in the limits | 25,555 synthesized, 38,010 routed (fill and taps aside) | m03 |
+| Core clock, tile, extracted | 909 ps, slack at least 0 | +9.9 ps setup at SS, +8.8 ps hold at FF | m04a, m04d |
+| Core clock, top, extracted | 909 ps, slack at least 0 | sign-off: +22.0 ps setup at SS, +7.2 ps hold at FF, met in both modes at SS, TT and FF | m04h |
+| Flat timing, top and tiles | slack at least 0 | func: +13.2 ps setup and +16.4 ps hold at SS, +6.1 ps hold at FF; shift: +17.4 ps hold at SS, +13.5 ps at FF (SRAM hold an estimate) | m04h |
+| Top global route | no overflow | 0 | m04c |
+| Top detailed route | no violation | 0 after 6 passes, 0 after the ECO's route | m04c, m04h |
+| Top slew | 320 ps | 0 pins over at SS, TT and FF (worst 318.9 ps) | m04h |
+| Top clocks | port registers within 45 ps of the mean, slew 60 ps at TT | met, clock slew 50.0 ps | m04h |
+| Throughput, two views | 1000 triangles per 1000 cycles | 1000 (worst of random, bin-row and bin-column order), RTL and final netlists | m04h |
+| Throughput, four views | 500 triangles per 1000 cycles | 500 (worst of the three orders), RTL and final netlists | m04h |
+| Latency to first queued stamp | at most 24 cycles | 19 | m04h (`make latency`) |
+| Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 | m04h (`make latency`) |
+| Tile cells | 28,000 planned | 29,742 synthesized, 33,398 routed (fill and taps aside) | m04a |
+| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed | m04h, u01 |
 | `RF_ENTRIES` | 3 to 5 | 4 | s01 |
-| SLVT share | at most 32% at each level | tile 14.9%, top 14.0%, both routed | m02, m03 |
-| Tile utilization | 54% after routing | 50.1% | m02 |
-| Tile IR drop | 0.5% | 0.37% (2.59 mV) at 6.41 mW | m03 |
-| Top IR drop | 2.5% | 1.54% on VDD, 1.46% on VSS, at 191 mW (SRAM power an estimate) | m03 |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | m03 |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | m03 |
+| SLVT share | at most 32% at each level | tile 14.9%, top 13.6%, both routed | m04a, m04h |
+| Tile utilization | 54% after routing, within half a point | 53.7% | m04a |
+| Tile die area | at most 9,150 um2 | 9,140.0 um2 (120.042 x 76.140 um) | m04a |
+| Top die area | at most 108,800 um2 | 108,339 um2 (515.754 x 210.060 um), channels 10.422 um | m04c |
+| Stream band | outer streams east in the tiles' M6 band | 300 of 300 stream hops routed through the bands | m04c |
+| Tile IR drop | 0.5% | 0.42% (2.97 mV) at 6.37 mW | m04d |
+| Top IR drop | 2.5% | 1.56% on VDD, 1.42% on VSS, at 191.0 mW (SRAM power an estimate) | m04h |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | m04h |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | m04h |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
 ## Status
 
 Closed:
-- The tile passes the whole sign-off run (m03): bench, coverage, mutants,
-  gate-level simulation, equivalence, crossings, timing in both modes at SS
-  and FF with extracted parasitics, electrical, clocks, IR drop, DRC, LVS
-  and the record of its figures.
-- `make signoff` has run from a clean clone through every level to GDS,
-  both sign-off runs and the own checks (m02 and m03).
-- Top: timing with extracted parasitics (setup and hold in both modes at
-  SS, TT and FF), port-register skew and clock slew, LVS, gate-level
-  simulation, IR drop and the grid, equivalence, crossings, coverage and
-  mutants, the GDS merge under the tile's own cell names, and every DRC
-  rule but one (m03).
+- Both levels give `SIGNOFF PASS` from one `make signoff` clone: the tile
+  at the 54% outline (checks of bench, coverage, mutants, gate-level
+  simulation, equivalence, crossings, timing in both modes at SS, TT and FF,
+  electrical, clocks, IR drop, DRC, LVS, goals and the record), and the top
+  on the tile's views with the same checks and its grid, macros and levels.
+- Tile outline from the growth measured in m02 (8.4%): routed at 53.7%,
+  die 9,140 um2 against the goal of 9,150 um2. The floorplan figures script
+  now holds the tile to 53.5% to 54.5% and fails on m02's tile (50.1%).
+- Top, by class of m03's misses (records `runs/m04.rst`):
+  - DRC: the grid removes a spine stack's V6 array where it stands partly
+    over a tile strap's end, and stops if any such array remains; 0 judged
+    markers on the windows drawn.
+  - Slew: repair margin 30% at global route from the measured estimate
+    error, repair again after the hold buffers, scan SI loads kept at the
+    driver when stream repeaters go in, a 320 ps limit on every tile input
+    in the tile's views, and the post-route ECO; 0 pins over.
+  - Flat hold: the tile's views carry the latest arc only, so the top
+    derates their early arcs to 0.87 from the measured ratio; flat timing
+    passes at SS and FF in both modes.
+  - Stream band: each stream hop is guided through the band; 300 of 300
+    routed there, and the top routes in 6 passes where m03 took 12.
+  - Record: the top's figures are in `runs/signoff.csv`.
+- Post-route ECO stage (`make eco-top`, `flow/common/eco.tcl` and
+  `flow/common/eco_vt.tcl`): extraction in its own session, slew, setup and
+  hold repair on extracted parasitics, clock leaf buffers moved to their
+  sinks, incremental global and detailed route, and a second round of
+  threshold swaps. The top's final stage reads its result.
+- `make flat-timing` runs every corner and mode and fails at the end.
+- Hand-off: `make handoff` collects GDS, LEF, Liberty at SS and FF,
+  netlists, SPEF and flattened SDC of both levels with a manifest, and reads
+  each back (OpenROAD, KLayout); `make handoff-negative` fails on faults.
+  `doc/integration.rst` holds the notes for the chip team.
+- Exit figures: `make rf-ports` (each port's worst setup at SS and hold at
+  FF with its path, beside the tile's worst), `make throughput` (by order
+  and view count, RTL and gate-level), `make latency`, `make units-top`
+  (the top's cells by unit).
 - Reference model, generated cases, full RTL of both levels and the
-  self-checking testbenches (twelve runs of the top's bench and nine of the
-  tile's own). RTL freeze is declared at the RTL of `2038589`, with one
-  change since (the tile's assertions start at the first reset, for the
-  top's gate-level simulation). The routed tile outline is 124.092 x
-  78.840 um and the routed top die 531.468 x 214.920 um.
-- Second review of the plan: two-view bin ownership is (bx + by) mod 4
-  (DR-17), and the core reset is synchronized on both edges so that the
-  ports change only on a clock edge (DR-18).
-- Tile: scan chain by location, clock tree from the spine-edge pin with a
-  subtree for each clock gate, routing with no router violation, extraction,
-  GDS, and the hand-off views (LEF with the M6 band open, Liberty at SS, TT
-  and FF, one corner a session).
-- Top: scan-enable tree, chains 8 and 9, clock trees with the clock gates
-  among their registers, the port registers balanced on the mean arrival,
-  the SRAM and tile clock pins hung on the register tree, read stages beside
-  their queues, resistance-aware global routing with no overflow, detailed
-  routing with no violation, extraction, netlist, SDC, SPEF and GDS with the
-  tile's GDS merged under its own cell names.
+  self-checking testbenches. RTL freeze stands (declared at `2038589`, with
+  one change since, the tile assertions' reset, at `fa80e73`).
 - Own checks, each seen to fail on a bad input: floorplan and chain check,
   four-state simulation, scan shift simulation (all ten chains of the
   routed top pass), flat timing, floorplan figures, the register-file port
-  report and the `scan_en` usage checker.
+  report, the throughput table, the unit count and the `scan_en` usage
+  checker.
 
-Open (each sign-off miss with its figure stands in `signoff/pending`):
-- Top electrical: 8 pins over the 320 ps slew limit at SS, the worst
-  340.8 ps. No post-route repair or ECO stage exists yet.
-- Top DRC: 4 markers of one rule (M7 may not bend) where an M6-M7 grid via
-  at the north end of the tile grid's VDD M7 straps over tiles 5 and 7
-  reaches 2 to 18 nm past the strap's edge. Every other rule passes on the
-  238 windows drawn.
-- Flat timing of the top with the tiles' netlists and SPEF misses hold at
-  FF by 8.7 ps in `func` mode, on three of tile 7's stamp outputs into its
-  queue SRAM, whose hold time comes from the typical-only view.
-- The top has no row in `runs/signoff.csv`, since it is recorded only once
-  it passes.
-- The routed tile is at 50.1% utilization against 54%: cell area grows
-  8.4% from the scan netlist to routing, where the outline assumes 16%.
-  The figures script's band of 50 to 54% passes it, so that script does
-  not hold the tile to the 54% target.
-- The global router takes most stream hops through the spine rather than
-  the tiles' M6 band (0 to 26 stream nets over each tile's band, m03).
-- The top's sign-off verdict in m03 is FAIL, not OPEN, because four pending
-  rows (setup, hold, port skew and clock slew) found nothing left to fail
-  and were removed after the run.
+Open:
+- Release 1.0 is not yet made: `make signoff` and `--release` at both
+  levels from a clean checkout of the commit to release, then `make
+  handoff`, have not run. `make handoff` has run on m04h's databases (31
+  files, every view read back; the work tree held the emptied pending list
+  of the record run and the new picture, so the manifest marks it dirty).
+- m04 is one clone brought forward through eight commits, each stage kept
+  by its keys where its inputs had not changed (Section 1 of
+  `runs/m04.rst`); no single uninterrupted `make signoff` from an empty
+  build folder has run at the final commit. The top's `SIGNOFF PASS` is the
+  `--record` run that followed `make signoff`'s `SIGNOFF OPEN` (record
+  only).
+- The figures of `doc/integration.rst` come from m03 and m04 as marked.
+- The top's DRC was judged by the command on 229 of the die's 1,144 windows
+  (the tile's on 36 of 104), as it draws them; the other windows have not
+  been run.
+- The tile's placement, at a target density of 0.60, leaves a strip along
+  its south edge without cells.
+- The tile's ECO stage exists (`make eco-tile`) but is not in the tile's
+  chain, since the tile meets every check once routed.
+- The worst slew at SS is 318.9 ps against 320 ps (`_28999_/A`).
 
 ## Use
 
@@ -127,11 +145,13 @@ the floorplan and chain check and its negative test, quick tile views, top
 synthesis and `signoff run --early` at both levels.
 
 `make signoff` rebuilds every level to GDS, runs the sign-off command at
-each level and the own checks, and builds the hand-off views. It takes
-hours and runs outside CI. Other targets: `make handoff-tile`, `make top`,
-`make xcheck`, `make scan-sim-tile`, `make scan-sim-top`, `make flat-timing`,
-`make figures-tile`, `make figures-top`, `make rf-ports`, `make scan-enable`,
-`make check-negative`, `make latency`, `make model-test`, `make cases`.
+each level and the own checks. It takes hours and runs outside CI. `make
+handoff` then collects and reads back the hand-off views. Other targets:
+`make handoff-tile`, `make top`, `make eco-top`, `make eco-tile`, `make
+xcheck`, `make scan-sim-tile`, `make scan-sim-top`, `make flat-timing`, `make
+figures-tile`, `make figures-top`, `make rf-ports`, `make throughput`, `make
+units-top`, `make scan-enable`, `make check-negative`, `make
+handoff-negative`, `make latency`, `make model-test`, `make cases`.
 
 Tools needed: `signoff` (the project's sign-off command), Yosys with
 `read_slang`, OpenROAD with OpenSTA, Verilator, Icarus Verilog, KLayout, GNU
