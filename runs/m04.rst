@@ -271,4 +271,29 @@ The worst hold path at FF is +7.2 ps in the flow and at sign-off.
 5. Record
 =========
 
-To be completed from m04i.
+m04i is ``signoff run signoff/rast_top.toml --record`` on m04h's databases,
+with the record row taken off ``signoff/pending``, which then held no row:
+SIGNOFF PASS with 29 checks (frozen, antenna, rebuilt, faults and record not
+applicable), and its 16 figures were written to ``runs/signoff.csv``. Its
+figures equal m04h's: setup +22.0 ps at SS and hold +7.2 ps at FF, die
+108,339 um2 against the goal of 108,800, wire length 605,164 um, power
+191.0 mW (SRAM power an estimate). Its DRC ran on 229 of the die's 1,144
+windows as the command draws them, with 0 judged markers.
+
+After m04i, ``make handoff`` on m04h's databases read back every view
+(31 files in the manifest).
+
+6. Not run or left open
+=======================
+
+- No single uninterrupted ``make signoff`` from an empty build folder has
+  run at the final commit; m04 resumed one clone through the commits of
+  Section 1, each stage kept by its keys where its inputs had not changed.
+- DRC windows beyond those the command drew (229 of 1,144 at the top, 36
+  of 104 in the tile) were not run.
+- The worst slew at SS is 318.9 ps against 320 ps (``_28999_/A``), within
+  its limit by 1.1 ps.
+- The tile's ECO stage (``make eco-tile``) was not run in m04; the tile's
+  final stage reads its routed database.
+- The estimate error of the top's global route (-12.0 ps estimated, -75.2 ps
+  extracted on one path) was closed by the ECO, not at its cause.

@@ -65,3 +65,4 @@ e02,2026-12-21,both,eco,,,,,0,,,post-route ECO stage trials on copies of m03's r
 m04e,2026-12-21,rast_top,eco,-17.6,,6.2,0,0,,37967,first post-route ECO round at 61c07dc on m04c's routed top: 3 threshold swaps and 5 slew pins repaired; 12 nets routed again with 0 violations; repair estimated +14.0 ps
 m04g,2026-12-22,rast_top,signoff,23.4,0.0,6.2,0,0,5398.9,38886,second ECO round by threshold swaps at 47d0367 (9 cells to SLVT): sign-off FAIL on clocks only (9 flops at 68.2 ps against 60 ps at TT); record open
 m04h,2026-12-22,rast_top,signoff,22.0,0.0,7.2,0,0,5398.9,38886,make signoff at 2cb72dd (tile and top to route kept by their keys): ECO moved one clock leaf buffer to its flops; SIGNOFF OPEN with the record open only; tile SIGNOFF PASS; every own check passes (figures-top once its track count was corrected)
+m04i,2026-12-22,rast_top,signoff,22.0,0.0,7.2,0,0,5398.9,38886,signoff --record on m04h's top with the pending list empty: SIGNOFF PASS (29 checks); die 108339 um2 against the goal of 108800; 16 figures written to runs/signoff.csv

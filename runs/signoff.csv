@@ -13,3 +13,19 @@ rast_tile,setup_slack_ns,0.009882
 rast_tile,synth_cells,29742
 rast_tile,timed_endpoints,18920
 rast_tile,wire_length_um,146342
+rast_top,bench_triangles_per_kcycle_four_views,500
+rast_top,bench_triangles_per_kcycle_two_views,1000
+rast_top,cell_area_um2,5398.93
+rast_top,core_area_um2,105222
+rast_top,die_area_um2,108339
+rast_top,excepted_endpoints,11542
+rast_top,exceptions,10
+rast_top,hold_slack_ns,0.007204
+rast_top,max_delays_ns,0.909
+rast_top,multicycles,25
+rast_top,period_ns,0.909
+rast_top,power_mw,190.997
+rast_top,setup_slack_ns,0.021996
+rast_top,synth_cells,25555
+rast_top,timed_endpoints,34409
+rast_top,wire_length_um,605164
