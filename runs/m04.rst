@@ -12,24 +12,26 @@ inputs, so a rerun kept each stage whose inputs had not changed and rebuilt
 the rest. The tile was built once, from synthesis to GDS, at d8d60d6, and
 every later step kept it by its keys.
 
-==========  ========  ===================================================  ============================
-Step        Commit    Ran                                                  Result
-==========  ========  ===================================================  ============================
-m04a        d8d60d6   ``make final-tile``: tile from synthesis to the      routed, extracted, 2,114 s
-                      extracted database
-m04b        546b90c   ``make signoff``: tile views, tile sign-off, top     tile OPEN (record only); top
-                      flow                                                 stopped, its power sources
-                                                                           described the old die
-m04c        ef3f8ac   sources regenerated; ``make signoff``                top routed, extracted setup
-                                                                           -75.2 ps at SS
-m04d        ef3f8ac   ``signoff run signoff/rast_tile.toml --record``      tile SIGNOFF PASS, recorded
-m04e        61c07dc   post-route ECO, one round; ``make signoff``          setup -17.6 ps at SS
-                                                                           (stopped after the ECO)
-m04f        0319c62   second repair_timing round                           stopped, RSZ-0074
-m04g        47d0367   second round by threshold swaps; ``make signoff``    top sign-off FAIL on one
-                                                                           check (clocks, 9 pins)
-m04h        2cb72dd   clock leaf buffer moved by the ECO; ``make signoff`` see Section 4
-==========  ========  ===================================================  ============================
+=====  ========  ======================================================  ================================
+Step   Commit    Ran                                                     Result
+=====  ========  ======================================================  ================================
+m04a   d8d60d6   ``make final-tile``: tile from synthesis to the         routed, extracted, 2,114 s
+                 extracted database
+m04b   546b90c   ``make signoff``: tile views, tile sign-off, top flow   tile OPEN (record only); top
+                                                                         stopped, its power sources
+                                                                         described the old die
+m04c   ef3f8ac   sources regenerated; ``make signoff``                   top routed, extracted setup
+                                                                         -75.2 ps at SS
+m04d   ef3f8ac   ``signoff run signoff/rast_tile.toml --record``         tile SIGNOFF PASS, recorded
+m04e   61c07dc   post-route ECO, one round; ``make signoff``             setup -17.6 ps at SS (stopped
+                                                                         after the ECO)
+m04f   0319c62   second repair_timing round                              stopped, RSZ-0074
+m04g   47d0367   second round by threshold swaps; ``make signoff``       top sign-off FAIL on one check
+                                                                         (clocks, 9 pins)
+m04h   2cb72dd   clock leaf buffer moved by the ECO; ``make signoff``    tile PASS, top OPEN (record
+                                                                         only), see Section 4
+m04i   b010750   ``signoff run signoff/rast_top.toml --record``          top SIGNOFF PASS, recorded
+=====  ========  ======================================================  ================================
 
 The figures below come from the runs named. Figures that rest on the
 SRAMs' typical-only Liberty views are estimates.
