@@ -291,8 +291,9 @@ After m04i, ``make handoff`` on m04h's databases read back every view
 - No single uninterrupted ``make signoff`` from an empty build folder has
   run at the final commit; m04 resumed one clone through the commits of
   Section 1, each stage kept by its keys where its inputs had not changed.
-- DRC windows beyond those the command drew (229 of 1,144 at the top, 36
-  of 104 in the tile) were not run.
+- DRC windows beyond those the command drew were not run: at the top 229 of
+  1,144 in m04h and m04i and another 229 with ``--seed 2`` (d01, 0 judged
+  markers), in the tile 36 of 104.
 - The worst slew at SS is 318.9 ps against 320 ps (``_28999_/A``), within
   its limit by 1.1 ps.
 - The tile's ECO stage (``make eco-tile``) was not run in m04; the tile's

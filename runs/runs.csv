@@ -66,3 +66,6 @@ m04e,2026-12-21,rast_top,eco,-17.6,,6.2,0,0,,37967,first post-route ECO round at
 m04g,2026-12-22,rast_top,signoff,23.4,0.0,6.2,0,0,5398.9,38886,second ECO round by threshold swaps at 47d0367 (9 cells to SLVT): sign-off FAIL on clocks only (9 flops at 68.2 ps against 60 ps at TT); record open
 m04h,2026-12-22,rast_top,signoff,22.0,0.0,7.2,0,0,5398.9,38886,make signoff at 2cb72dd (tile and top to route kept by their keys): ECO moved one clock leaf buffer to its flops; SIGNOFF OPEN with the record open only; tile SIGNOFF PASS; every own check passes (figures-top once its track count was corrected)
 m04i,2026-12-22,rast_top,signoff,22.0,0.0,7.2,0,0,5398.9,38886,signoff --record on m04h's top with the pending list empty: SIGNOFF PASS (29 checks); die 108339 um2 against the goal of 108800; 16 figures written to runs/signoff.csv
+c09,2026-12-21,both,ci,,,,,,,,CI from a clean clone of 3896eec: 14 steps passed
+d01,2026-12-22,rast_top,drc,,,,,0,,,signoff --only drc --seed 2 on m04h's top: a second draw of 229 of the die's 1144 windows passed with 0 judged markers (233139 in the 17 rules the command does not judge)
+c10,2026-12-22,both,ci,,,,,,,,CI from a clean clone of 012c6ad: 14 steps passed

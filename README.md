@@ -34,7 +34,8 @@ database, and the top's post-route ECO, final stage, GDS, both sign-off runs
 and the own checks at `2cb72dd` (m04h), each stage kept by its keys where
 its inputs had not changed. The figures script's correction (`b010750`)
 came after m04h and was rerun on its databases. The RTL is that of
-`fa80e73` (frozen). All runs are listed in `runs/runs.csv`.
+`fa80e73` (frozen). CI run c10 passed on `012c6ad`. All runs are listed in
+`runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -125,9 +126,10 @@ Open:
   `--record` run that followed `make signoff`'s `SIGNOFF OPEN` (record
   only).
 - The figures of `doc/integration.rst` come from m03 and m04 as marked.
-- The top's DRC was judged by the command on 229 of the die's 1,144 windows
-  (the tile's on 36 of 104), as it draws them; the other windows have not
-  been run.
+- The top's DRC was judged by the command on the windows it draws: 229 of
+  the die's 1,144 in m04h and m04i, and another draw of 229 with `--seed 2`
+  (d01), all with 0 judged markers; the tile's on 36 of 104. The other
+  windows have not been run.
 - The tile's placement, at a target density of 0.60, leaves a strip along
   its south edge without cells.
 - The tile's ECO stage exists (`make eco-tile`) but is not in the tile's
