@@ -21,7 +21,8 @@ M6 in the bands.
 **Signed off at both levels.** The tile `rast_tile` gives `SIGNOFF PASS`
 at its 54% outline (m04d with `--record`, and m04h against the record), and
 the top `rast_top` gives `SIGNOFF PASS` (m04i with `--record`), with the
-die-area goals of both levels met. Every own check passes in m04h. The
+die-area goals of both levels met. Every own check passes on m04h's databases
+(the top figures script once its track count was corrected). The
 figures rest on the SRAMs' typical-only Liberty views where those are
 involved, and are estimates there. What is still open is listed below.
 
