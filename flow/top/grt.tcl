@@ -5,7 +5,15 @@
 source [file dirname [info script]]/../common/openroad.tcl
 source [file dirname [info script]]/settings.tcl
 
-read_db $build/4_cts.odb
+# A session that the incremental router stopped leaves its database in
+# 5_grt.resume.odb (see the repair below), and flow/top/grt.sh then starts
+# this script again, which routes that database afresh.
+set resume [file exists $build/5_grt.resume.odb]
+if {$resume} {
+    read_db $build/5_grt.resume.odb
+} else {
+    read_db $build/4_cts.odb
+}
 source [file dirname [info script]]/../common/settings.tcl
 set ::clock_tree_built 1
 read_sdc constraints/rast_top.func.sdc
@@ -31,9 +39,11 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 # repair after global routing, a 183 um net from a placement buffer to tile
 # 4's stream register stopped the incremental router (GRT-0183, heap
 # underflow in 3D maze routing) on the floorplan of the 124.092 um tile.
-estimate_parasitics -placement
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-detailed_placement
+if {!$resume} {
+    estimate_parasitics -placement
+    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+    detailed_placement
+}
 
 # Routed by length alone, the streams' hops and the long paths through the
 # spine went on M2 and read -236 ps of setup. Routing the worst tenth of the
@@ -61,10 +71,40 @@ write_db $build/5_grt.global.odb
 # The wires between stream repeaters stay fixed against repair, which can
 # still size the repeaters: they are given their route through the band
 # below, once global routing is done.
+#
+# The incremental router routes each net that repair changes with every
+# other net held. Where it finds no path, it stops the repair with GRT-0183
+# (heap underflow in 3D maze routing): in the first clean build at the 54%
+# tile outline, on a repeater net that repair_design made from a 108 um net
+# across the spine at the SRAM pair of tiles 1 and 5. A full global route
+# in the same session then stops with GRT-0171, so the session legalizes
+# what repair has done so far, saves it and exits with status 3, and
+# flow/top/grt.sh routes that database afresh in a new session and repairs
+# again. Any other error stops the stage.
+proc resume_later {message} {
+    global build
+    if {![string match *GRT-0183* $message]} {
+        error $message
+    }
+    puts "incremental routing stopped: $message"
+    catch {global_route -end_incremental} end_message
+    detailed_placement
+    write_db $build/5_grt.resume.odb
+    puts "saved $build/5_grt.resume.odb for a new session"
+    exit 3
+}
+
 global_route -start_incremental
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10
+if {[catch {repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin} message]} {
+    resume_later $message
+}
+if {[catch {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10} message]} {
+    resume_later $message
+}
 if {[catch {repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_setup_margin} message]} {
+    if {[string match *GRT-0183* $message]} {
+        resume_later $message
+    }
     puts "hold repair stopped: $message"
 }
 
@@ -72,9 +112,14 @@ if {[catch {repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt
 # and in m03 the only pins over the slew limit after routing were behind
 # them (u_setup.s1_a[24]$_DFF_P_/SI at 305 ps here and 332 ps extracted):
 # slew and load are repaired once more with the same margins.
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+if {[catch {repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin} message]} {
+    resume_later $message
+}
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_grt.congestion_repair.rpt
+if {[catch {global_route -end_incremental \
+        -congestion_report_file $build/reports/5_grt.congestion_repair.rpt} message]} {
+    resume_later $message
+}
 estimate_parasitics -global_routing
 report_slack "repair after global route"
 

@@ -93,10 +93,10 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.key
 	@cat $(TOP)/reports/4_cts.summary.txt
 
 $(TOP)/5_grt.key: $(TOP)/4_cts.odb FORCE
-	@$(KEY) $@ $(TOP_SCRIPTS) flow/top/grt.tcl $(TOP_CONSTRAINTS) $<
+	@$(KEY) $@ $(TOP_SCRIPTS) flow/top/grt.sh flow/top/grt.tcl $(TOP_CONSTRAINTS) $<
 
 $(TOP)/5_grt.odb: $(TOP)/5_grt.key
-	$(call run,$(TOP),5_grt,$(TOP_ENV) $(OPENROAD) flow/top/grt.tcl)
+	$(call run,$(TOP),5_grt,$(TOP_ENV) bash flow/top/grt.sh)
 	@cat $(TOP)/reports/5_grt.summary.txt
 
 $(TOP)/5_route.key: $(TOP)/5_grt.odb FORCE
