@@ -12,13 +12,13 @@ hardened tile ``rast_tile`` and twelve SRAM macros. Both levels are built for
 ASAP7 by the flow of this repository. ``doc/specification.rst`` gives the
 function, and ``doc/interface.rst`` the ports and registers.
 
-Figures measured on a build carry the name of their run. Those marked m04h
-come from the closing run m04 (``runs/m04.rst``), which signed off both
-levels; those still marked m03 come from the routed databases of run m03
-(``runs/m03.rst``), in which the tile built by m02 was kept by its keys,
-and describe the block at its earlier outline (124.092 x 78.840 um tiles);
-they have not been measured again on m04. Both levels give ``SIGNOFF PASS``
-in m04 (Section 11).
+Figures measured on a build carry the name of their run. Those marked m06
+come from the release run of release 1.0 (``runs/m06.rst``), one clean
+build of the released commit, in which both levels give ``SIGNOFF PASS``
+and pass the release bars (Section 11). m06 reproduced the figures of the
+closing run m04 (``runs/m04.rst``); those marked m04 or m04h come from that
+run, and those marked m03 describe the earlier run m03 (``runs/m03.rst``)
+and are kept for comparison.
 
 2 Views
 =======
@@ -122,11 +122,12 @@ checks. A reader error or warning counts as a failure.
 ``make handoff-negative`` runs the same read-back on a copy of the checked
 views with the SS tile Liberty cut in half, the top GDS left out and the
 propagated clock removed from the tile's ``shift`` constraints, and on a tile
-folder without its final files. Each fault must fail. On the m03 databases
-every view read back clean, and the written constraints gave the slack of the
-source constraints at both corners, for example +6.949 ps setup at SS and
-+10.369 ps hold at FF for the tile in ``func`` mode, and +13.647 ps and
-+2.064 ps for the top (m03).
+folder without its final files. Each fault must fail. In the release run
+m06 ``make handoff`` built 31 files from the released commit with a clean
+work tree, every view read back clean, and the written constraints gave the
+slack of the source constraints at both corners, for example +9.882 ps setup
+at SS and +8.812 ps hold at FF for the tile in ``func`` mode, and +23.448 ps
+and +7.204 ps for the top (m06).
 
 3 Ports
 =======
@@ -163,8 +164,10 @@ that arrival (Table 4). The minimum external delay is 0 on every port.
 The block's share of each functional budget is the period less the
 uncertainty and the external delay, which is 512 ps for ``tri_*``, 472 ps for
 ``stamp_*`` and 1.175 ns for ``ahb_*`` (specification, Table 24). The scan
-ports get a quarter of their chain's clock period in both modes. In m03 every
-port met its budget at SS, TT and FF in both modes in the top's sign-off.
+ports get a quarter of their chain's clock period in both modes. In m06 every
+port met its budget at SS, TT and FF in both modes in the top's sign-off,
+with the worst output at +115.9 ps of setup at SS (``scan_out[7]``) and
++23.5 ps of hold at FF (``ahb_hreadyout``).
 
 4 Clocks
 ========
@@ -180,19 +183,19 @@ other side.
 
    ==============  =========  =========  ===================  =====================================
    Clock           ``func``   ``shift``  Uncertainty, setup   Mean register arrival at SS, TT and FF
-                                         and hold             (m03)
+                                         and hold             (m06)
    ==============  =========  =========  ===================  =====================================
-   ``core_clk``    909 ps     10 ns      27 ps and 8 ps       540.8, 412.8 and 343.4 ps
-   ``fabric_clk``  2.5 ns     10 ns      75 ps and 8 ps       204.0, 147.8 and 117.6 ps
+   ``core_clk``    909 ps     10 ns      27 ps and 8 ps       521.2, 400.7 and 335.0 ps
+   ``fabric_clk``  2.5 ns     10 ns      75 ps and 8 ps       187.5, 135.7 and 107.6 ps
    ==============  =========  =========  ===================  =====================================
 
 Both clocks enter at the west edge. The constraints assume a 50% duty cycle.
-The port registers sat within 34.0 ps of the mean on ``core_clk`` and within
-100.6 ps on ``fabric_clk`` at SS, against sign-off limits of 45.45 ps and
-125 ps, and the clock slew at the registers was at most 51.3 ps at TT
-against 60 ps (m03). Inside each tile the tree starts at the tile's clock pin,
-and its registers' mean arrival was 244.5 ps at SS, 178.4 ps at TT and
-141.8 ps at FF (m03), which the tile's timing views carry and the top
+The port registers sat within 28.3 ps of the mean on ``core_clk`` and within
+99.6 ps on ``fabric_clk`` at SS, against sign-off limits of 45.45 ps and
+125 ps, and the clock slew at the registers was at most 50.0 ps at TT
+against 60 ps (m06). Inside each tile the tree starts at the tile's clock pin,
+and its registers' mean arrival was 247.7 ps at SS, 180.3 ps at TT and
+142.9 ps at FF (m06), which the tile's timing views carry and the top
 balances.
 
 5 Resets
@@ -267,7 +270,7 @@ and both resets stay free.
 
    ===========  ==============  ==============  ========================================
    Chain        Clock           Flip-flops      Contents
-                                (m03)
+                                (m06)
    ===========  ==============  ==============  ========================================
    0 to 7       ``core_clk``    3,750 each      tile i on ``scan_in[i]`` and
                                                 ``scan_out[i]``
@@ -277,7 +280,7 @@ and both resets stay free.
 
 Chain 8 inverts the data between ``scan_in[8]`` and ``scan_out[8]``, and the
 other chains do not, as the scan shift simulation of the routed top found in
-m03. The longest chain takes 5,115 shift cycles, or 51.2 us at 100 MHz.
+m06. The longest chain takes 5,115 shift cycles, or 51.2 us at 100 MHz.
 
 ``scan_en`` must be held at 0 throughout functional operation. It may change
 only while both clocks run at the 10 ns shift period, and at least one shift
@@ -323,17 +326,17 @@ each level, in percent of 0.7 V, as the sign-off drop analysis takes it.
 .. table:: Table 7. Static IR drop
 
    =====  =====  ==============================  ==============================
-   Level  Share  VDD (m04)                       VSS (m04)
+   Level  Share  VDD (m06)                       VSS (m06)
    =====  =====  ==============================  ==============================
-   tile   0.5%   0.424% (2.97 mV, m04d)          0.400% (2.80 mV, m04d)
-   top    2.5%   1.558% (10.91 mV, m04h)         1.420% (9.94 mV, m04h)
+   tile   0.5%   0.424% (2.97 mV)                0.400% (2.80 mV)
+   top    2.5%   1.558% (10.91 mV)               1.420% (9.94 mV)
    =====  =====  ==============================  ==============================
 
-The sum of the two, 1.98% on VDD and 1.82% on VSS (m04), bounds the drop
+The sum of the two, 1.98% on VDD and 1.82% on VSS (m06), bounds the drop
 from the bumps to any cell of the block. The analysis is static with ideal
 supplies at the source points, so the package and the chip's bumps are not
 part of it. The top's worst points lie at the stamp-queue SRAMs of tiles 2
-and 4 (m04h). The tile's lie at clock buffers under its M6 band, where only the M5
+and 4 (m06). The tile's lie at clock buffers under its M6 band, where only the M5
 straps feed the cells.
 
 8.3 Power at the workload
@@ -342,20 +345,19 @@ straps feed the cells.
 Table 8 gives the power of one block in the workload run of the top's
 testbench (6,003.5 ns, ``func`` mode at TT, ``core_clk`` at 909 ps and
 ``fabric_clk`` at 2.5 ns), split by instance type from the instance list of
-the power check (m03; the m04h total is 191.0 mW, of which the top's own
-cells take 23.1 mW and the tiles and SRAMs 167.9 mW).
+the power check (m06).
 
 .. table:: Table 8. Power at the workload
 
    ============================================================  ==========
-   Part                                                          Power (m03)
+   Part                                                          Power (m06)
    ============================================================  ==========
-   top standard cells                                            23.3 mW
-   eight tiles at 6.41 mW, the power of tile 0 in the same run   51.2 mW
+   top standard cells                                            23.1 mW
+   eight tiles at 6.37 mW, the power of tile 0 in the same run   51.0 mW
    twelve SRAMs, from their typical Liberty views                72.9 mW
    twelve SRAMs, 4 mW per 128x64 and 3 mW per 64x64 as stated    44.0 mW
    in the limits, added by sign-off
-   total                                                         191.4 mW
+   total                                                         191.0 mW
    ============================================================  ==========
 
 Both SRAM rows are in the total, so the SRAMs account for 116.9 mW of it,
@@ -372,7 +374,7 @@ gives the outline.
 .. table:: Table 9. Outline
 
    =================  ==================================================
-   Item               Value (m04h)
+   Item               Value (m06)
    =================  ==================================================
    die                515.754 x 210.060 um, 0.1083 mm2, 9,471 sites of
                       0.054 um and 762 rows of 0.27 um
@@ -391,7 +393,7 @@ from stream 0 in the north to stream 7 in the south, 50 pins each.
 .. table:: Table 10. Pins
 
    =====  ============================================  ==========  ======================
-   Edge   Ports                                         Layers      y (m04h)
+   Edge   Ports                                         Layers      y (m06)
    =====  ============================================  ==========  ======================
    west   ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``   M6          113.168 to 118.672 um
    west   ``core_clk``, ``core_rst_n``, ``scan_*``      M4          106.192 to 107.600 um
@@ -404,7 +406,7 @@ M8 and M9 carry only the supply mesh over the whole die. The tiles route on
 M2 to M6 and keep the north third of their M6 tracks free for the top's
 stamp streams (25.404 um of the tile's 76.140 um height, 397 of its 1,190
 M6 tracks), and the top routes the outer tiles' streams there (300 of 300
-stream hops, m04c).
+stream hops, m06).
 The block therefore uses every layer from M1 to M9 over its whole outline,
 and the chip's wiring must go around it. Inside the block the SRAMs keep
 1.08 um clear to the east and west and 0.54 um to the north and south.
@@ -421,11 +423,11 @@ Table 11 rests on that view and is an estimate.
    ====================================  ==================================================
    Figure                                Value
    ====================================  ==================================================
-   slack of paths to and from SRAM pins  top worst hold +7.2 ps at FF (m04h sign-off)
+   slack of paths to and from SRAM pins  top worst hold +7.2 ps at FF (m06 sign-off)
    flat timing across the tiles          +6.1 ps hold at FF in ``func``, +20.9 ps on the
-                                         paths out of the tiles (m04h)
+                                         paths out of the tiles (m06)
    SRAM hold time                        50 ps at the write data pins
-   SRAM power                            116.9 mW of the 191.4 mW total (m03)
+   SRAM power                            116.9 mW of the 191.0 mW total (m06)
    IR drop of the top                    Table 7, with the SRAMs' power as its largest part
    buffer and queue read stages          240 ps derated (specification, Table 23)
    ====================================  ==================================================
@@ -437,9 +439,11 @@ from one extraction, and the power figures leave out glitches.
 11 Open items
 =============
 
-Both levels give ``SIGNOFF PASS`` in run m04 and ``signoff/pending`` is
-empty. The m03 misses that the flow was changed for are closed there, each
-with its figure in Table 12.
+Release 1.0 is commit ``d5813e6``. In its release run m06 both levels give
+``SIGNOFF PASS`` from one clean build and pass the release bars, and
+``signoff/pending`` is empty. The m03 misses that the flow was changed for
+were closed in m04, each with its figure in Table 12, and m06 gave the same
+figures.
 
 .. table:: Table 12. Misses of m03 and their figures in m04
 
@@ -456,8 +460,15 @@ with its figure in Table 12.
    top record                  none                                        recorded (m04i)
    ==========================  ==========================================  ==========================================
 
-Still open: the release run (``make signoff`` and ``--release`` from a clean
-checkout, then ``make handoff``) has not been made; the SRAM layouts are not
-part of the top GDS (Section 2.1); no TT views are handed off; the command's
-DRC has judged 229 of the top's 1,144 windows and 36 of the tile's 104; the
-worst slew at SS is 318.9 ps against 320 ps.
+Still open, each with its figure:
+
+- The SRAM layouts are not part of the top GDS (Section 2.1).
+- No TT views are handed off.
+- The command's DRC has judged 229 of the top's 1,144 windows in m06 (and
+  another draw of 229 on m04h's equal top, d01) and 36 of the tile's 104.
+- The worst slew at SS is 318.9 ps against 320 ps (m06).
+- The power figure counts the SRAMs' Liberty power (72.9 mW) and the 44 mW
+  that the limits state for them together (Table 8).
+- The clock tree builder does not repeat exactly between runs at 8 threads
+  (``runs/m06.rst``, Section 2), so a rebuild can differ by a few ps from the
+  figures given here.

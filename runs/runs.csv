@@ -32,10 +32,10 @@ t08,2026-12-21,rast_tile,route,5.5,0.0,10.0,0,4431,4621.2,32678,grt clean; detai
 t09,2026-12-21,rast_tile,final,-7.8,-7.8,6.0,0,0,4622.8,32705,RTL 2038589; two-cut M2-M5 stacks; routed clean in 7 iterations (78 min); extracted scan_en slew 366 ps at SE pins fails scan_en to clock gate SE
 r01a,2026-12-21,rast_top,cts,-8.0,-17.2,-50.2,,,,,macros on one tree with the clock gates; SRAM and tile pins hung on the built tree; placed tile views (insertion 0)
 r01b,2026-12-21,rast_top,global route,,,,5799,,,,diagnostic route of r01a (5 rounds): overflow all at x 400 to 430 um where the stream outputs packed
-r01,2026-12-21,rast_top,global route,-51.3,-65.8,-23.4,8509,,,,stream outputs spread over the east region; overflow at x 400 to 440 um (trunk taps of tiles 3 and 7, band exits, stream outputs); stage stopped; placed tile views
+r01,2026-12-21,rast_top,global route,-51.3,-65.8,-23.4,8509,,,,"stream outputs spread over the east region; overflow at x 400 to 440 um (trunk taps of tiles 3 and 7, band exits, stream outputs); stage stopped; placed tile views"
 e03,2026-12-21,rast_top,early,,,,,,,37523,signoff --early on the r01 CTS database: lock placement constrained exceptions sdc pass; the scan_en multicycles are noted as needing the project's proof
 t10,2026-12-21,rast_tile,final,11.6,0.0,3.4,0,0,4629.2,32745,RTL 2038589; t09 rebuilt from the tree with slew/load margins 25/20% and 15 ps setup margin at global route; 9 enable buffers; route 58 min
-c05,2026-12-21,both,ci,,,,,,,,CI from clean clones of 01eccd7 and a37c904: 12 steps passed each, three lanes side by side, 15 to 17 min
+c05,2026-12-21,both,ci,,,,,,,,"CI from clean clones of 01eccd7 and a37c904: 12 steps passed each, three lanes side by side, 15 to 17 min"
 f01,2026-12-21,both,rtl freeze,,,,,,,,RTL of 2038589 frozen; coverage 100% lines and branches at both levels; tile routed 123.984 x 78.300 um; die 531.360 x 214.380 um floorplanned (r02)
 r02a,2026-12-21,rast_top,global route,-65.5,-2325.3,,17977,,4532.4,29398,diagnostic route of the placed top (2 rounds); combinational cells join the stream-output region by their loads; queue pair 3 logic in the region; output registers outside; run-east inverters pulled east; routed tile views
 r02b,2026-12-21,rast_top,global route,-6.6,-6.6,,504,,4401.6,28707,diagnostic route of the placed top (2 rounds); output registers and queue pair 3 logic in the region; routed tile views
@@ -53,9 +53,9 @@ o05a,2026-12-21,rast_top,signoff,,,,,,,,--only gatesim on r04 netlists with the 
 o05b,2026-12-21,rast_top,signoff,,,,,,,,--only drc and lvs on r04 streamed again with the tile's cells renamed: LVS shorts 0 (was 1); M5 rules pass; M6.W.2 1939 and V7 166/64 remain (grid faults)
 p05a,2026-12-21,rast_top,place,-3.7,-3.7,,,,,,r04 floorplan with M5-M8 stacks limited to six rows: no M6 pad over 640 nm; placement drop estimate 2.61% VDD and 2.96% VSS against 2.5%; dropped
 p05b,2026-12-21,rast_top,place,-3.7,-3.7,,,,,,r04 floorplan with M8 at 0.6 um every 4 um: no M6 pad over 640 nm (8476 shapes); placement drop estimate 2.26% VDD and 1.87% VSS; taken
-m02,2026-12-21,rast_tile,signoff,6.9,0.0,10.4,0,0,4686.2,33413,make signoff from a clean clone of 48201ad: tile routed and extracted (setup at SS, hold at FF); tile sign-off fails only the record (wire length 147980 um against 141319 um) and passes once recorded; top stopped at global route (GRT-0183)
+m02,2026-12-21,rast_tile,signoff,6.9,0.0,10.4,0,0,4686.2,33413,"make signoff from a clean clone of 48201ad: tile routed and extracted (setup at SS, hold at FF); tile sign-off fails only the record (wire length 147980 um against 141319 um) and passes once recorded; top stopped at global route (GRT-0183)"
 g01,2026-12-21,rast_top,grt,-2.1,-2.2,-22.6,0,,,,trials on m02's clock tree: GRT-0183 on one net in five; slew and load repaired on placement parasitics before the global route lets the stage run through; 4 threads
-m03,2026-12-21,rast_top,signoff,13.6,0.0,2.1,0,4,5308.8,38010,make signoff resumed in m02's clone at 32d9ca9 (tile stages kept by their keys): top routed with 0 router violations in 31 passes and extracted (setup at SS, hold at FF); 1979 hold buffers at global route
+m03,2026-12-21,rast_top,signoff,13.6,0.0,2.1,0,4,5308.8,38010,"make signoff resumed in m02's clone at 32d9ca9 (tile stages kept by their keys): top routed with 0 router violations in 31 passes and extracted (setup at SS, hold at FF); 1979 hold buffers at global route"
 c08,2026-12-21,both,ci,,,,,,,,CI from a clean clone of 2f1035d: 14 steps passed
 u01,2026-12-21,rast_top,synth,,,,,,,26810,make units-top on the frozen RTL: the top synthesized with its module hierarchy kept for cells by unit (flat netlist 25555 cells); its 33.9% SLVT is not judged since only the flat netlist is built
 m04a,2026-12-21,rast_tile,final,9.9,0.0,8.8,0,0,4680.7,33398,make final-tile in a clean clone of d8d60d6: outline 120.042 x 76.140 um from m02's measured growth of 8.4%; 53.7% routed; 0 router violations after 4 passes; wire 146342 um
@@ -69,3 +69,9 @@ m04i,2026-12-22,rast_top,signoff,22.0,0.0,7.2,0,0,5398.9,38886,signoff --record 
 c09,2026-12-21,both,ci,,,,,,,,CI from a clean clone of 3896eec: 14 steps passed
 d01,2026-12-22,rast_top,drc,,,,,0,,,signoff --only drc --seed 2 on m04h's top: a second draw of 229 of the die's 1144 windows passed with 0 judged markers (233139 in the 17 rules the command does not judge)
 c10,2026-12-22,both,ci,,,,,,,,CI from a clean clone of 012c6ad: 14 steps passed
+m05,2026-12-22,both,signoff,,,,,,,,make signoff THREADS=8 in a fresh clone of ff6dbc0 with no build folder: tile built (2364 s) and signed off (PASS); top stopped in 5_grt with GRT-0183 (incremental router found no path for a repeater net made by repair_design across the spine at the SRAM pair of tiles 1 and 5); tile clock tree differed from m04's (routed +10.0 ps setup and +10.0 ps hold)
+m05b,2026-12-22,rast_top,final,9.7,0.0,2.4,0,0,,,m05's clone at d5813e6: 5_grt resumed in a second session after GRT-0183 (+11.9 ps setup and +12.7 ps hold at global route; 300 of 300 hops in the bands); route 0 violations; ECO setup +9.7 ps and hold +2.4 ps in its own extraction; top sign-off SIGNOFF PASS on it (30 checks; setup +10.6 ps at SS and hold +2.4 ps at FF); not the release
+m06,2026-12-22,both,signoff,22.0,0.0,7.2,0,0,5398.9,38886,release run of d5813e6: make signoff THREADS=8 from a fresh clone with no build folder; 15 of 15 steps passed in 9641 s; tile SIGNOFF PASS (28 checks) and top SIGNOFF PASS (30 checks); final netlists and every sign-off figure equal to m04h's
+m06r,2026-12-22,both,release,22.0,0.0,7.2,0,0,5398.9,38886,signoff --release after m06's make signoff in its clone: tile SIGNOFF PASS (28 checks) and top SIGNOFF PASS (30 checks) with release true; at release the tile's own bench does not count and mutant 98 (u_walker.block_token stuck at 0) survived the top's bench (19 of 20 control); DRC on 229 of 1144 top windows and 36 of 104 tile windows
+m06h,2026-12-22,both,handoff,,,,,,,,make handoff on m06's databases: 31 files with a manifest of commit d5813e6 and a clean work tree; every view read back (READBACK PASS)
+c11,2026-12-22,both,ci,,,,,,,,CI from a clean clone of d5813e6: 14 steps passed

@@ -13,70 +13,91 @@ macros.
 
 ![Routed top: eight tiles in two rows around the spine of top logic and SRAMs](doc/images/rast_top_routed.png)
 
-The picture shows the routed top of the `make signoff` run m04h (tiles as
+The picture shows the routed top of the release run m06 (tiles as
 abstracts, their M6 band in pink, supply grid and fill hidden). The four
 cyan bundles over tiles 1, 2, 5 and 6 are the outer tiles' stamp streams on
 M6 in the bands.
 
-**Signed off at both levels.** The tile `rast_tile` gives `SIGNOFF PASS`
-at its 54% outline (m04d with `--record`, and m04h against the record), and
-the top `rast_top` gives `SIGNOFF PASS` (m04i with `--record`), with the
-die-area goals of both levels met. Every own check passes on m04h's databases
-(the top figures script once its track count was corrected). The
-figures rest on the SRAMs' typical-only Liberty views where those are
-involved, and are estimates there. What is still open is listed below.
+**Release 1.0, signed off at both levels.** Commit `d5813e6` was built
+once from a fresh clone with an empty build folder (`make signoff
+THREADS=8`, run m06). In that run the tile `rast_tile` and the top
+`rast_top` each gave `SIGNOFF PASS`, and every own check passed. `signoff
+run --release` then gave `SIGNOFF PASS` at both levels, and `make handoff`
+built every view and read each one back. The die-area goals of both levels
+are met and `signoff/pending` is empty. Figures that rest on the SRAMs'
+typical-only Liberty views are estimates. What is still open is listed
+below.
 
 ## Targets and results
 
-The figures below come from run m04 (records `runs/m04.rst`), built by
-`make signoff THREADS=8` in one clone with an empty build folder at the
-start: the tile from `d8d60d6`, the top from `ef3f8ac` to its routed
-database, and the top's post-route ECO, final stage, GDS, both sign-off runs
-and the own checks at `2cb72dd` (m04h), each stage kept by its keys where
-its inputs had not changed. The figures script's correction (`b010750`)
-came after m04h and was rerun on its databases. The RTL is that of
-`fa80e73` (frozen). CI run c10 passed on `012c6ad`. All runs are listed in
-`runs/runs.csv`.
+Every figure below comes from the release run m06 of commit `d5813e6`
+(record `runs/m06.rst`), except the unit count (u01) and the entry count
+(s01). m06 reproduced the figures of the closing run m04 (`runs/m04.rst`)
+exactly. All runs are listed in `runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, extracted | 909 ps, slack at least 0 | +9.9 ps setup at SS, +8.8 ps hold at FF | m04a, m04d |
-| Core clock, top, extracted | 909 ps, slack at least 0 | sign-off: +22.0 ps setup at SS, +7.2 ps hold at FF, met in both modes at SS, TT and FF | m04h |
-| Flat timing, top and tiles | slack at least 0 | func: +13.2 ps setup and +16.4 ps hold at SS, +6.1 ps hold at FF; shift: +17.4 ps hold at SS, +13.5 ps at FF (SRAM hold an estimate) | m04h |
-| Top global route | no overflow | 0 | m04c |
-| Top detailed route | no violation | 0 after 6 passes, 0 after the ECO's route | m04c, m04h |
-| Top slew | 320 ps | 0 pins over at SS, TT and FF (worst 318.9 ps) | m04h |
-| Top clocks | port registers within 45 ps of the mean, slew 60 ps at TT | met, clock slew 50.0 ps | m04h |
-| Throughput, two views | 1000 triangles per 1000 cycles | 1000 (worst of random, bin-row and bin-column order), RTL and final netlists | m04h |
-| Throughput, four views | 500 triangles per 1000 cycles | 500 (worst of the three orders), RTL and final netlists | m04h |
-| Latency to first queued stamp | at most 24 cycles | 19 | m04h (`make latency`) |
-| Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 | m04h (`make latency`) |
-| Tile cells | 28,000 planned | 29,742 synthesized, 33,398 routed (fill and taps aside) | m04a |
-| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed | m04h, u01 |
+| Core clock, tile, extracted | 909 ps, slack at least 0 | +9.9 ps setup at SS, +8.8 ps hold at FF | m06 |
+| Core clock, top, extracted | 909 ps, slack at least 0 | sign-off: +22.0 ps setup at SS, +7.2 ps hold at FF, met in both modes at SS, TT and FF | m06 |
+| Flat timing, top and tiles | slack at least 0 | func: +13.2 ps setup and +16.4 ps hold at SS, +6.1 ps hold at FF; shift: +17.4 ps hold at SS, +13.5 ps at FF (SRAM hold an estimate) | m06 |
+| Top global route | no overflow | 0 | m06 |
+| Top detailed route | no violation | 0 after 6 passes, 0 after the ECO's route | m06 |
+| Top slew | 320 ps | 0 pins over at SS, TT and FF (worst 318.9 ps) | m06 |
+| Top clocks | port registers within 45 ps of the mean, slew 60 ps at TT | met, clock slew 50.0 ps | m06 |
+| Throughput, two views | 1000 triangles per 1000 cycles | 1000 (worst of random, bin-row and bin-column order), RTL and final netlists | m06 |
+| Throughput, four views | 500 triangles per 1000 cycles | 500 (worst of the three orders), RTL and final netlists | m06 |
+| Latency to first queued stamp | at most 24 cycles | 19 | m06 (`make latency`) |
+| Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 | m06 (`make latency`) |
+| Tile cells | 28,000 planned | 29,742 synthesized, 33,398 routed (fill and taps aside) | m06 |
+| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed | m06, u01 |
 | `RF_ENTRIES` | 3 to 5 | 4 | s01 |
-| SLVT share | at most 32% at each level | tile 14.9%, top 13.6%, both routed | m04a, m04h |
-| Tile utilization | 54% after routing, within half a point | 53.7% | m04a |
-| Tile die area | at most 9,150 um2 | 9,140.0 um2 (120.042 x 76.140 um) | m04a |
-| Top die area | at most 108,800 um2 | 108,339 um2 (515.754 x 210.060 um), channels 10.422 um | m04c |
-| Stream band | outer streams east in the tiles' M6 band | 300 of 300 stream hops routed through the bands | m04c |
-| Tile IR drop | 0.5% | 0.42% (2.97 mV) at 6.37 mW | m04d |
-| Top IR drop | 2.5% | 1.56% on VDD, 1.42% on VSS, at 191.0 mW (SRAM power an estimate) | m04h |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | m04h |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | m04h |
+| SLVT share | at most 32% at each level | tile 14.9%, top 13.6%, both routed | m06 |
+| Tile utilization | 54% after routing, within half a point | 53.7% | m06 |
+| Tile die area | at most 9,150 um2 | 9,140.0 um2 (120.042 x 76.140 um) | m06 |
+| Top die area | at most 108,800 um2 | 108,339 um2 (515.754 x 210.060 um), channels 10.422 um | m06 |
+| Stream band | outer streams east in the tiles' M6 band | 300 of 300 stream hops routed through the bands | m06 |
+| Tile IR drop | 0.5% | 0.42% (2.97 mV) at 6.37 mW | m06 |
+| Top IR drop | 2.5% | 1.56% on VDD, 1.42% on VSS, at 191.0 mW (SRAM power an estimate) | m06 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | m06 |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | m06 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Version | 1.0 |
+| Commit | `d5813e6` (tag `v1.0`) |
+| Release run | m06: `make signoff THREADS=8` from a fresh clone with an empty build folder, then `signoff run signoff/rast_tile.toml --release` and `signoff run signoff/rast_top.toml --release`, then `make handoff` |
+| `make signoff` | 15 of 15 steps passed in 9,641 s (03:44 to 06:25 UTC): tile `SIGNOFF PASS` (28 checks), top `SIGNOFF PASS` (30 checks), every own check passed |
+| `--release`, tile | `SIGNOFF PASS`, 28 checks, release true; mutants 30 of 30 and 19 of 20 in control, since the tile's own bench does not count at a release |
+| `--release`, top | `SIGNOFF PASS`, 30 checks, release true |
+| `make handoff` | 31 files, manifest of `d5813e6` with a clean work tree, every view read back |
+| `signoff/pending` | empty: no item is pending |
+| Records | `runs/m06.rst`, `runs/runs.csv`, `runs/signoff.csv` |
+
+The records, this README and the documents that give m06's figures
+landed after `d5813e6` and change no file that the build reads.
 
 ## Status
 
 Closed:
-- Both levels give `SIGNOFF PASS` from one `make signoff` clone: the tile
-  at the 54% outline (checks of bench, coverage, mutants, gate-level
-  simulation, equivalence, crossings, timing in both modes at SS, TT and FF,
-  electrical, clocks, IR drop, DRC, LVS, goals and the record), and the top
-  on the tile's views with the same checks and its grid, macros and levels.
+- Release 1.0 (above): one clean build signs off both levels, the release
+  bars pass at both, and the hand-off views are built and read back.
+- Exit criteria, tabled from m06 in `runs/m06.rst`: each register-file
+  port's worst setup path at SS and hold path at FF on the routed tile
+  (`make rf-ports`; write port W1 sets the tile's worst setup, +9.9 ps),
+  throughput by order and view count on the RTL and the final netlists
+  (`make throughput`), and latency and credit loop (`make latency`).
+- Both levels give `SIGNOFF PASS`: the tile at the 54% outline (checks of
+  bench, coverage, mutants, gate-level simulation, equivalence, crossings,
+  timing in both modes at SS, TT and FF, electrical, clocks, IR drop, DRC,
+  LVS, goals and the record), and the top on the tile's views with the same
+  checks and its grid, macros and levels.
 - Tile outline from the growth measured in m02 (8.4%): routed at 53.7%,
   die 9,140 um2 against the goal of 9,150 um2. The floorplan figures script
-  now holds the tile to 53.5% to 54.5% and fails on m02's tile (50.1%).
+  holds the tile to 53.5% to 54.5% and fails on m02's tile (50.1%).
 - Top, by class of m03's misses (records `runs/m04.rst`):
   - DRC: the grid removes a spine stack's V6 array where it stands partly
     over a tile strap's end, and stops if any such array remains; 0 judged
@@ -90,21 +111,20 @@ Closed:
     passes at SS and FF in both modes.
   - Stream band: each stream hop is guided through the band; 300 of 300
     routed there, and the top routes in 6 passes where m03 took 12.
-  - Record: the top's figures are in `runs/signoff.csv`.
+- Global route of the top resumes in a new session when the incremental
+  router stops a repair with GRT-0183 (`flow/top/grt.sh`), as it did in
+  the first clean build (m05, `runs/m06.rst` Section 2); the resumed stage
+  passed there (m05b).
 - Post-route ECO stage (`make eco-top`, `flow/common/eco.tcl` and
   `flow/common/eco_vt.tcl`): extraction in its own session, slew, setup and
   hold repair on extracted parasitics, clock leaf buffers moved to their
   sinks, incremental global and detailed route, and a second round of
   threshold swaps. The top's final stage reads its result.
-- `make flat-timing` runs every corner and mode and fails at the end.
 - Hand-off: `make handoff` collects GDS, LEF, Liberty at SS and FF,
   netlists, SPEF and flattened SDC of both levels with a manifest, and reads
   each back (OpenROAD, KLayout); `make handoff-negative` fails on faults.
-  `doc/integration.rst` holds the notes for the chip team.
-- Exit figures: `make rf-ports` (each port's worst setup at SS and hold at
-  FF with its path, beside the tile's worst), `make throughput` (by order
-  and view count, RTL and gate-level), `make latency`, `make units-top`
-  (the top's cells by unit).
+  `doc/integration.rst` holds the notes for the chip team, with m06's
+  figures.
 - Reference model, generated cases, full RTL of both levels and the
   self-checking testbenches. RTL freeze stands (declared at `2038589`, with
   one change since, the tile assertions' reset, at `fa80e73`).
@@ -115,27 +135,27 @@ Closed:
   checker.
 
 Open:
-- Release 1.0 is not yet made: `make signoff` and `--release` at both
-  levels from a clean checkout of the commit to release, then `make
-  handoff`, have not run. `make handoff` has run on m04h's databases (31
-  files, every view read back; the work tree held the emptied pending list
-  of the record run and the new picture, so the manifest marks it dirty).
-- m04 is one clone brought forward through eight commits, each stage kept
-  by its keys where its inputs had not changed (Section 1 of
-  `runs/m04.rst`); no single uninterrupted `make signoff` from an empty
-  build folder has run at the final commit. The top's `SIGNOFF PASS` is the
-  `--record` run that followed `make signoff`'s `SIGNOFF OPEN` (record
-  only).
-- The figures of `doc/integration.rst` come from m03 and m04 as marked.
 - The top's DRC was judged by the command on the windows it draws: 229 of
-  the die's 1,144 in m04h and m04i, and another draw of 229 with `--seed 2`
-  (d01), all with 0 judged markers; the tile's on 36 of 104. The other
-  windows have not been run.
+  the die's 1,144 in m06 and its release run, and another draw of 229 with
+  `--seed 2` on m04h's top (d01), whose final netlist m06 equals, all with
+  0 judged markers; the
+  tile's on 36 of 104. The other windows have not been run.
+- The clock tree builder does not repeat exactly between runs at 8
+  threads: m05's tile differed from m04's and m06's (Section 2 of
+  `runs/m06.rst`), so a rebuild can come out a few ps apart from the
+  figures above.
 - The tile's placement, at a target density of 0.60, leaves a strip along
   its south edge without cells.
 - The tile's ECO stage exists (`make eco-tile`) but is not in the tile's
   chain, since the tile meets every check once routed.
 - The worst slew at SS is 318.9 ps against 320 ps (`_28999_/A`).
+- At a release the tile is judged by the top's bench alone, where mutant
+  98 (`u_walker.block_token` stuck at 0) survives; the tile's own bench
+  catches it, and no test of the top's bench does yet.
+- The SRAM layouts are not part of the top GDS, no TT views are handed
+  off, and the power figure counts the SRAMs' Liberty power (72.9 mW) and
+  the 44 mW that the limits state for them together
+  (`doc/integration.rst`, Section 8.3).
 
 ## Use
 
