@@ -22,7 +22,7 @@ TOP_CHAINS         ?= $(TOP)/reports/scan_chains.txt
 .PHONY: xcheck xcheck-negative scan-sim-tile scan-sim-top scan-negative \
         scan-negative-tile scan-negative-top flat-timing flat-timing-negative \
         figures-tile figures-top figures-negative rf-ports rf-ports-negative throughput throughput-negative units-top units-negative \
-        check-negative
+        check-negative compare-builds
 
 # ============================================================================
 # Four-state simulation
@@ -180,6 +180,15 @@ flat-timing-negative:
 	    echo "flat timing passed with the top's SPEF on every tile"; exit 1; fi
 	@grep 'drivers without parasitics' $(FLAT)/wrong_spef.log
 	@echo "flat timing rejected the missing netlist and the wrong SPEF"
+
+# ============================================================================
+# Repeated builds
+# ============================================================================
+# Content of every stage of this build against another one, OTHER=folder
+compare-builds:
+	@if [ -z "$(OTHER)" ]; then echo "compare-builds: OTHER names no build folder"; exit 1; fi
+	@mkdir -p $(CHECK)
+	bash flow/check/compare_builds.sh $(BUILD) $(OTHER) $(CHECK)/compare_builds.txt
 
 # ============================================================================
 # Figures

@@ -5,6 +5,11 @@
 source [file dirname [info script]]/../common/openroad.tcl
 
 read_db $build/3_place.odb
+
+# Mirroring runs first, in a session that has only read the database. Run
+# after the tree's repair at 8 threads, it flipped one more NAND2 in 2 of 9
+# runs on equal input, while 18 fresh sessions on one database all agreed.
+optimize_mirroring
 source [file dirname [info script]]/../common/settings.tcl
 source [file dirname [info script]]/figures.tcl
 read_sdc constraints/rast_tile.func.sdc
@@ -48,7 +53,6 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

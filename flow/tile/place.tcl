@@ -55,7 +55,6 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

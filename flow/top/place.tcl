@@ -527,7 +527,6 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 report_slack "repair_timing"
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_slack "detailed placement"
