@@ -65,9 +65,12 @@ puts "nets renamed apart from instances: [rename_nets $block]"
 # and load are repaired where any pin is over its limit, with the margins in
 # percent. The tile's hold margin leaves room for flat timing of the top,
 # which has read hold inside a block 4 to 6 ps worse than the block alone.
+# The top keeps 5 ps: with no margin, flat timing read -1.5 ps of hold at
+# SS on one rebuild of release 1.0, and it reads 1.1 ps below sign-off's
+# hold at FF in m07b.
 set margins [dict create \
     rast_tile {setup 5.0 hold 12.0 slew 10 cap 10} \
-    rast_top  {setup 5.0 hold 0.0  slew 10 cap 10}]
+    rast_top  {setup 5.0 hold 5.0  slew 10 cap 10}]
 dict with margins $level {
     set setup_margin $setup
     set hold_margin  $hold

@@ -7,7 +7,7 @@ source [file dirname [info script]]/../common/openroad.tcl
 read_db $build/3_place.odb
 
 # Mirroring runs first, in a session that has only read the database. Run
-# after the tree's repair at 8 threads, it flipped one more NAND2 in 2 of 9
+# after the tree's repair at 8 threads, it flipped one more NAND2 in 3 of 9
 # runs on equal input, while 18 fresh sessions on one database all agreed.
 optimize_mirroring
 source [file dirname [info script]]/../common/settings.tcl
