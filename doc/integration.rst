@@ -469,6 +469,8 @@ Still open, each with its figure:
 - The worst slew at SS is 318.9 ps against 320 ps (m06).
 - The power figure counts the SRAMs' Liberty power (72.9 mW) and the 44 mW
   that the limits state for them together (Table 8).
-- The clock tree builder does not repeat exactly between runs at 8 threads
-  (``runs/m06.rst``, Section 2), so a rebuild can differ by a few ps from the
-  figures given here.
+- Release 1.0 is the majority outcome of its commit: one placement command
+  gave one of two results at 8 threads, and a rebuild could come out as
+  m05 did (``runs/m06.rst``, Section 2). Later commits repeat every stage
+  (``runs/m08.rst``), and m07b, a clean build of release 1.0's inputs, gave
+  every figure of this document again.

@@ -1229,3 +1229,61 @@ The top's reset synchronizers have no asynchronous clear (DR-18), so a tile
 runs from its power-up state for a few cycles before its reset arrives, and
 its assertions checked that state. The change adds only simulation state,
 which synthesis removes with the assertions.
+
+12.6 Repair margins
+-------------------
+
+Each repair step aims at a margin above the sign-off bar, so that the error
+of its parasitic estimate and any difference between builds is taken before
+the next step. Table 29 gives the margins of the flow and the measured error
+that each one must cover. The errors are taken from run m07b, where the
+table names no other run. m07b is a clean build whose stage figures and
+sign-off figures equal those of run m06 (release 1.0). The difference
+between builds is zero once every stage repeats (run m09). Before that, the
+two outcomes of one commit differed by 11.4 ps of top setup and 4.8 ps of
+top hold at FF (m05b against m06), and by 17.9 ps of flat hold at SS (a
+rebuild with m05's outcome against m06).
+
+.. table:: Table 29. Repair margins and the errors they cover
+
+   ======================  ===============  ==============================================
+   Step                    Margin           Measured error of the step's estimate
+   ======================  ===============  ==============================================
+   tile, clock tree        setup 10 ps,     -
+                           hold 10 ps
+   tile, global route      setup 15 ps,     extraction reads setup 1.3 ps above and hold
+                           hold 15 ps,      at FF 5.3 ps below the estimate
+                           slew 25%,
+                           load 20%
+   top, clock tree         setup 10 ps,     global route, before its repair, reads setup
+                           hold 15 ps       21.0 ps and hold at FF 51.8 ps below the
+                                            placement estimate
+   top, global route       setup 20 ps,     extraction reads setup 63.2 ps below the
+                           hold 20 ps,      estimate (-12.0 to -75.2 ps), hold at SS
+                           slew 30%,        10.0 ps below and hold at FF 5.5 ps above;
+                           load 20%         slew at SS up to 1.35 times the estimate at
+                                            the 99th percentile (m03)
+   top, post-route ECO     setup 5 ps,      the ECO times the nets it changes on
+                           hold 5 ps,       global-route estimates, which read 31.6 ps
+                           slew 10%,        above the extraction that followed in m04;
+                           load 10%         flat timing reads hold up to 1.5 ps below
+                                            the top's own figures
+   top, second ECO round   setup 5 ps       threshold swaps only, read on extraction
+   ======================  ===============  ==============================================
+
+Repair at the top's global route stops short of its setup margin (-12.0 ps
+against the 20 ps aimed at), so a larger margin there would not change the
+result. The 63.2 ps of estimate error lies on the paths between the stream
+registers of tile 7 and its queue's ``used`` count, across the queue SRAM
+pair, where the extracted wire capacitance is 14% to 31% above the estimate
+and the launch clock arrives 27 ps later (traced in m04, whose route-stage
+figures m07b repeats). The two ECO rounds take setup from -75.2 ps to +13.6
+ps in the flow's own timing, and sign-off reads +22.0 ps.
+
+The ECO's hold margin is 5 ps. With no margin, flat timing read -1.5 ps of
+hold at SS on one rebuild of release 1.0, and in m07b flat hold at FF reads
+1.1 ps below sign-off's (+6.1 ps against +7.2 ps). The worst flat hold at
+SS in m07b, +16.4 ps, lies on the ``tri_*`` inputs into the link register,
+whose clock arrives 85 ps after the mean clock arrival that the port
+budgets take. The routed top of m07b holds +6.2 ps at FF and +17.4 ps at SS
+before its ECO, above the margin, so the margin adds no hold repair there.

@@ -75,3 +75,9 @@ m06,2026-12-22,both,signoff,22.0,0.0,7.2,0,0,5398.9,38886,release run of d5813e6
 m06r,2026-12-22,both,release,22.0,0.0,7.2,0,0,5398.9,38886,signoff --release after m06's make signoff in its clone: tile SIGNOFF PASS (28 checks) and top SIGNOFF PASS (30 checks) with release true; at release the tile's own bench does not count and mutant 98 (u_walker.block_token stuck at 0) survived the top's bench (19 of 20 control); DRC on 229 of 1144 top windows and 36 of 104 tile windows
 m06h,2026-12-22,both,handoff,,,,,,,,make handoff on m06's databases: 31 files with a manifest of commit d5813e6 and a clean work tree; every view read back (READBACK PASS)
 c11,2026-12-22,both,ci,,,,,,,,CI from a clean clone of d5813e6: 14 steps passed
+m07a,2026-12-22,both,route,,,,,,,,"make signoff THREADS=8 of 79482ad in a fresh clone; tile built, equal to m07b by content at every stage; stopped by hand in the top's detailed route (meant for m07b)"
+m07b,2026-12-22,both,signoff,22.0,0.0,7.2,0,0,5398.9,38886,"make signoff THREADS=8 of 79482ad in a fresh clone beside m07a: 15 of 15 steps passed; every sign-off figure equal to m06's; top global route in one session; ECO -75.2 to -9.2 ps, second round +13.6 ps"
+x01,2026-12-22,rast_tile,cts,,,,,,,,"tile stages run again on saved inputs: optimize_mirroring flipped one more NAND2 (_49233_) in 3 of 9 sessions at 8 threads, in 0 of 4 at one thread and in 0 of 18 fresh sessions; pin-access numbering differs after global_route -end_incremental also at one thread"
+m08a,2026-12-22,rast_tile,grt,,,,,,,,"make signoff THREADS=8 of 2097886 in a fresh clone; equal to m08b through the tile's global route; tile detailed route killed by the kernel (out of memory) with four routes and a sign-off running"
+m08b,2026-12-22,rast_tile,grt,,,,,,,,"as m08a, beside it"
+c12,2026-12-22,both,ci,,,,,,,,CI from a clean clone of 2097886: 14 steps passed

@@ -6,8 +6,8 @@
 # Usage: compare_builds.sh BUILD_A BUILD_B REPORT
 #
 # A database that differs in bytes is compared by its DEF, its netlist and
-# its global-route guides. A SPEF is compared without its date line and a
-# GDS by strmcmp, which ignores the stream's time stamps.
+# its global-route guides. A SPEF or SDC is compared without its date line
+# and a GDS by strmcmp, which ignores the stream's time stamps.
 set -u -o pipefail
 
 build_a=$1
@@ -71,6 +71,15 @@ compare() {
         ;;
     *.spef)
         if cmp -s <(grep -v '^\*DATE' "$a") <(grep -v '^\*DATE' "$b"); then
+            echo "equal but for the date"
+        else
+            echo "differ"
+            return 1
+        fi
+        ;;
+    *.sdc)
+        local stamp='^# (Mon|Tue|Wed|Thu|Fri|Sat|Sun) '
+        if cmp -s <(grep -Ev "$stamp" "$a") <(grep -Ev "$stamp" "$b"); then
             echo "equal but for the date"
         else
             echo "differ"

@@ -28,12 +28,20 @@ are met and `signoff/pending` is empty. Figures that rest on the SRAMs'
 typical-only Liberty views are estimates. What is still open is listed
 below.
 
+**Release 1.0.1 is not yet released.** A rebuild of `d5813e6` did not
+repeat m06, because one placement command gave one of two results at 8
+threads. From `2097886` every stage repeats: two clean builds of
+`07b319f` (m09a and m09b) are equal at every stage of both levels that
+they reached in this record (`runs/m08.rst`). Their top sign-off, the
+release bars of the top and the hand-off of 1.0.1 have not run yet.
+
 ## Targets and results
 
 Every figure below comes from the release run m06 of commit `d5813e6`
 (record `runs/m06.rst`), except the unit count (u01) and the entry count
 (s01). m06 reproduced the figures of the closing run m04 (`runs/m04.rst`)
-exactly. All runs are listed in `runs/runs.csv`.
+exactly, and m07b, a clean build of the same inputs at `79482ad`, gave
+every sign-off figure again (`runs/m08.rst`, Section 4). All runs are listed in `runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -68,7 +76,7 @@ Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 | Item | Value |
 |---|---|
 | Version | 1.0 |
-| Commit | `d5813e6` (tag `v1.0`) |
+| Commit | `d5813e6` (no tag is kept in the repository) |
 | Release run | m06: `make signoff THREADS=8` from a fresh clone with an empty build folder, then `signoff run signoff/rast_tile.toml --release` and `signoff run signoff/rast_top.toml --release`, then `make handoff` |
 | `make signoff` | 15 of 15 steps passed in 9,641 s (03:44 to 06:25 UTC): tile `SIGNOFF PASS` (28 checks), top `SIGNOFF PASS` (30 checks), every own check passed |
 | `--release`, tile | `SIGNOFF PASS`, 28 checks, release true; mutants 30 of 30 and 19 of 20 in control, since the tile's own bench does not count at a release |
@@ -85,6 +93,19 @@ landed after `d5813e6` and change no file that the build reads.
 Closed:
 - Release 1.0 (above): one clean build signs off both levels, the release
   bars pass at both, and the hand-off views are built and read back.
+- Repeatable builds (`runs/m08.rst`): `optimize_mirroring`, run at the end
+  of a stage after threaded repair, flipped one more cell in 3 of 9 runs
+  on equal input, which made m05's tile and top differ from m06's. It now
+  opens the next stage, before any other command of the session. Two clean
+  builds of one commit are compared stage by stage by content with `make
+  compare-builds OTHER=...`, which fails on a build with the flipped cell.
+- Flat timing judges the whole design, the paths into the tiles and the
+  paths out of them for setup and hold, prints each group's worst paths,
+  and fails on a group without a path (seen on a tile netlist without
+  cells).
+- Repair margins and the estimate errors they cover are derived in the
+  specification (Section 12.6); the top's ECO keeps 5 ps of hold for flat
+  timing.
 - Exit criteria, tabled from m06 in `runs/m06.rst`: each register-file
   port's worst setup path at SS and hold path at FF on the routed tile
   (`make rf-ports`; write port W1 sets the tile's worst setup, +9.9 ps),
@@ -114,7 +135,8 @@ Closed:
 - Global route of the top resumes in a new session when the incremental
   router stops a repair with GRT-0183 (`flow/top/grt.sh`), as it did in
   the first clean build (m05, `runs/m06.rst` Section 2); the resumed stage
-  passed there (m05b).
+  passed there (m05b). The error came with m05's tile, and no build since
+  has met it; the path stays as a guard.
 - Post-route ECO stage (`make eco-top`, `flow/common/eco.tcl` and
   `flow/common/eco_vt.tcl`): extraction in its own session, slew, setup and
   hold repair on extracted parasitics, clock leaf buffers moved to their
@@ -140,18 +162,28 @@ Open:
   `--seed 2` on m04h's top (d01), whose final netlist m06 equals, all with
   0 judged markers; the
   tile's on 36 of 104. The other windows have not been run.
-- The clock tree builder does not repeat exactly between runs at 8
-  threads: m05's tile differed from m04's and m06's (Section 2 of
-  `runs/m06.rst`), so a rebuild can come out a few ps apart from the
-  figures above.
+- Release 1.0.1: the top sign-off, `--release` of the top and `make
+  handoff` of the builds m09a and m09b have not run; the tile of m09a
+  passed `--release`.
+- From the tile's global route on, two builds' databases can differ in the
+  numbering of a few cells' pin-access patterns while their DEF, netlist,
+  guides, SPEF and GDS are equal (`runs/m08.rst`, Section 2.2). The cause
+  lies in the session's state and was not removed; builds are compared by
+  content.
+- The top's global-route estimate reads 63.2 ps more setup than extraction
+  (-12.0 against -75.2 ps), and the post-route ECO closes the gap. Its
+  cause, on the paths across the queue SRAM pair of tile 7, was not fixed.
 - The tile's placement, at a target density of 0.60, leaves a strip along
   its south edge without cells.
 - The tile's ECO stage exists (`make eco-tile`) but is not in the tile's
   chain, since the tile meets every check once routed.
 - The worst slew at SS is 318.9 ps against 320 ps (`_28999_/A`).
 - At a release the tile is judged by the top's bench alone, where mutant
-  98 (`u_walker.block_token` stuck at 0) survives; the tile's own bench
-  catches it, and no test of the top's bench does yet.
+  98 (`u_walker.block_token` stuck at 0) survives. No stimulus at the top's
+  ports can reach it: setup sends a tile only triangles with a bin of its
+  own in the view block box, so the bit is never 1 there (`runs/m08.rst`,
+  Section 7). The tile's own bench catches it, and a test at the top would
+  need an RTL change.
 - The SRAM layouts are not part of the top GDS, no TT views are handed
   off, and the power figure counts the SRAMs' Liberty power (72.9 mW) and
   the 44 mW that the limits state for them together
@@ -169,7 +201,9 @@ synthesis and `signoff run --early` at both levels.
 
 `make signoff` rebuilds every level to GDS, runs the sign-off command at
 each level and the own checks. It takes hours and runs outside CI. `make
-handoff` then collects and reads back the hand-off views. Other targets:
+handoff` then collects and reads back the hand-off views. `make
+compare-builds OTHER=path/to/build` compares this build with another one
+stage by stage. Other targets:
 `make handoff-tile`, `make top`, `make eco-top`, `make eco-tile`, `make
 xcheck`, `make scan-sim-tile`, `make scan-sim-top`, `make flat-timing`, `make
 figures-tile`, `make figures-top`, `make rf-ports`, `make throughput`, `make
