@@ -15,7 +15,10 @@ function, and ``doc/interface.rst`` the ports and registers.
 Figures measured on a build carry the name of their run. Those marked m06
 come from the release run of release 1.0 (``runs/m06.rst``), one clean
 build of the released commit, in which both levels give ``SIGNOFF PASS``
-and pass the release bars (Section 11). m06 reproduced the figures of the
+and pass the release bars (Section 11). Release 1.0.1 (commit ``07b319f``,
+runs m09a and m09b in ``runs/m08.rst``) gave every one of them again, from
+two clean builds that are equal at every stage, and its hand-off views are
+those of m09a. m06 reproduced the figures of the
 closing run m04 (``runs/m04.rst``); those marked m04 or m04h come from that
 run, and those marked m03 describe the earlier run m03 (``runs/m03.rst``)
 and are kept for comparison.

@@ -1180,13 +1180,13 @@ slack with the built clock tree and extracted parasitics.
    tile outline                  120.042 x 76.140 um  m04, 53.7% routed utilization
                                                       (m02: 124.092 x 78.840 um,
                                                       50.1%)
-   tile routed worst slack       +9.9 ps, hold        m06 release run (as m04), extracted, setup
-                                 +8.8 ps              at SS and hold at FF
+   tile routed worst slack       +9.9 ps, hold        m09a, release 1.0.1 (as m06 and m04),
+                                 +8.8 ps              extracted, setup at SS and hold at FF
    top placed worst slack        -4.1 ps              p04b, placed tile views (estimate)
-   top routed worst slack        +22.0 ps, hold       m06 release run sign-off (as m04h),
+   top routed worst slack        +22.0 ps, hold       m09a sign-off, release 1.0.1 (as m06),
                                  +7.2 ps              extracted, setup at SS and hold at FF,
                                                       after the post-route ECO
-   stream hops in the bands      300 of 300           m06 (as m04c), routed through the tiles' M6
+   stream hops in the bands      300 of 300           m09a (as m06), routed through the tiles' M6
                                                       bands
    top die                       515.754 x 210.060    m04, as floorplanned over the routed tile
                                  um                   views (108,339 um2; m03: 531.468 x

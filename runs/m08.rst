@@ -25,8 +25,10 @@ m08a   2097886   ``make signoff THREADS=8``, fresh clone                 equal t
                                                                          global route; killed by the
                                                                          kernel in detailed route
 m08b   2097886   ``make signoff THREADS=8``, fresh clone, beside m08a    as m08a
-m09a   07b319f   ``make signoff THREADS=8``, fresh clone                 Section 5
-m09b   07b319f   ``make signoff THREADS=8``, fresh clone, beside m09a    Section 5
+m09a   07b319f   ``make signoff THREADS=8``, fresh clone, then           15 of 15 steps; release 1.0.1,
+                 ``--release`` at both levels and ``make handoff``       Section 5
+m09b   07b319f   ``make signoff THREADS=8``, fresh clone, beside m09a    15 of 15 steps, equal to m09a at
+                                                                         every stage, Section 5
 =====  ========  ======================================================  ================================
 
 m07a and m07b are builds of the commit after d5813e6, which changes no
@@ -120,8 +122,8 @@ their time stamps (``strmcmp`` finds them equal).
 2.4 GRT-0183
 ------------
 
-Neither m07b nor m08 and m09 met GRT-0183 in the top's global route: it came
-with m05's tile. The resume path of ``flow/top/grt.sh`` stays as a guard
+Neither m07b nor m09a and m09b met GRT-0183 in the top's global route: it
+came with m05's tile. The resume path of ``flow/top/grt.sh`` stays as a guard
 that acts only on that error and was never taken in these runs.
 
 3. Build comparison
@@ -176,6 +178,70 @@ SS. The
 -1.5 ps that a rebuild of d5813e6 read belongs to m05's outcome, whose
 databases no longer exist, so that path was not seen here.
 
+5. m09: two clean builds of 07b319f
+===================================
+
+m09a and m09b started side by side at 17:35 UTC from fresh clones of
+07b319f, each with an empty build folder, and nothing else ran beside them
+but single-stage trials, one flat-timing run and the tile's ``--release``
+run of m09a. Each stage took nearly the same time in both (the top's global
+route 1,530 s and 1,526 s, its detailed route 1,629 s and 1,632 s, its ECO
+717 s and 720 s). Neither met GRT-0183: both top global routes completed in
+one session.
+
+``flow/check/compare_builds.sh`` on the two build folders, after the top's
+final stage and GDS:
+
+=========  =========================================================  ==================================
+Level      Files                                                      Result
+=========  =========================================================  ==================================
+rast_tile  ``1_synth.v``, ``2_floorplan`` to ``6_final`` databases,    equal bytes
+           final netlist, DEF and GDS, the LEF and the three
+           Liberty views
+rast_tile  ``6_final.sdc``, SPEF at SS, TT and FF                      equal but for the date line
+rast_top   ``1_synth.v``, ``2_floorplan`` to ``6_final`` databases     equal bytes
+           (``5_grt.global``, ``5_eco`` and ``5_eco2`` among them),
+           final netlist, DEF, SDC and GDS
+rast_top   SPEF of the routed database, of the ECO and of the final    equal but for the date line
+           database at SS and FF
+=========  =========================================================  ==================================
+
+The verdict line was ``COMPARE PASS``. Every database of both levels is
+equal byte for byte in this pair, including those in which the pin-access
+numbering of Section 2.2 can differ.
+
+Both ran ``make signoff`` to its end with 15 of 15 steps passed (m09a from
+17:35:12 to 20:03:30 UTC, 8,898 s), each with ``SIGNOFF PASS`` at
+``rast_tile`` and ``rast_top`` and every own check passing. Every figure of
+the four sign-off reports is equal between m09a and m09b, and equal to
+m07b's, but for the bench's run time (``rtl_simulation_s``). The flat timing
+reports of the two are equal, with the new report's groups:
+
+=======  ======  ===============  ===============  ===============  ===============
+Corner   Mode    Setup, all       Hold, all        Hold into tiles  Hold out of
+                                                                    tiles
+=======  ======  ===============  ===============  ===============  ===============
+SS       func    +13.2 ps         +16.4 ps         +130.3 ps        +103.8 ps
+FF       func    +246.2 ps        +6.1 ps          +36.4 ps         +20.9 ps
+SS       shift   +555.9 ps        +17.4 ps         +177.2 ps        +116.9 ps
+FF       shift   +684.7 ps        +13.5 ps         +57.8 ps         +42.0 ps
+=======  ======  ===============  ===============  ===============  ===============
+
+In m09a, ``signoff run signoff/rast_tile.toml --release`` (started once the
+tile's sign-off had passed, beside the top's flow) gave ``SIGNOFF PASS``
+with 28 checks and release true; mutant 98 survived as in m06 (Section 7).
+``signoff run signoff/rast_top.toml --release`` gave ``SIGNOFF PASS`` with
+30 checks and release true. ``make handoff`` wrote 31 files with a manifest
+of commit 07b319f and a clean work tree, and read every view back
+(``READBACK PASS, every view read back``).
+
+The top's stages gave the figures of m07b, which m06 also gave: -12.0 ps
+of setup at global route after repair, -75.2 ps extracted before the ECO,
+-9.2 ps after its first round and +13.6 ps after the second. The new hold
+margin of 5 ps started no hold repair: the ECO's summary reads ``hold
+margin 5.0 ps`` and the same 6 cells added or resized and 14 nets routed
+again as in m07b.
+
 6. Margins
 ==========
 
@@ -216,3 +282,18 @@ sends, fails the mutant in 7 of its 9 runs.
 No test of the top's bench can therefore catch it without a change to the
 RTL, which is frozen. It stays a survivor at the release (19 of 20 control
 mutants, against a bar of 70%).
+
+8. Not done
+===========
+
+- The pin-access numbering of Section 2.2 was not removed. In m09 the
+  databases came out equal byte for byte; another pair may differ in it
+  while equal by content.
+- The top's 63.2 ps of global-route estimate error was not fixed at its
+  cause; the ECO still takes setup from -75.2 ps.
+- The worst slew at SS is still 318.9 ps against 320 ps.
+- No top-bench test catches mutant 98 (Section 7).
+- The test of flat timing on a tile netlist without cells was run by hand
+  (it printed ``no setup path into the tiles`` and failed) and is not among
+  the negative checks of ``make check-negative``.
+- DRC ran on the windows that the command draws, as in m06.

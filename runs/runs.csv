@@ -81,3 +81,7 @@ x01,2026-12-22,rast_tile,cts,,,,,,,,"tile stages run again on saved inputs: opti
 m08a,2026-12-22,rast_tile,grt,,,,,,,,"make signoff THREADS=8 of 2097886 in a fresh clone; equal to m08b through the tile's global route; tile detailed route killed by the kernel (out of memory) with four routes and a sign-off running"
 m08b,2026-12-22,rast_tile,grt,,,,,,,,"as m08a, beside it"
 c12,2026-12-22,both,ci,,,,,,,,CI from a clean clone of 2097886: 14 steps passed
+m09a,2026-12-22,both,signoff,22.0,0.0,7.2,0,0,5398.9,38886,"release run of 1.0.1 (07b319f): make signoff THREADS=8 from a fresh clone with no build folder, 15 of 15 steps in 8898 s; tile and top SIGNOFF PASS; every sign-off figure equal to m09b's and m06's; flat hold +16.4 ps SS and +6.1 ps FF"
+m09b,2026-12-22,both,signoff,22.0,0.0,7.2,0,0,5398.9,38886,"make signoff THREADS=8 of 07b319f from a fresh clone beside m09a: 15 of 15 steps; equal to m09a at every stage of both levels by compare_builds.sh (COMPARE PASS)"
+m09ar,2026-12-22,both,release,22.0,0.0,7.2,0,0,5398.9,38886,"signoff --release in m09a's clone: tile SIGNOFF PASS (28 checks) with release true; top SIGNOFF PASS (30 checks) with release true; mutant 98 survives the top's bench (19 of 20 control)"
+m09ah,2026-12-22,both,handoff,,,,,,,,"make handoff in m09a's clone: 31 files with a manifest of 07b319f and a clean work tree; every view read back (READBACK PASS)"

@@ -29,8 +29,8 @@ stages_tile="1_synth.v 2_floorplan.odb 2_pdn.odb 3_place.odb 4_cts.odb 5_grt.odb
     6_final.ss.spef 6_final.tt.spef 6_final.ff.spef 6_final.gds
     views/rast_tile.lef views/rast_tile.ss.lib views/rast_tile.tt.lib views/rast_tile.ff.lib"
 stages_top="1_synth.v 2_floorplan.odb 2_pdn.odb 3_place.odb 4_cts.odb 5_grt.global.odb
-    5_grt.odb 5_route.odb 5_eco.odb 5_eco.spef 5_eco2.odb 6_final.odb 6_final.v 6_final.def
-    6_final.sdc 6_final.ss.spef 6_final.tt.spef 6_final.ff.spef 6_final.gds"
+    5_grt.odb 5_route.odb 5_route.spef 5_eco.odb 5_eco.spef 5_eco2.odb 6_final.odb
+    6_final.v 6_final.def 6_final.sdc 6_final.ss.spef 6_final.ff.spef 6_final.gds"
 
 # Database as text: DEF, netlist and every net's guides
 dump_db() {

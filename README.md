@@ -13,7 +13,8 @@ macros.
 
 ![Routed top: eight tiles in two rows around the spine of top logic and SRAMs](doc/images/rast_top_routed.png)
 
-The picture shows the routed top of the release run m06 (tiles as
+The picture shows the routed top of the release run m06 of release 1.0,
+whose layout m09a repeats (tiles as
 abstracts, their M6 band in pink, supply grid and fill hidden). The four
 cyan bundles over tiles 1, 2, 5 and 6 are the outer tiles' stamp streams on
 M6 in the bands.
@@ -28,48 +29,72 @@ are met and `signoff/pending` is empty. Figures that rest on the SRAMs'
 typical-only Liberty views are estimates. What is still open is listed
 below.
 
-**Release 1.0.1 is not yet released.** A rebuild of `d5813e6` did not
-repeat m06, because one placement command gave one of two results at 8
-threads. From `2097886` every stage repeats: two clean builds of
-`07b319f` (m09a and m09b) are equal at every stage of both levels that
-they reached in this record (`runs/m08.rst`). Their top sign-off, the
-release bars of the top and the hand-off of 1.0.1 have not run yet.
+**Release 1.0.1, two equal builds signed off at both levels.** A rebuild
+of `d5813e6` did not repeat m06, because one placement command gave one
+of two results at 8 threads. Commit `07b319f` was built twice, side by
+side, from fresh clones with empty build folders (`make signoff
+THREADS=8`, runs m09a and m09b). Both passed 15 of 15 steps with `SIGNOFF
+PASS` at `rast_tile` and `rast_top` and every own check passing, and the
+two builds are equal at every stage of both levels (`make compare-builds`,
+record `runs/m08.rst`). In m09a, `signoff run --release` gave `SIGNOFF
+PASS` at both levels and `make handoff` built every view and read each
+one back. Every sign-off figure of 1.0.1 equals release 1.0's.
 
 ## Targets and results
 
-Every figure below comes from the release run m06 of commit `d5813e6`
-(record `runs/m06.rst`), except the unit count (u01) and the entry count
-(s01). m06 reproduced the figures of the closing run m04 (`runs/m04.rst`)
-exactly, and m07b, a clean build of the same inputs at `79482ad`, gave
-every sign-off figure again (`runs/m08.rst`, Section 4). All runs are listed in `runs/runs.csv`.
+Every figure below comes from the release run m09a of commit `07b319f`
+(release 1.0.1, record `runs/m08.rst`), except the unit count (u01) and
+the entry count (s01). m09b gave the same figures, and so did m06, the
+release run of 1.0 (record `runs/m06.rst`). m06 reproduced the figures
+of the closing run m04 (`runs/m04.rst`) exactly, and m07b, a clean build
+of 1.0's inputs at `79482ad`, gave every sign-off figure again
+(`runs/m08.rst`, Section 4). All runs are listed in `runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, extracted | 909 ps, slack at least 0 | +9.9 ps setup at SS, +8.8 ps hold at FF | m06 |
-| Core clock, top, extracted | 909 ps, slack at least 0 | sign-off: +22.0 ps setup at SS, +7.2 ps hold at FF, met in both modes at SS, TT and FF | m06 |
-| Flat timing, top and tiles | slack at least 0 | func: +13.2 ps setup and +16.4 ps hold at SS, +6.1 ps hold at FF; shift: +17.4 ps hold at SS, +13.5 ps at FF (SRAM hold an estimate) | m06 |
-| Top global route | no overflow | 0 | m06 |
-| Top detailed route | no violation | 0 after 6 passes, 0 after the ECO's route | m06 |
-| Top slew | 320 ps | 0 pins over at SS, TT and FF (worst 318.9 ps) | m06 |
-| Top clocks | port registers within 45 ps of the mean, slew 60 ps at TT | met, clock slew 50.0 ps | m06 |
-| Throughput, two views | 1000 triangles per 1000 cycles | 1000 (worst of random, bin-row and bin-column order), RTL and final netlists | m06 |
-| Throughput, four views | 500 triangles per 1000 cycles | 500 (worst of the three orders), RTL and final netlists | m06 |
-| Latency to first queued stamp | at most 24 cycles | 19 | m06 (`make latency`) |
-| Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 | m06 (`make latency`) |
-| Tile cells | 28,000 planned | 29,742 synthesized, 33,398 routed (fill and taps aside) | m06 |
-| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed | m06, u01 |
+| Core clock, tile, extracted | 909 ps, slack at least 0 | +9.9 ps setup at SS, +8.8 ps hold at FF | m09a |
+| Core clock, top, extracted | 909 ps, slack at least 0 | sign-off: +22.0 ps setup at SS, +7.2 ps hold at FF, met in both modes at SS, TT and FF | m09a |
+| Flat timing, top and tiles | slack at least 0 | func: +13.2 ps setup and +16.4 ps hold at SS, +6.1 ps hold at FF; shift: +17.4 ps hold at SS, +13.5 ps at FF (SRAM hold an estimate) | m09a |
+| Top global route | no overflow | 0 | m09a |
+| Top detailed route | no violation | 0 after 6 passes, 0 after the ECO's route | m09a |
+| Top slew | 320 ps | 0 pins over at SS, TT and FF (worst 318.9 ps) | m09a |
+| Top clocks | port registers within 45 ps of the mean, slew 60 ps at TT | met, clock slew 50.0 ps | m09a |
+| Throughput, two views | 1000 triangles per 1000 cycles | 1000 (worst of random, bin-row and bin-column order), RTL and final netlists | m09a |
+| Throughput, four views | 500 triangles per 1000 cycles | 500 (worst of the three orders), RTL and final netlists | m09a |
+| Latency to first queued stamp | at most 24 cycles | 19 | m09a (`make latency`) |
+| Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 | m09a (`make latency`) |
+| Tile cells | 28,000 planned | 29,742 synthesized, 33,398 routed (fill and taps aside) | m09a |
+| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed | m09a, u01 |
 | `RF_ENTRIES` | 3 to 5 | 4 | s01 |
-| SLVT share | at most 32% at each level | tile 14.9%, top 13.6%, both routed | m06 |
-| Tile utilization | 54% after routing, within half a point | 53.7% | m06 |
-| Tile die area | at most 9,150 um2 | 9,140.0 um2 (120.042 x 76.140 um) | m06 |
-| Top die area | at most 108,800 um2 | 108,339 um2 (515.754 x 210.060 um), channels 10.422 um | m06 |
-| Stream band | outer streams east in the tiles' M6 band | 300 of 300 stream hops routed through the bands | m06 |
-| Tile IR drop | 0.5% | 0.42% (2.97 mV) at 6.37 mW | m06 |
-| Top IR drop | 2.5% | 1.56% on VDD, 1.42% on VSS, at 191.0 mW (SRAM power an estimate) | m06 |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | m06 |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | m06 |
+| SLVT share | at most 32% at each level | tile 14.9%, top 13.6%, both routed | m09a |
+| Tile utilization | 54% after routing, within half a point | 53.7% | m09a |
+| Tile die area | at most 9,150 um2 | 9,140.0 um2 (120.042 x 76.140 um) | m09a |
+| Top die area | at most 108,800 um2 | 108,339 um2 (515.754 x 210.060 um), channels 10.422 um | m09a |
+| Stream band | outer streams east in the tiles' M6 band | 300 of 300 stream hops routed through the bands | m09a |
+| Tile IR drop | 0.5% | 0.42% (2.97 mV) at 6.37 mW | m09a |
+| Top IR drop | 2.5% | 1.56% on VDD, 1.42% on VSS, at 191.0 mW (SRAM power an estimate) | m09a |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | m09a |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | m09a |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
+
+## Release 1.0.1
+
+| Item | Value |
+|---|---|
+| Version | 1.0.1 |
+| Commit | `07b319f` (no tag is kept in the repository) |
+| Release runs | m09a and m09b: `make signoff THREADS=8`, each from a fresh clone with an empty build folder, side by side; in m09a then `signoff run signoff/rast_tile.toml --release`, `signoff run signoff/rast_top.toml --release` and `make handoff` |
+| `make signoff` | 15 of 15 steps passed in each (m09a 17:35 to 20:03 UTC, 8,898 s): tile `SIGNOFF PASS`, top `SIGNOFF PASS`, every own check passed |
+| Two builds | equal at every stage of both levels: databases, netlists, DEF and GDS byte for byte, SPEF and SDC but for their date line (`make compare-builds`) |
+| `--release`, tile | `SIGNOFF PASS`, 28 checks, release true; mutant 98 survives the top's bench (19 of 20 in control) |
+| `--release`, top | `SIGNOFF PASS`, 30 checks, release true |
+| `make handoff` | 31 files, manifest of `07b319f` with a clean work tree, every view read back |
+| Records | `runs/m08.rst`, `runs/runs.csv` |
+
+The records, this README and the documents that give the 1.0.1 figures
+landed after `07b319f`. They change no file that the build reads, except
+the build comparison script, which `make signoff` does not run.
 
 ## Release 1.0
 
@@ -91,14 +116,18 @@ landed after `d5813e6` and change no file that the build reads.
 ## Status
 
 Closed:
-- Release 1.0 (above): one clean build signs off both levels, the release
-  bars pass at both, and the hand-off views are built and read back.
+- Release 1.0.1 (above): two clean builds of one commit are equal and sign
+  off both levels, the release bars pass at both, and the hand-off views
+  are built and read back.
+- Release 1.0: one clean build signs off both levels, the release bars
+  pass at both, and the hand-off views are built and read back.
 - Repeatable builds (`runs/m08.rst`): `optimize_mirroring`, run at the end
   of a stage after threaded repair, flipped one more cell in 3 of 9 runs
   on equal input, which made m05's tile and top differ from m06's. It now
   opens the next stage, before any other command of the session. Two clean
   builds of one commit are compared stage by stage by content with `make
-  compare-builds OTHER=...`, which fails on a build with the flipped cell.
+  compare-builds OTHER=...`, which fails on a build with the flipped cell;
+  m09a and m09b are equal at every stage of both levels.
 - Flat timing judges the whole design, the paths into the tiles and the
   paths out of them for setup and hold, prints each group's worst paths,
   and fails on a group without a path (seen on a tile netlist without
@@ -162,9 +191,6 @@ Open:
   `--seed 2` on m04h's top (d01), whose final netlist m06 equals, all with
   0 judged markers; the
   tile's on 36 of 104. The other windows have not been run.
-- Release 1.0.1: the top sign-off, `--release` of the top and `make
-  handoff` of the builds m09a and m09b have not run; the tile of m09a
-  passed `--release`.
 - From the tile's global route on, two builds' databases can differ in the
   numbering of a few cells' pin-access patterns while their DEF, netlist,
   guides, SPEF and GDS are equal (`runs/m08.rst`, Section 2.2). The cause
