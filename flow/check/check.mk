@@ -20,9 +20,10 @@ TILE_CHAINS        ?= $(TILE)/reports/scan_chains.txt
 TOP_CHAINS         ?= $(TOP)/reports/scan_chains.txt
 
 .PHONY: xcheck xcheck-negative scan-sim-tile scan-sim-top scan-negative \
-        scan-negative-tile scan-negative-top flat-timing flat-timing-negative \
+        scan-negative-tile scan-negative-top flat-timing flat-timing-negative flat-timing-negative-empty \
         figures-tile figures-top figures-negative rf-ports rf-ports-negative throughput throughput-negative units-top units-negative \
         check-negative compare-builds
+.PHONY: ownership ownership-negative
 
 # ============================================================================
 # Four-state simulation
@@ -180,6 +181,59 @@ flat-timing-negative:
 	    echo "flat timing passed with the top's SPEF on every tile"; exit 1; fi
 	@grep 'drivers without parasitics' $(FLAT)/wrong_spef.log
 	@echo "flat timing rejected the missing netlist and the wrong SPEF"
+
+# A tile netlist with the tile's ports and no cells leaves the groups into
+# and out of the tiles without a path, which must fail. The tile SPEF's
+# nets and pins are missing from it, and those warnings are kept out of the
+# log.
+FLAT_NEGATIVE := $(CHECK)/flat_negative
+
+flat-timing-negative-empty:
+	@mkdir -p $(FLAT_NEGATIVE)
+	awk '/^ *(input|output|inout) /{ports=1; print; next} ports{exit} {print} END{print "endmodule"}' \
+	    $(TILE_FINAL_NETLIST) > $(FLAT_NEGATIVE)/rast_tile.v
+	@test "$$(grep -cE '^ *(input|output|inout) ' $(FLAT_NEGATIVE)/rast_tile.v)" = \
+	    "$$(grep -cE '^ *(input|output|inout) ' $(TILE_FINAL_NETLIST))"
+	@if CORNER=ss MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) TILE_NETLIST=$(FLAT_NEGATIVE)/rast_tile.v \
+	        TOP_SPEF=$(basename $(TOP_FINAL_DB)).ss.spef TILE_SPEF=$(basename $(TILE_FINAL_DB)).ss.spef \
+	        REPORT=$(FLAT_NEGATIVE)/empty_tile.rpt $(CHECK_STA) flow/check/flat_timing.tcl 2>&1 \
+	        | grep -Ev '^Warning 16(48|50): ' > $(FLAT_NEGATIVE)/empty_tile.log; then \
+	    sed -n '/^FLAT/,$$p' $(FLAT_NEGATIVE)/empty_tile.log; echo "flat timing passed a tile without cells"; exit 1; fi
+	@grep '^FLAT FAIL corner ss, mode func' $(FLAT_NEGATIVE)/empty_tile.log
+	@grep 'no setup path into the tiles' $(FLAT_NEGATIVE)/empty_tile.log
+	@grep 'no setup path out of the tiles' $(FLAT_NEGATIVE)/empty_tile.log
+	@echo "flat timing rejected the tile without cells"
+
+# ============================================================================
+# Tile ownership
+# ============================================================================
+# Setup's tile mask and the walker's own-block test, on the RTL, against the
+# ownership rule of the specification
+OWNERSHIP         := $(CHECK)/ownership
+OWNERSHIP_JOBS    ?= 8
+OWNERSHIP_SOURCES := tb/models/ICGx1_ASAP7_75t_R.v $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)
+OWNERSHIP_FAULT   := $(OWNERSHIP)/fault
+
+ownership:
+	@mkdir -p $(OWNERSHIP)
+	python3 flow/check/ownership.py --out $(OWNERSHIP)/rtl --jobs $(OWNERSHIP_JOBS) $(OWNERSHIP_SOURCES)
+
+# Setup's copy with one-view ownership moved one bin column must fail on
+# mismatches, not on a build or a time-out
+ownership-negative:
+	@rm -rf $(OWNERSHIP_FAULT)
+	@mkdir -p $(OWNERSHIP_FAULT)
+	sed "s/COL4      = 2'(t % 4);/COL4      = 2'((t + 1) % 4);/" rtl/top/rast_setup.sv > $(OWNERSHIP_FAULT)/rast_setup.sv
+	@if cmp -s rtl/top/rast_setup.sv $(OWNERSHIP_FAULT)/rast_setup.sv; then \
+	    echo "ownership fault did not apply to rast_setup.sv"; exit 1; fi
+	@if python3 flow/check/ownership.py --out $(OWNERSHIP_FAULT) --jobs $(OWNERSHIP_JOBS) \
+	        $(filter-out rtl/top/rast_setup.sv,$(OWNERSHIP_SOURCES)) $(OWNERSHIP_FAULT)/rast_setup.sv \
+	        > $(OWNERSHIP_FAULT)/check.log 2>&1; then \
+	    cat $(OWNERSHIP_FAULT)/check.log; echo "ownership check passed setup moved one bin"; exit 1; fi
+	@grep -m 3 '^MISMATCH path setup tile mask' $(OWNERSHIP_FAULT)/check.log
+	@grep '^ownership: .* cases compared, [1-9][0-9]* mismatches' $(OWNERSHIP_FAULT)/check.log
+	@grep -q '^OWNERSHIP FAIL' $(OWNERSHIP_FAULT)/check.log
+	@echo "ownership check rejected setup moved one bin"
 
 # ============================================================================
 # Repeated builds
@@ -353,5 +407,5 @@ scan-enable-negative: $(SCAN_ENABLE)/obj/bench
 	@grep -q 'scan_en rule: [a-z]*_clk rose [0-9.]* ns after scan_en changed' $(SCAN_ENABLE)/edge.log
 	@echo "scan_en checker stopped the run at speed and the run close to an edge"
 
-check-negative: xcheck-negative scan-negative flat-timing-negative figures-negative \
-                rf-ports-negative scan-enable-negative units-negative
+check-negative: xcheck-negative scan-negative flat-timing-negative flat-timing-negative-empty figures-negative \
+                rf-ports-negative scan-enable-negative units-negative ownership-negative
