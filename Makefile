@@ -214,6 +214,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.key
 
 -include flow/top/top.mk
 -include flow/common/eco.mk
+-include flow/eco/drained.mk
 
 synth: synth-tile synth-top
 

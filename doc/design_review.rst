@@ -18,7 +18,11 @@ changes the architecture is reviewed in the same way.
 ==========
 
 Table 1 lists each finding with its failing case, its severity, the fix and
-the testbench run or flow run that covers it. All eighteen findings were fixed.
+the testbench run or flow run that covers it. All eighteen findings on the
+plan of release 1.0 were fixed. DR-19 to DR-29 come from the review of the
+STATUS.DRAINED change of release 1.1, made in the same way before its RTL
+was written. Cases that showed no fault are listed with the severity none,
+and DR-29 is still open.
 
 .. table:: Table 1. Findings
 
@@ -115,6 +119,53 @@ the testbench run or flow run that covers it. All eighteen findings were fixed.
           both ports in mid-cycle, inside the input budget              the east edge is a second pair, kept apart    between edges, synthesis count of
           of the front end and of pixel dispatch, which then            from the first in synthesis. A reset lasts    the sync_stage flip-flops
           could not tell whether a transfer took place.                 at least 3 core_clk cycles.
+   DR-19  A core reset of an idle block: CORE_RESET falls at  minor     The interface specification gives the edge    core_reset run (reads in every
+          the second ``core_clk`` edge with ``core_rst_n``              at which CORE_IDLE and DRAINED rise after a   cycle across the release, traffic
+          high, DRAINED rises only at the sixth, and the                core reset and the value of the first read    and drained block)
+          plan gave no value for the first read after the               after it.
+          reset.
+   DR-20  A fabric reset of one edge touches neither the      medium    A fabric reset leaves CORE_RESET, CORE_IDLE   fabric_reset run (first-cycle
+          DRAINED register nor its synchronizer, yet the                and DRAINED as they are, and the first read   reads with a stamp held and on a
+          plan called STATUS valid only from the third cycle            after it returns them with the usual lag.     drained block)
+          after a fabric reset, which left the required
+          first-cycle read without a result.
+   DR-21  Both resets released together at power-up with      minor     STATUS bits 1 to 3 are defined in reads       four-state simulation (STATUS read
+          minimum widths: DRAINED is unknown until the fifth            sampled 10.5 ns or more after ``core_rst_n``  in and after each reset),
+          core edge in reset, so a read at the third fabric             falls.                                        core_reset run (both resets in
+          edge after the release can return an unknown bit                                                            traffic)
+          3, and bits 1 and 2 as well.
+   DR-22  Stream 0 held until its queue is full and           none      None needed.                                  stall run (reads in every cycle
+          ``tri_ready`` falls: every place a stamp can hold                                                           with the queues full), random run
+          is covered by a term of the condition in every                                                              (one stamp held on each stream)
+          cycle.
+   DR-23  One stamp on a free stream: ``st_valid`` implies a  minor     The condition leaves out ``st_valid`` and     random and fabric_reset runs (held
+          tile that is not idle, and a queue holding a stamp            the queue fill count, and the specification   streams, single-stamp sweep)
+          with its read stages and FIFO empty implies                   gives the reason.
+          ``st_valid`` in the cycle before. Both terms were
+          redundant, and their mutants could not be caught
+          at the ports.
+   DR-24  COMMIT with stamps held in a stream: the commit     none      None needed.                                  commit run (STATUS with a commit
+          waits only for CORE_IDLE, and DRAINED follows the                                                           held by a stalled stream)
+          stamps, so DRAINED at 1 with PENDING at 1 is a
+          true reading.
+   DR-25  CORE_IDLE and DRAINED change at one core edge, and  minor     The read data qualify DRAINED with the        check of every STATUS read in
+          a fabric edge close to it can resolve their two               synchronized CORE_IDLE.                       every run; not run on a netlist
+          synchronizers apart, so one read returned DRAINED                                                           with delays
+          at 1 with CORE_IDLE at 0.
+   DR-26  The last stamp leaves at edge T and the next        medium    DRAINED holds only while no triangle is       random run (single-stamp sweep,
+          triangle is taken at T + 2: DRAINED is 1 for one              offered, and a read within the lag of a       reads checked outside the lags)
+          core cycle, and a read catches it with a                      triangle or of the last stamp can return
+          probability of about 0.36.                                    either value.
+   DR-27  Last stamp out and a triangle in at the same or     none      None needed, the outcome lies within the lag  random run (single-stamp sweep)
+          the next edge: DRAINED never rises, because the               that the specification leaves free.
+          accept is part of the condition.
+   DR-28  The east reset synchronizer can lead the first by   none      None needed, because the condition uses the   core_reset and random runs
+          an edge, and slot and credit returns trail the                output register and not ``stamp_valid``.
+          last stamp.
+   DR-29  The plan kept the DRAINED register off the scan     minor     The register stays off the chains, and the    scan shift simulation of the ECO'd
+          chains, against the rule that every core flip-flop            scan section gives the exception, its reason  top through all ten chains
+          of the top but the synchronizers is on chain 8.               and its cost in untested faults.
+
    =====  ==================================================  ========  ============================================  ==================================
 
 3 Figures of the covering runs

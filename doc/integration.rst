@@ -221,8 +221,9 @@ commit in the specification, Table 15.
    minimum low        3 ``core_clk`` cycles                   one ``fabric_clk`` edge
    ports in reset     ``tri_ready`` and ``stamp_valid`` low   ``ahb_hreadyout`` 1, ``ahb_hresp`` 0,
                       from the second rising edge with the    ``ahb_hrdata`` 0, no transfer taken
-                      reset low; the AHB slave keeps working
-                      and STATUS.CORE_RESET reads 1
+                      reset low; the AHB slave keeps
+                      working, STATUS.CORE_RESET reads 1,
+                      CORE_IDLE and DRAINED read 0
    configuration      active configuration returns to its     staging and holding registers return
                       defaults; a pending commit completes    to their defaults; the active
                       after the release                       configuration is kept
@@ -260,6 +261,17 @@ held until the core has emptied, and a stalled stream holds the commit until
 its tile has placed its stamps in the queue. Stamps of old triangles still in
 the queues leave ahead of the new ones. A staging write while PENDING is 1
 changes only the staging register and is kept for the next commit.
+
+From release 1.1, STATUS.DRAINED (bit 3) shows that the last stamp has left
+the block, where CORE_IDLE shows only that no triangle is left in the core.
+Before the block is powered down or its context is saved between frames,
+software stops the front end, so that ``tri_valid`` stays low, and reads
+STATUS until DRAINED is 1 with CORE_RESET at 0. The bit is synchronized, so
+it reaches 1 only within the lag of the interface specification, Table 4,
+after the last stamp transfer, and a 1 read while triangles are still
+offered can be stale at once. A core reset clears DRAINED until the core has
+left reset and is idle again, and a fabric reset leaves it as it is. Earlier
+releases read bit 3 as 0.
 
 7 Scan
 ======

@@ -162,7 +162,8 @@ a core reset (specification, Section 8.4).
    0x014   VIEW3       RW      0x00000000  as VIEW0, for view 3
    0x018   COMMIT      W       none        A write with an OKAY response starts a
                                            commit. The write data are ignored.
-   0x01C   STATUS      R       see below   [0] PENDING, [1] CORE_RESET, [2] CORE_IDLE
+   0x01C   STATUS      R       see below   [0] PENDING, [1] CORE_RESET, [2] CORE_IDLE,
+                                           [3] DRAINED
    ======  ==========  ======  ==========  ===========================================
 
 STATUS.PENDING is 1 while the commit request is high, while a COMMIT holds
@@ -175,10 +176,44 @@ the late acknowledge of that commit passes through (specification, Section
 in reset. STATUS.CORE_IDLE is 1 when the link register, setup, the buffer and
 dispatch hold no triangle, all entry credits have returned and each tile is
 idle, which is the condition that a commit waits for. Stamps can still wait
-in the queues and stream outputs. Both bits reach the fabric through two-flop
-synchronizers, lag the core by up to three fabric cycles and are valid from
-the third cycle after a fabric reset. CORE_IDLE is meaningful only while
-CORE_RESET reads 0.
+in the queues and stream outputs. STATUS.DRAINED is 1 when, beyond the
+CORE_IDLE condition, no stamp is left in the block. It covers every register
+that a stamp passes from a tile's output into its queue, the eight stamp
+queues with their read stages, and the prefetch FIFO and output register of
+each of the eight streams. DRAINED is present from release 1.1, and earlier
+releases read bit 3 as 0.
+
+In the core, DRAINED falls at the ``core_clk`` edge that transfers a
+triangle. It rises one ``core_clk`` cycle after the edge that transfers the
+last stamp, or together with CORE_IDLE when the core empties later, for
+example while a tile still walks blocks without stamps. A core reset clears
+CORE_IDLE and DRAINED at the fifth ``core_clk`` edge with ``core_rst_n`` low.
+After the release both rise at the sixth edge with ``core_rst_n`` high, which
+is the first edge with ``tri_ready`` high when no commit is pending (Table 4),
+unless a triangle is transferred at that edge.
+
+CORE_RESET, CORE_IDLE and DRAINED reach the fabric through separate two-flop
+synchronizers. A change of one of them in the core shows in every read whose
+address phase is sampled two ``fabric_clk`` cycles or more after the
+``core_clk`` edge of the change, and an earlier read can return the old or
+the new value. Because DRAINED and CORE_IDLE cross on separate
+synchronizers, the read data show DRAINED only together with CORE_IDLE, so
+no read returns DRAINED at 1 with CORE_IDLE at 0. Table 4 gives the
+resulting lags from the ports. DRAINED at 1 means that the block held no
+triangle and no stamp at a ``core_clk`` edge within that lag. It stays 1 only
+while no triangle is transferred, so software stops the front end before it
+relies on it. A read within the lag of a triangle transfer or of the last
+stamp transfer can return either value. CORE_IDLE and DRAINED are
+meaningful only while CORE_RESET reads 0.
+
+A fabric reset changes none of the three bits and none of their
+synchronizers. The read whose address phase is sampled at the first
+``fabric_clk`` edge with ``fabric_rst_n`` high therefore returns them with
+the usual lag. Bits 1 to 3 are defined in reads sampled long enough after
+``core_rst_n`` falls (Table 4), also at power-up, when the synchronizers
+start with unknown values. After a core reset that long, the first read
+whose address phase is sampled after ``core_rst_n`` rises returns
+CORE_RESET at 1 and CORE_IDLE and DRAINED at 0.
 
 6 Resets and first access
 =========================
@@ -217,7 +252,9 @@ edge with ``tri_ready`` high. When a commit is pending at the release,
 The RTL fixes the cycle counts of Table 4. Their values were measured by the
 core reset run and the commits run of the testbench. The commit counts are
 taken on an idle block, and the PENDING count can move by a cycle or two with
-the phase of the two clocks.
+the phase of the two clocks. The STATUS lags are bounds over every phase of
+the two clocks, derived from the synchronizers and checked by the random,
+core reset and fabric reset runs.
 
 .. table:: Table 4. Cycle counts
 
@@ -236,6 +273,17 @@ the phase of the two clocks.
    +--------------------------------------------------+------------+------------------------+
    | end of the COMMIT data phase to the first read   | fabric_clk | 9                      |
    | of STATUS with PENDING at 0                      |            |                        |
+   +--------------------------------------------------+------------+------------------------+
+   | edge that transfers the last stamp, core idle,   | ns         | 5.91, one ``core_clk`` |
+   | to the address phase of the first read that must |            | and two ``fabric_clk`` |
+   | return DRAINED at 1                              |            | cycles                 |
+   +--------------------------------------------------+------------+------------------------+
+   | edge that transfers a triangle to the address    | ns         | 5.0, two               |
+   | phase of the first read that must return         |            | ``fabric_clk`` cycles  |
+   | DRAINED at 0                                     |            |                        |
+   +--------------------------------------------------+------------+------------------------+
+   | ``core_rst_n`` falling to the address phase of   | ns         | 10.5                   |
+   | the first read with STATUS bits 1 to 3 defined   |            |                        |
    +--------------------------------------------------+------------+------------------------+
 
 7 Tile
@@ -348,7 +396,12 @@ COMMIT and a staging write can meet only as neighbours on the bus.
    | second COMMIT directly after an accepted |                                                    |
    | one                                      |                                                    |
    +------------------------------------------+----------------------------------------------------+
-   | read of STATUS during a commit           | PENDING reads 1, CORE_IDLE reads the core state    |
+   | read of STATUS during a commit           | PENDING reads 1, CORE_IDLE and DRAINED read the    |
+   |                                          | core state                                         |
+   +------------------------------------------+----------------------------------------------------+
+   | read of STATUS within the lag of a       | DRAINED reads 0 or 1 (Section 5, Table 4)          |
+   | triangle transfer or of the last stamp   |                                                    |
+   | transfer                                 |                                                    |
    +------------------------------------------+----------------------------------------------------+
    | read of a staging register during a      | the staging value                                  |
    | commit                                   |                                                    |

@@ -613,8 +613,10 @@ returns to its defaults, and all triangles and stamps inside the block are
 lost. The fabric domain keeps working, and AHB transfers complete as usual. A
 fabric reset alone clears the staging registers, the holding register, the
 commit request and the AHB slave. The core keeps running with its active
-configuration, and no triangle or stamp is lost. The reset rules seen at the
-ports are given in the interface specification, Section 6.
+configuration, and no triangle or stamp is lost. The STATUS synchronizers
+have no reset, so a fabric reset leaves CORE_RESET, CORE_IDLE and DRAINED as
+the core shows them. The reset rules seen at the ports are given in the
+interface specification, Section 6.
 
 8.3 Scan
 --------
@@ -624,6 +626,13 @@ both clocks run at 100 MHz. Each tile has one chain, and the top has one core
 chain and one fabric chain, ten in all, as listed in Table 13. No chain
 mixes clocks, and synchronizer flip-flops stay out of the chains. In the RTL
 ``scan_out`` is driven 0, and the chains are stitched after placement.
+
+From release 1.1 the DRAINED register (``drained``) stays off the chains as
+well, because the ECO adds it to the routed top without stitching chain 8
+again (Section 13). Shift can neither load nor read it, so the stuck-at
+faults of the stamp term in front of it (37 gates in release 1.1) are tested
+only through STATUS reads. Its two synchronizer flip-flops stay off the
+chains by their names, as every synchronizer does.
 
 ``scan_en`` must be held at 0 throughout functional operation. It may change
 only while both clocks run at the 10 ns shift period, and at least one shift
@@ -663,13 +672,29 @@ Section 5.
    VIEW_SCALE       scale code k of each view (Section 4.4)
    VIEW0 to VIEW3   offset (ox, oy) of each view (Section 4.4)
    COMMIT           starts a commit
-   STATUS           commit pending, core in reset, core idle
+   STATUS           commit pending, core in reset, core idle, drained
    ===============  ===========================================================
 
 The top derives the ``cfg_*`` inputs of tile t from the active configuration
 and registers them. ``cfg_mode``, ``cfg_slot`` and ``cfg_layer`` (the view)
 follow Table 4, and ``cfg_offset_x``, ``cfg_offset_y`` and ``cfg_scale`` are
 the values of that view. They change only while all tiles are idle.
+
+STATUS.PENDING is formed in the fabric (Section 8.5). CORE_RESET is the
+output of the core reset synchronizer. CORE_IDLE and DRAINED are core
+registers, which the pipelined core reset clears. CORE_IDLE is registered
+from the condition that a commit waits for (Section 8.5, step 3). DRAINED is
+registered at the same edge from that condition and, for every stream, no
+read in flight or in the read stage of its queue, an empty prefetch FIFO and
+an empty output register. The tile's ``bc_idle`` already covers its stamp
+output register and a stamp written into the queue in the cycle before. A
+stamp that stays in the queue SRAM longer is either being read or waits
+behind a full FIFO. Neither ``st_valid`` nor the queue's fill count
+therefore enters the condition. Either term would be redundant, and no port
+could show a fault in it. Each of the three core bits passes a
+two-flop synchronizer of its own, and the read data qualify DRAINED with the
+synchronized CORE_IDLE, so that no read shows DRAINED without CORE_IDLE. The
+interface specification, Section 5, gives the timing seen at the ports.
 
 8.5 Commit handshake
 --------------------
@@ -1287,3 +1312,109 @@ SS in m07b, +16.4 ps, lies on the ``tri_*`` inputs into the link register,
 whose clock arrives 85 ps after the mean clock arrival that the port
 budgets take. The routed top of m07b holds +6.2 ps at FF and +17.4 ps at SS
 before its ECO, above the margin, so the margin adds no hold repair there.
+
+13 Release 1.1 ECO
+==================
+
+13.1 Change
+-----------
+
+Release 1.1 adds STATUS.DRAINED (Section 8.4, interface specification,
+Section 5) to the routed top of release 1.0.1 as a functional ECO. The tile
+is not changed. The released RTL, benches, model and flow scripts stay as
+they are, so that ``make`` still builds release 1.0.1 first. The RTL, bench,
+model and four-state bench changes are patches in ``eco/drained/``, which
+``make eco-sources`` applies to a copy under ``build/eco/drained/``.
+
+The RTL patch adds three flip-flops: ``drained`` in the core domain, and the
+two stages of ``u_config_slave.u_drained_status_sync`` in the fabric domain.
+It changes the logic of one output, ``ahb_hrdata[3]``. The next idle state
+(``core_idle_next``) and the stamp term (``stamps_clear``) are kept as nets of
+their own. ``drained`` then takes the released ``core_idle`` register's data
+input and joins it with the stamp term in one AND gate beside the register.
+Without the kept nets, synthesis built the idle term into the stamp term
+again, and the late ``tri_valid`` input reached ``drained`` through four
+more gates (-117 ps of setup at SS before repair in a trial, against +1.9
+ps with them).
+
+13.2 Method
+-----------
+
+The ECO is the make stage ``eco`` (``flow/eco/``), which reads the released
+top's final database and its extracted parasitics. Its steps are:
+
+1. Synthesize the patched RTL with the released synthesis script.
+2. Find the fan-in cones of the changed registers and ports in the new
+   netlist (``flow/eco/drained.targets``), back to registers, macros, ports
+   and the data inputs of unchanged registers. Buffers that synthesis put in
+   for load are left out.
+3. Copy the cones into the database. Boundary signals map to the database
+   nets of the same registers, macro pins and ports by name. The new flops
+   take the clock nets of the registers beside them (``core_idle`` and the
+   stages of ``u_idle_status_sync``). The output buffer of ``ahb_hrdata[3]``
+   moves to the new cone, and the old cone is swept back from its net.
+4. Place each new flop beside its clock partner, the gate that feeds it
+   beside the flop, and each other new gate at the mean of its nets'
+   centres. A start net whose new loads lie more than 15 um from its driver
+   gets a buffer beside the driver, which takes the new loads, so that the
+   start path sees one buffer input and not the new wire. Legalize with
+   every start cell locked.
+5. Read the crossing bounds again for the new flops, repair slew and load on
+   the new nets, and repair timing with every start cell and net held and no
+   buffer removed. The new nets are estimated from placement while the start
+   nets keep their extracted parasitics, so repair aims at the margins of
+   the top's global-route stage (Table 29: setup 20 ps, slew 30%, load 20%)
+   and at a hold margin of 5 ps. With the post-route ECO's margins, a trial
+   left ``drained`` at +3.2 ps of setup at SS once extracted, against +13.6
+   ps estimated, and two new gate inputs at 377 and 335 ps of slew.
+6. Put the start fill back wherever no new cell stands, fill the rest of
+   those spans, destroy the wires of every net whose pins changed, and run
+   incremental global routing and detailed routing.
+
+13.3 Targets
+------------
+
+The targets are derived from the cones before the ECO runs, and
+``signoff/rast_top_drained.toml`` holds them as goals. Table 30 gives them.
+
+.. table:: Table 30. ECO targets
+
+   ===================  ==========  ==============================================
+   Figure               Bound       Derivation
+   ===================  ==========  ==============================================
+   cells_added          160         40 cells copied (37 gates of the cones and 3
+                                    flops), at most 60 buffers that keep the new
+                                    loads off the 60 start nets of the cones, and
+                                    60 for repair: a buffer for each new net and
+                                    20 for hold on the new paths
+   cells_moved          0           every start cell is locked
+   cells_removed        27          the released netlist's cone of
+                                    ``ahb_hrdata[3]`` has 27 cells, and only its
+                                    gates can lose every load
+   nets_rerouted        250         144 nets change pins in a trial (the new
+                                    cells' nets, the 60 start nets that gain a
+                                    load, clock nets and swept nets), 60 more for
+                                    repair buffers, and room for neighbours that
+                                    the router moves
+   setup, new paths     5 ps        the post-route ECO's margin at SS, in the
+                                    flow's extracted timing
+   hold, new paths      5 ps        the post-route ECO's margin at FF, in the
+                                    flow's extracted timing
+   start endpoints      2 ps        no endpoint of release 1.0.1 loses more than
+                                    2 ps of setup at SS or hold at FF
+   ===================  ==========  ==============================================
+
+The resynthesized netlist has 25,138 cells against the released netlist's
+25,555. The difference (-417) comes from mapping the whole top afresh and
+says nothing about the change, so the bound on added cells counts the
+cones. The slack comparison (``make eco-slack``) reads every endpoint's
+slack in the start database and in the final one, each with its own
+extracted parasitics.
+
+13.4 Kept and changed
+---------------------
+
+The ECO keeps the ports, pins, pin order, outline, placement and clock tree
+of release 1.0.1, which the ``[frozen]`` table of the sign-off configuration
+checks. The three new flops are listed as exceptions, since they join the
+clock tree as sinks. The new flops stay off the scan chains (Section 8.3).

@@ -4,6 +4,7 @@
 # Stage-by-stage content comparison of two builds
 # ----------------------------------------------------------------------------
 # Usage: compare_builds.sh BUILD_A BUILD_B REPORT
+# COMPARE_LEVELS names the levels to compare, by default every one.
 #
 # A database that differs in bytes is compared by its DEF, its netlist and
 # its global-route guides. A SPEF or SDC is compared without its date line
@@ -31,6 +32,9 @@ stages_tile="1_synth.v 2_floorplan.odb 2_pdn.odb 3_place.odb 4_cts.odb 5_grt.odb
 stages_top="1_synth.v 2_floorplan.odb 2_pdn.odb 3_place.odb 4_cts.odb 5_grt.global.odb
     5_grt.odb 5_route.odb 5_route.spef 5_eco.odb 5_eco.spef 5_eco2.odb 6_final.odb
     6_final.v 6_final.def 6_final.sdc 6_final.ss.spef 6_final.ff.spef 6_final.gds"
+stages_eco="1_synth.v cones.json 5_eco.odb 6_final.odb 6_final.v 6_final.def 6_final.sdc
+    6_final.ss.spef 6_final.ff.spef 6_final.gds"
+levels=${COMPARE_LEVELS:-rast_tile rast_top rast_top_drained}
 
 # Database as text: DEF, netlist and every net's guides
 dump_db() {
@@ -104,9 +108,13 @@ compare() {
 failed=0
 {
     printf "%-10s %-26s %s\n" level file result
-    for level in rast_tile rast_top; do
-        stages=$stages_tile
-        [ $level = rast_top ] && stages=$stages_top
+    for level in $levels; do
+        case $level in
+        rast_tile)        stages=$stages_tile ;;
+        rast_top)         stages=$stages_top ;;
+        rast_top_drained) stages=$stages_eco ;;
+        *)                echo "COMPARE FAIL unknown level $level"; exit 1 ;;
+        esac
         for name in $stages; do
             result=$(compare "$name" "$build_a/$level/$name" "$build_b/$level/$name")
             status=$?

@@ -71,13 +71,39 @@ own_checks() {
     step figures_top     make --no-print-directory figures-top
     step rf_ports        make --no-print-directory rf-ports
     step latency         make --no-print-directory latency
+    step ownership       make --no-print-directory ownership
     step check_negative  make --no-print-directory check-negative check-floorplan-negative
 }
 own_checks &
 own_checks=$!
 
-step top_signoff     verdict signoff/rast_top.toml build/signoff/rast_top "$threads"
+step top_signoff     verdict signoff/rast_top.toml build/signoff/rast_top "$side_jobs" &
+top_signoff=$!
+
+# ============================================================================
+# ECO of release 1.1 on the released top
+# ============================================================================
+step eco_flow        make --no-print-directory eco THREADS="$threads"
 wait "$own_checks"
+
+eco_checks() {
+    step eco_slack       make --no-print-directory eco-slack
+    step eco_xcheck      make --no-print-directory eco-xcheck
+    step eco_scan_top    make --no-print-directory eco-scan-sim-top
+    step eco_flat_timing make --no-print-directory eco-flat-timing
+    step eco_figures_top make --no-print-directory eco-figures-top
+}
+eco_checks &
+eco_checks=$!
+
+# The ECO stage once more from the same start, compared by content
+step eco_repeat      make --no-print-directory eco-repeat THREADS="$threads" &
+eco_repeat=$!
+
+step eco_signoff     verdict signoff/rast_top_drained.toml build/signoff/rast_top_drained "$side_jobs"
+wait "$eco_checks"
+wait "$eco_repeat"
+wait "$top_signoff"
 
 # Throughput by order and view count, from the sign-off run's bench and
 # gate-level logs, once that run has written them

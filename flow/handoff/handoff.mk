@@ -17,6 +17,7 @@ SHELL       := /bin/bash
 BUILD            ?= build
 TILE             ?= $(BUILD)/rast_tile
 TOP              ?= $(BUILD)/rast_top
+HANDOFF_TOP      ?= $(TOP)
 FLOW_HOME        ?= /opt/orfs/flow
 HANDOFF_DIR      ?= $(BUILD)/handoff
 HANDOFF_NEGATIVE ?= $(BUILD)/handoff_negative
@@ -39,15 +40,15 @@ HANDOFF_FILES := \
     $(TILE)/6_final.gds          rast_tile/rast_tile.gds \
     $(TILE)/views/rast_tile.lef  rast_tile/rast_tile.lef \
     $(TILE)/6_final.v            rast_tile/rast_tile.v \
-    $(TOP)/6_final.gds           rast_top/rast_top.gds \
-    $(TOP)/6_final.v             rast_top/rast_top.v \
+    $(HANDOFF_TOP)/6_final.gds   rast_top/rast_top.gds \
+    $(HANDOFF_TOP)/6_final.v     rast_top/rast_top.v \
     $(foreach corner,$(HANDOFF_CORNERS), \
         $(TILE)/views/rast_tile.$(corner).lib  rast_tile/rast_tile.$(corner).lib \
         $(TILE)/6_final.$(corner).spef         rast_tile/rast_tile.$(corner).spef \
-        $(TOP)/6_final.$(corner).spef          rast_top/rast_top.$(corner).spef)
+        $(HANDOFF_TOP)/6_final.$(corner).spef  rast_top/rast_top.$(corner).spef)
 
 # Read for the constraints and not handed off
-HANDOFF_INPUTS := $(TILE)/6_final.odb $(TOP)/6_final.odb \
+HANDOFF_INPUTS := $(TILE)/6_final.odb $(HANDOFF_TOP)/6_final.odb \
     $(foreach level,rast_tile rast_top,$(foreach mode,func shift, \
         $(HANDOFF_SOURCE)/constraints/$(level).$(mode).sdc))
 
@@ -71,8 +72,8 @@ handoff:
 	@bash flow/handoff/collect.sh $(HANDOFF_DIR) $(HANDOFF_FILES) $(foreach input,$(HANDOFF_INPUTS),$(input) -)
 	$(call handoff_sdc,rast_tile,$(TILE),func)
 	$(call handoff_sdc,rast_tile,$(TILE),shift)
-	$(call handoff_sdc,rast_top,$(TOP),func)
-	$(call handoff_sdc,rast_top,$(TOP),shift)
+	$(call handoff_sdc,rast_top,$(HANDOFF_TOP),func)
+	$(call handoff_sdc,rast_top,$(HANDOFF_TOP),shift)
 	@$(HANDOFF_CHECK) $(HANDOFF_DIR)
 	@bash flow/handoff/manifest.sh $(HANDOFF_DIR) $(HANDOFF_SOURCE)
 
@@ -109,7 +110,7 @@ handoff-negative:
 	    $(HANDOFF_NEGATIVE)/check.log
 	@grep -m 1 -E '^READBACK FAIL rast_tile shift: SDC shift at [a-z]+ gives' $(HANDOFF_NEGATIVE)/check.log
 	@if $(MAKE) --no-print-directory -f flow/handoff/handoff.mk handoff TILE=$(HANDOFF_NEGATIVE)/empty \
-	        TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_NEGATIVE)/collect HANDOFF_SOURCE=$(HANDOFF_SOURCE) \
+	        HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_DIR=$(HANDOFF_NEGATIVE)/collect HANDOFF_SOURCE=$(HANDOFF_SOURCE) \
 	        > $(HANDOFF_NEGATIVE)/collect.log 2>&1; then \
 	    cat $(HANDOFF_NEGATIVE)/collect.log; echo "hand-off passed without the tile's files"; exit 1; \
 	fi
