@@ -56,6 +56,13 @@ tile_signoff=$!
 # Top
 # ============================================================================
 step top_flow        make --no-print-directory top THREADS="$threads"
+
+# ============================================================================
+# ECO of release 1.1 on the released top
+# ============================================================================
+# The ECO needs only the top's final database, so it runs beside the
+# tile's sign-off. The level sign-offs need the tile's report.
+step eco_flow        make --no-print-directory eco THREADS="$threads"
 wait "$tile_signoff"
 
 # ============================================================================
@@ -80,12 +87,6 @@ own_checks=$!
 step top_signoff     verdict signoff/rast_top.toml build/signoff/rast_top "$side_jobs" &
 top_signoff=$!
 
-# ============================================================================
-# ECO of release 1.1 on the released top
-# ============================================================================
-step eco_flow        make --no-print-directory eco THREADS="$threads"
-wait "$own_checks"
-
 eco_checks() {
     step eco_slack       make --no-print-directory eco-slack
     step eco_xcheck      make --no-print-directory eco-xcheck
@@ -101,6 +102,7 @@ step eco_repeat      make --no-print-directory eco-repeat THREADS="$threads" &
 eco_repeat=$!
 
 step eco_signoff     verdict signoff/rast_top_drained.toml build/signoff/rast_top_drained "$side_jobs"
+wait "$own_checks"
 wait "$eco_checks"
 wait "$eco_repeat"
 wait "$top_signoff"
