@@ -409,9 +409,16 @@ for {set round 0} {$round < 60} {incr round} {
 # a buffer beside the driver, which takes the new loads. The start path
 # then sees one buffer input beside its driver instead of the new wire,
 # which its extracted parasitics would not show during repair.
+# Nets go in the order of their names, so that the buffers' names and
+# places repeat from run to run.
 set isolation_um 15.0
 set isolated 0
-foreach net [lsort -unique $boundary_nets] {
+set start_nets [dict create]
+foreach net $boundary_nets {
+    dict set start_nets [$net getName] $net
+}
+foreach name [lsort [dict keys $start_nets]] {
+    set net [dict get $start_nets $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set source [inst_center [$driver getInst]]
@@ -442,7 +449,7 @@ foreach net [lsort -unique $boundary_nets] {
     dict set added $buffer 1
     lappend added_insts $buffer
 }
-puts "isolation buffers: $isolated of [llength [lsort -unique $boundary_nets]] start nets"
+puts "isolation buffers: $isolated of [dict size $start_nets] start nets"
 
 foreach inst $added_insts {
     if {![dict exists $position $inst]} {
