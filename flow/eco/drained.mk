@@ -99,10 +99,20 @@ $(ECO)/5_eco.odb: $(ECO)/5_eco.key
 	$(call run,$(ECO),5_eco,$(ECO_ENV) CONES=$(ECO)/cones.json $(OPENROAD) flow/eco/eco.tcl)
 	@cat $(ECO)/reports/5_eco.summary.txt
 
+# A pin that the extracted routing leaves over its slew limit gets a faster
+# driver of the same size
+$(ECO)/5_eco_slew.key: $(ECO)/5_eco.odb FORCE
+	@$(KEY) $@ $(TOP_SCRIPTS) flow/eco/slew.tcl flow/common/eco.tcl $(TOP_CONSTRAINTS) $< \
+	    $(TOP_TILE) -- "threads $(THREADS)"
+
+$(ECO)/5_eco_slew.odb: $(ECO)/5_eco_slew.key
+	$(call run,$(ECO),5_eco_slew,$(ECO_ENV) $(OPENROAD) flow/eco/slew.tcl)
+	@cat $(ECO)/reports/5_eco_slew.summary.txt
+
 # ============================================================================
 # Final database, parasitics and GDS
 # ============================================================================
-$(ECO)/6_final.key: $(ECO)/5_eco.odb FORCE
+$(ECO)/6_final.key: $(ECO)/5_eco_slew.odb FORCE
 	@$(KEY) $@ $(TOP_SCRIPTS) flow/eco/finish.tcl $(TOP_CONSTRAINTS) $<
 
 $(ECO)/6_final.odb: $(ECO)/6_final.key

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/../common/openroad.tcl
 source [file dirname [info script]]/../top/settings.tcl
 
-read_db $build/5_eco.odb
+read_db $build/5_eco_slew.odb
 source [file dirname [info script]]/../common/settings.tcl
 set ::clock_tree_built 1
 read_sdc constraints/rast_top.func.sdc
