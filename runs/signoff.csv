@@ -29,3 +29,19 @@ rast_top,setup_slack_ns,0.021996
 rast_top,synth_cells,25555
 rast_top,timed_endpoints,34409
 rast_top,wire_length_um,605164
+rast_top_drained,bench_triangles_per_kcycle_four_views,500
+rast_top_drained,bench_triangles_per_kcycle_two_views,1000
+rast_top_drained,cell_area_um2,5408.45
+rast_top_drained,core_area_um2,105222
+rast_top_drained,die_area_um2,108339
+rast_top_drained,excepted_endpoints,11546
+rast_top_drained,exceptions,10
+rast_top_drained,hold_slack_ns,0.007082
+rast_top_drained,max_delays_ns,0.909
+rast_top_drained,multicycles,25
+rast_top_drained,period_ns,0.909
+rast_top_drained,power_mw,191.019
+rast_top_drained,setup_slack_ns,0.019105
+rast_top_drained,synth_cells,25138
+rast_top_drained,timed_endpoints,34415
+rast_top_drained,wire_length_um,609875
