@@ -82,9 +82,16 @@ compare() {
         fi
         ;;
     *.sdc)
+        # write_sdc puts the derates of library cells out in the order of
+        # its own tables, which can change between sessions. Those lines
+        # may differ in order only.
         local stamp='^# (Mon|Tue|Wed|Thu|Fri|Sat|Sun) '
+        local derate='^set_timing_derate -cell_delay .*\[get_lib_cells '
         if cmp -s <(grep -Ev "$stamp" "$a") <(grep -Ev "$stamp" "$b"); then
             echo "equal but for the date"
+        elif cmp -s <(grep -Ev "$stamp|$derate" "$a") <(grep -Ev "$stamp|$derate" "$b") \
+            && cmp -s <(grep -E "$derate" "$a" | sort) <(grep -E "$derate" "$b" | sort); then
+            echo "equal but for the date and the order of cell derates"
         else
             echo "differ"
             return 1
