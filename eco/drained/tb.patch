@@ -1,4 +1,4 @@
-STATUS.DRAINED: testbench reads and checks of STATUS bit 3
+STATUS.DRAINED: testbench reads and checks of STATUS bit 3, and of CORE_IDLE with a tile held at its last queue credit
 
 diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
 --- a/tb/rast_top_tb.sv
@@ -149,7 +149,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
        fail($sformatf("STATUS reads %08h, unused bits set", status));
    endtask
  
-@@ -1191,8 +1279,218 @@
+@@ -1191,8 +1279,397 @@
      u_ahb.idle(6);
      check_staging("after reset");
      read_status(status);
@@ -367,10 +367,189 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
 +    if (status[3:0] !== expected)
 +      fail($sformatf("%s: STATUS reads %08h in the first cycle after a fabric reset, %01h expected",
 +                     what, status, expected));
++  endtask
++
++  // ===========================================================================
++  // CORE_IDLE with a tile held at its last queue credit
++  // ===========================================================================
++
++  // The top holds at most this many stamps of one stream: the queue's 128
++  // entries, the four FIFO entries and the output register. A queue read
++  // starts only with a FIFO entry free, so the read stages add none. While
++  // more stamps of a stream are undelivered, its tile still holds some.
++  localparam int STREAM_HOLD = 128 + 4 + 1;
++  localparam int STEP_MARGIN = 12;
++  localparam int STEP_CYCLES = 12;
++  localparam int IDLE_CYCLES = 32;
++
++  bit      status_polling = 0;
++  realtime step_time      [$];
++  int      step_left      [$];
++
++  task automatic status_poll_while();
++    while (status_polling)
++      status_poll(64);
++  endtask
++
++  // A held stream is let through until left of its stamps are undelivered.
++  // stamp_ready falls before the edge after the one that brings it there.
++  task automatic stream_let(input int tile, input int left, input string what);
++    int waited;
++
++    waited = 0;
++    stall_mode[tile] = READY_ALWAYS;
++    while (expect_queue[tile].size() > left) begin
++      core_wait(1);
++      waited = waited + 1;
++      if (waited > 2000)
++        fail($sformatf("%s: %0d stamps undelivered after %0d cycles of stamp_ready", what,
++                       expect_queue[tile].size(), waited));
++    end
++    stall_mode[tile] = READY_HELD;
++  endtask
++
++  // Reads from mark with their address phase in [from, to] must show CORE_IDLE
++  // at level. Returns their count.
++  function automatic int idle_expect(input int mark, input realtime from, input realtime to,
++                                     input logic level, input string what);
++    int count;
++
++    count = 0;
++    for (int k = mark; k < status_time.size(); k++)
++      if (status_time[k] >= from && status_time[k] <= to) begin
++        count = count + 1;
++        if (status_value[k][STATUS_IDLE] !== level)
++          fail($sformatf("%s: STATUS read at %0.3f ns reads %08h, CORE_IDLE %0d expected, %0d stamps undelivered",
++                         what, status_time[k], status_value[k], level, stream_left_at(status_time[k])));
++      end
++    return count;
++  endfunction
++
++  // undelivered stamps of the stepped stream at a time
++  function automatic int stream_left_at(input realtime moment);
++    int left;
++
++    left = -1;
++    foreach (step_time[k])
++      if (step_time[k] <= moment)
++        left = step_left[k];
++    return left;
++  endfunction
++
++  // The tile can walk on past its last stamp, so CORE_IDLE is awaited with
++  // the stream still held.
++  task automatic idle_seen(input int mark, input realtime from, input string what);
++    int waited;
++    bit seen;
++
++    waited = 0;
++    seen   = 0;
++    while (!seen) begin
++      core_wait(8);
++      waited = waited + 8;
++      for (int k = mark; k < status_time.size(); k++)
++        if (status_time[k] > from && status_value[k][STATUS_IDLE] === 1'b1)
++          seen = 1;
++      if (waited > 4000)
++        fail($sformatf("%s: CORE_IDLE still 0 %0d cycles after the tile's last stamp had a queue entry",
++                       what, waited));
++    end
++  endtask
++
++  // Triangles with stamps for the tile are sent while its stream is held, so
++  // the tile stops at its last queue credit. The stream is then let through
++  // down to STEP_MARGIN stamps above what the top holds, and from there one
++  // stamp at a time with a pause after each. Under two views a workload
++  // triangle is one aligned block with four stamps in one tile of each view,
++  // so the tile's walk ends on a block with stamps. That block enters the
++  // evaluator during the steps, and the entry credit returns while its stamps
++  // still wait for queue entries. STATUS is read back to back throughout.
++  task automatic idle_hold(input int id, input int tile);
++    int      triangles;
++    int      stamps;
++    int      mark;
++    int      busy_reads;
++    int      idle_reads_held;
++    longint  key;
++    realtime accepted;
++    realtime done;
++    realtime held_until;
++    realtime idle_first;
++    string   what;
++
++    what      = $sformatf("tile %0d held at its last queue credit", tile);
++    triangles = 0;
++    stamps    = 0;
++    for (int i = 0; i < case_size[id] && stamps < STREAM_HOLD + 2 * STEP_MARGIN; i++) begin
++      key = record_key(active_config, tile, i);
++      if (record_count.exists(key) && record_count[key] > 0) begin
++        offer_queue.push_back(case_first[id] + i);
++        triangles = triangles + 1;
++        stamps    = stamps + record_count[key];
++      end
++    end
++    if (stamps < STREAM_HOLD + 2 * STEP_MARGIN)
++      fail($sformatf("bench: %s: %0d stamps, %0d needed", what, stamps, STREAM_HOLD + 2 * STEP_MARGIN));
++    streams(READY_ALWAYS, 0, 1, 1);
++    stall_mode[tile] = READY_HELD;
++    offer_percent    = 100;
++    offer_withdraw   = 0;
++    step_time.delete();
++    step_left.delete();
++    mark           = status_time.size();
++    status_polling = 1;
++    fork
++      status_poll_while();
++      begin
++        offer_enable = 1;
++        wait_source_idle(4000, what);
++        accepted = accept_time;
++        stream_let(tile, STREAM_HOLD + STEP_MARGIN, what);
++        step_time.push_back($realtime);
++        step_left.push_back(expect_queue[tile].size());
++
++        // one stamp at a time
++        while (expect_queue[tile].size() > STREAM_HOLD) begin
++          core_wait(STEP_CYCLES);
++          stream_let(tile, expect_queue[tile].size() - 1, what);
++          step_time.push_back(transfer_time[tile]);
++          step_left.push_back(expect_queue[tile].size());
++        end
++        done = transfer_time[tile];
++        idle_seen(mark, done, what);
++        core_wait(IDLE_CYCLES);
++        held_until = $realtime;
++
++        stall_mode[tile] = READY_ALWAYS;
++        drain(2000, what);
++        status_polling = 0;
++      end
++    join
++
++    // busy while the tile holds stamps, idle with stamps left in the top
++    busy_reads = idle_expect(mark, accepted + DRAINED_LAG_NS, done, 1'b0, what);
++    void'(drained_expect(mark, accepted + DRAINED_LAG_NS, held_until, 1'b0, what));
++    idle_reads_held = 0;
++    idle_first      = -1.0;
++    for (int k = mark; k < status_time.size(); k++)
++      if (status_time[k] > done && status_time[k] <= held_until &&
++          status_value[k][STATUS_IDLE] === 1'b1) begin
++        idle_reads_held = idle_reads_held + 1;
++        if (idle_first < 0.0)
++          idle_first = status_time[k];
++      end
++    if (busy_reads < STEP_MARGIN * 3 || idle_reads_held == 0)
++      fail($sformatf("%s: %0d reads while the tile was busy, %0d with CORE_IDLE while its queue was held",
++                     what, busy_reads, idle_reads_held));
++    if (drained_expect(mark, transfer_time[tile] + core_period_ns + DRAINED_LAG_NS, $realtime, 1'b1,
++                       what) == 0)
++      fail($sformatf("%s: no STATUS read in the lag after the last transfer", what));
++    $display("%s: %0d triangles, %0d stamps, CORE_IDLE 0 in %0d reads down to %0d undelivered, 1 from %0.3f ns after the last step",
++             what, triangles, stamps, busy_reads, STREAM_HOLD, idle_first - done);
    endtask
  
    // ===========================================================================
-@@ -1343,7 +1641,7 @@
+@@ -1343,7 +1820,7 @@
                         link_stall_longest));
      end
      read_status(status);
@@ -379,7 +558,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
        fail($sformatf("STATUS reads %08h with the link stalled, expected busy", status));
  
      while (offer_queue.size() > 3 * case_size[id])
-@@ -1361,6 +1659,13 @@
+@@ -1361,6 +1838,13 @@
               withdrawals);
      if (withdrawals == 0)
        fail("bench: no offer withdrawn");
@@ -393,7 +572,15 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
    endtask
  
    // Streams 0 and 4 are held not ready until their queues, their tiles' entries
-@@ -1391,6 +1696,7 @@
+@@ -1370,6 +1854,7 @@
+   // holds both for long spells between single transfers.
+   task automatic run_stall();
+     int id;
++    int workload;
+ 
+     load_case("stall", id);
+     start_up();
+@@ -1391,6 +1876,7 @@
      $display("cycle %0d: link stalled for %0d cycles, %0d of %0d triangles handed over, %0d stamps waiting on streams 0 and 4",
               cycle, link_stall_run, handover_count, case_size[id],
               expect_queue[0].size() + expect_queue[4].size());
@@ -401,7 +588,20 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      stall_mode[0]  = READY_ALWAYS;
      stall_mode[4]  = READY_BURST;
      stall_low[4]   = 25;
-@@ -1424,6 +1730,8 @@
+@@ -1408,6 +1894,12 @@
+     wait_source_idle(30000, "long stalls");
+     streams(READY_ALWAYS, 0, 1, 1);
+     drain(3000, "long stalls");
++
++    // each tile held at its last queue credit
++    load_case("workload", workload);
++    commit_idle(config_of(workload, 0));
++    for (int t = 0; t < 8; t++)
++      idle_hold(workload, t);
+   endtask
+ 
+   task automatic run_core_reset();
+@@ -1424,6 +1916,8 @@
      bit          survived;
      string       what;
      logic [31:0] status;
@@ -410,7 +610,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
  
      load_case("random", id);
      defaults = default_config_of(id);
-@@ -1443,15 +1751,26 @@
+@@ -1443,15 +1937,26 @@
      active_config = defaults;
      u_ahb.idle(5);
      read_status(status);
@@ -442,7 +642,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      u_ahb.idle(4);
      read_status(status);
      if (status[STATUS_IN_RESET] !== 1'b0)
-@@ -1468,6 +1787,7 @@
+@@ -1468,6 +1973,7 @@
      u_ahb.idle(2);
      fabric_reset_release_with_access(32'h5A5A_0F0F);
      check_staging("after core and fabric resets");
@@ -450,7 +650,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      $display("core reset: tri_ready and stamp_valid low at edge %0d after core_rst_n fell 0.3 ns after an edge, %0d after it fell 0.7 ns after one",
               first_edges, second_edges);
      $display("core reset: tri_ready high %0d cycles after the first edge with core_rst_n high, fabric running",
-@@ -1481,6 +1801,34 @@
+@@ -1481,6 +1987,34 @@
      streams(READY_ALWAYS, 0, 1, 1);
      drain(3000, "traffic after core resets");
  
@@ -485,7 +685,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      // Commit pending at a core reset. The reset falls before the core can see
      // the request, and a triangle waits on the link through it.
      stage_config(other);
-@@ -1628,6 +1976,7 @@
+@@ -1628,6 +2162,7 @@
      fabric_reset_release_with_access(32'hC3A5_7E01);
      if (stamp_transfers == mark)
        fail("no stamp flowed during the fabric reset");
@@ -493,7 +693,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      check_staging("after a fabric reset");
      core_wait(200);
      wait_source_idle(20000, "traffic across a fabric reset");
-@@ -1651,6 +2000,12 @@
+@@ -1651,6 +2186,12 @@
      $display("COMMIT in the first cycle after a fabric reset: request %0.1f ns after the release, switch after hand-over %0d",
               switch_request - fabric_release_edge, switch_before);
      drain(6000, "traffic across a COMMIT after a fabric reset");
@@ -506,7 +706,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
    endtask
  
    // outcome of a cut commit, read from the stamps
-@@ -1874,7 +2229,7 @@
+@@ -1874,7 +2415,7 @@
      reg_expect_error(ADDR_COMMIT, 1'b1, HSIZE_WORD, 32'h0);
      u_ahb.idle(20);
      read_status(status);
@@ -515,7 +715,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
        fail($sformatf("STATUS reads %08h with a commit held by a stalled stream", status));
      reg_expect_error(ADDR_COMMIT, 1'b1, HSIZE_WORD, 32'h0);
      check_staging("staging written while a commit is pending");
-@@ -2078,7 +2433,7 @@
+@@ -2078,7 +2619,7 @@
      reg_expect_error(ADDR_STATUS, 1'b1, HSIZE_WORD, 32'hFFFF_FFFF);
      check_staging("write to STATUS");
      read_status(status);
