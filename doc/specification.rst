@@ -1370,6 +1370,9 @@ top's final database and its extracted parasitics. Its steps are:
 6. Put the start fill back wherever no new cell stands, fill the rest of
    those spans, destroy the wires of every net whose pins changed, and run
    incremental global routing and detailed routing.
+7. Extract the routed result in a session of its own and give the driver
+   of any pin still over its slew limit the SLVT cell of the same size,
+   which moves no cell and no wire.
 
 13.3 Targets
 ------------
@@ -1403,6 +1406,12 @@ The targets are derived from the cones before the ECO runs, and
    start endpoints      2 ps        no endpoint of release 1.0.1 loses more than
                                     2 ps of setup at SS or hold at FF
    ===================  ==========  ==============================================
+
+The release run m10 met every bound but two. It rerouted 267 nets, because
+the detailed router moved the wires of about 110 nets beside the new ones,
+and 3,860 endpoints of release 1.0.1 lost more than 2 ps of setup at SS
+and 238 more than 2 ps of hold at FF. Both items are pending
+(``runs/m10.rst``). It added 87 cells and removed 10.
 
 The resynthesized netlist has 25,138 cells against the released netlist's
 25,555. The difference (-417) comes from mapping the whole top afresh and

@@ -85,3 +85,13 @@ m09a,2026-12-22,both,signoff,22.0,0.0,7.2,0,0,5398.9,38886,"release run of 1.0.1
 m09b,2026-12-22,both,signoff,22.0,0.0,7.2,0,0,5398.9,38886,"make signoff THREADS=8 of 07b319f from a fresh clone beside m09a: 15 of 15 steps; equal to m09a at every stage of both levels by compare_builds.sh (COMPARE PASS)"
 m09ar,2026-12-22,both,release,22.0,0.0,7.2,0,0,5398.9,38886,"signoff --release in m09a's clone: tile SIGNOFF PASS (28 checks) with release true; top SIGNOFF PASS (30 checks) with release true; mutant 98 survives the top's bench (19 of 20 control)"
 m09ah,2026-12-22,both,handoff,,,,,,,,"make handoff in m09a's clone: 31 files with a manifest of 07b319f and a clean work tree; every view read back (READBACK PASS)"
+d01a,2026-12-22,rast_top_drained,eco edit,-717.2,,,,,,,"first ECO script on m09a's top: 69 cells copied, crossing bounds not read for the new flops; the summary stopped the script, database lost"
+d01b,2026-12-22,rast_top_drained,eco edit,-744.4,,,,,,,"new flops on the clock nets of core_idle and u_idle_status_sync; drained to its synchronizer timed as synchronous; stopped"
+d01c,2026-12-22,rast_top_drained,eco edit,-48.1,,,,,,,"crossing bounds read again; tri_valid to drained through the copied idle cone; stopped"
+d01d,2026-12-22,rast_top_drained,eco edit,-76.6,,,,,,,"core_idle_next kept as a net, 36 gates copied; stopped"
+d01e,2026-12-22,rast_top_drained,eco final,-238.5,,7.0,0,0,,,"stamps_clear kept as a net; +2.2 ps estimated, -238.5 ps extracted, 90 slew violators: new wires on start nets hidden by their extracted parasitics"
+d01f,2026-12-22,rast_top_drained,eco final,3.2,,7.0,0,0,,,"23 buffers between start nets and far new loads; drained +3.2 ps, 2 slew violators; full signoff without GDS: 25 checks passed"
+d01g,2026-12-22,rast_top_drained,eco final,13.1,,7.0,0,0,,,"repair to the global-route margins with start cells and nets held; 87 cells added, 10 swept, 157 nets routed again, 0 slew violators; eco-slack fails (3875 setup and 362 hold endpoints lose over 2 ps)"
+m10,2026-12-23,both,signoff,19.1,0.0,7.1,0,0,5408.5,38963,"release run of 1.1 (f78c36d): 1.0.1 stages built from an empty folder at adb8603 and equal to m09a by content; make signoff THREADS=8 21 of 24 steps; tile and top SIGNOFF PASS; rast_top_drained 30 checks passed, goal nets_rerouted 267 over 250 (pending); eco-slack fails (pending); eco-repeat killed for memory, passed alone (COMPARE PASS)"
+m10r,2026-12-23,both,release,19.1,0.0,7.1,0,0,5408.5,38963,"signoff --release in m10's clone: tile SIGNOFF PASS (28 checks); rast_top_drained 26 checks passed when recorded, mutants, drc and goals still running, goal nets_rerouted fails"
+m10h,2026-12-23,both,handoff,,,,,,,,"make handoff in m10's clone at 50c8bad: 31 files with the ECO'd top, manifest clean, every view read back (READBACK PASS)"

@@ -19,6 +19,17 @@ abstracts, their M6 band in pink, supply grid and fill hidden). The four
 cyan bundles over tiles 1, 2, 5 and 6 are the outer tiles' stamp streams on
 M6 in the bands.
 
+**Release 1.1, STATUS.DRAINED as an ECO on the routed top.** Commit
+`f78c36d` adds STATUS bit 3, DRAINED, to the routed top of release 1.0.1
+as a functional ECO (`make eco`, `signoff/rast_top_drained.toml`); the tile
+is unchanged. In the release run m10, `make signoff` gave `SIGNOFF PASS` at `rast_tile` and `rast_top`, and
+`rast_top_drained` passed 30 checks and failed one goal: the ECO rerouted
+267 nets against the 250 derived beforehand. The ECO also misses its bar
+that no endpoint of 1.0.1 loses more than 2 ps. Both items stand in
+`signoff/pending`, so **release 1.1 is not signed off**. Every other own
+check passed on both tops, and the ECO stage repeats by content. What is open is
+listed below.
+
 **Release 1.0, signed off at both levels.** Commit `d5813e6` was built
 once from a fresh clone with an empty build folder (`make signoff
 THREADS=8`, run m06). In that run the tile `rast_tile` and the top
@@ -42,18 +53,22 @@ one back. Every sign-off figure of 1.0.1 equals release 1.0's.
 
 ## Targets and results
 
-Every figure below comes from the release run m09a of commit `07b319f`
-(release 1.0.1, record `runs/m08.rst`), except the unit count (u01) and
-the entry count (s01). m09b gave the same figures, and so did m06, the
-release run of 1.0 (record `runs/m06.rst`). m06 reproduced the figures
-of the closing run m04 (`runs/m04.rst`) exactly, and m07b, a clean build
-of 1.0's inputs at `79482ad`, gave every sign-off figure again
-(`runs/m08.rst`, Section 4). All runs are listed in `runs/runs.csv`.
+The figures come from the release run m10 of release 1.1 (commit
+`f78c36d`, record `runs/m10.rst`), except the unit count (u01) and the
+entry count (s01). m10 rebuilt both levels of 1.0.1 equal by content to
+m09a, the release run of 1.0.1 (`runs/m08.rst`), so the rows marked m09a
+hold for m10's tile and released top too; the rows marked m10 give the
+ECO'd top `rast_top_drained`. All runs are listed in `runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, extracted | 909 ps, slack at least 0 | +9.9 ps setup at SS, +8.8 ps hold at FF | m09a |
 | Core clock, top, extracted | 909 ps, slack at least 0 | sign-off: +22.0 ps setup at SS, +7.2 ps hold at FF, met in both modes at SS, TT and FF | m09a |
+| Core clock, ECO'd top, extracted | 909 ps, slack at least 0 | sign-off: +19.1 ps setup, +7.1 ps hold, met in both modes at SS, TT and FF | m10 |
+| ECO, cells | added at most 160, moved 0, removed at most 27 | 87 added, 0 moved, 10 removed, 1 resized | m10 |
+| ECO, rerouted nets | at most 250 | **267, missed** (pending) | m10 |
+| ECO, start endpoints | none loses more than 2 ps | **missed** (pending): 3,860 lose setup at SS, 238 hold at FF; worst slacks +13.6 to +13.4 ps and +7.2 to +7.1 ps in the flow's timing | m10 |
+| ECO, new paths | 5 ps of setup at SS and hold at FF | met in the flow's timing: `drained` +19.1 ps setup and +42.0 ps hold, the second synchronizer stage +13.9 ps hold, `ahb_hrdata[3]` +64.0 ps hold | m10 |
 | Flat timing, top and tiles | slack at least 0 | func: +13.2 ps setup and +16.4 ps hold at SS, +6.1 ps hold at FF; shift: +17.4 ps hold at SS, +13.5 ps at FF (SRAM hold an estimate) | m09a |
 | Top global route | no overflow | 0 | m09a |
 | Top detailed route | no violation | 0 after 6 passes, 0 after the ECO's route | m09a |
@@ -64,7 +79,7 @@ of 1.0's inputs at `79482ad`, gave every sign-off figure again
 | Latency to first queued stamp | at most 24 cycles | 19 | m09a (`make latency`) |
 | Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 | m09a (`make latency`) |
 | Tile cells | 28,000 planned | 29,742 synthesized, 33,398 routed (fill and taps aside) | m09a |
-| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed | m09a, u01 |
+| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed; ECO'd top 25,138 resynthesized, 38,963 routed | m09a, u01, m10 |
 | `RF_ENTRIES` | 3 to 5 | 4 | s01 |
 | SLVT share | at most 32% at each level | tile 14.9%, top 13.6%, both routed | m09a |
 | Tile utilization | 54% after routing, within half a point | 53.7% | m09a |
@@ -75,8 +90,55 @@ of 1.0's inputs at `79482ad`, gave every sign-off figure again
 | Top IR drop | 2.5% | 1.56% on VDD, 1.42% on VSS, at 191.0 mW (SRAM power an estimate) | m09a |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | m09a |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | m09a |
+| Mutants, ECO'd top | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 (survivor 31, killed by a later test) | m10 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
+
+## Release 1.1
+
+Release 1.1 adds STATUS.DRAINED (bit 3 of STATUS at 0x01C), which reads 1
+once no triangle and no stamp is left anywhere in the block, so that
+software can power the block down or save a context between frames. It is
+a functional ECO on the routed top of release 1.0.1: the tile, the
+released RTL and the released flow scripts are unchanged, and `make`
+still builds 1.0.1 first. The RTL, bench, model and four-state bench
+changes are patches in `eco/drained/`, and `make eco` synthesizes the
+patched RTL, copies the new logic's cones into the released final
+database, places, repairs and routes them, and writes the ECO'd top
+(`build/rast_top_drained/`). Its sign-off configuration is
+`signoff/rast_top_drained.toml`, which includes the top's locked limits
+unchanged and adds a `[frozen]` table and the ECO's own targets
+(specification, Section 13).
+
+![Area of the release 1.1 ECO: the new cells, selected, along the spine](doc/images/rast_top_drained_eco.png)
+
+The picture shows the box that holds the ECO's 87 new cells, selected, in
+the release run m10; most of them lie along the spine between the stream
+outputs at the east end and the configuration slave.
+
+| Item | Value |
+|---|---|
+| Version | 1.1 |
+| Commit | COMMIT (no tag is kept in the repository) |
+| Release run | m10: a fresh clone with an empty build folder built the 1.0.1 stages at `adb8603` (`make handoff-tile image-tile top`, then `make top` once more for the top's GDS, since make reads the tile's GDS when it starts); they equal m09a's by content at every stage of both levels. The checkout then moved to `f78c36d`, and `make signoff THREADS=8` built the ECO and ran every sign-off and own check; `--release` ran on `rast_tile` and on `rast_top_drained` (with `--record`, which wrote the configuration's first row), and `make handoff` |
+| `make signoff` | 21 of 24 steps passed (00:48 to 02:51 UTC, the third attempt in the clone): tile `SIGNOFF PASS` (28 checks), top `SIGNOFF PASS` (30 checks), `rast_top_drained` `SIGNOFF FAIL` on the goal `nets_rerouted` (267, at most 250) with its other 30 checks passed; `eco_slack` failed (Section 3 of `runs/m10.rst`); `eco_repeat` was killed by the kernel for memory beside the sign-offs and passed when run again alone |
+| ECO | 63 cells copied (37 gates and 3 flops of the new netlist, 23 buffers that keep new loads off start nets), 87 added in all, 10 swept, 1 start cell swapped to SLVT for slew, 157 nets routed again, 0 router violations |
+| `rast_top_drained` | 30 checks passed, among them frozen (ports, pins, pin order, outline, placement, clock tree), equiv, rtl, gatesim, bench, coverage (100% and 100%), mutants (30 of 30 and 20 of 20, survivor 31 in the draw of all), slack (+19.1 ps setup, +7.1 ps hold), electrical, clocks, crossings, drc and lvs; goals failed on `nets_rerouted`; cells added 87 (at most 160), removed 10 (at most 27), moved 0, resized 1 |
+| `--release`, tile | `SIGNOFF PASS`, 28 checks; mutant 98 survives the top's bench as in 1.0.1 |
+| `--release`, ECO | started at 02:45 UTC on the same build; when this landed, 26 checks had passed (frozen, equiv, rtl, gatesim, bench, coverage, slack, electrical, lvs among them) and mutants, drc and goals were still running. The goal `nets_rerouted` (267, at most 250) fails there as in `make signoff`, and an open item fails a release, so it cannot give `SIGNOFF PASS` |
+| ECO repeat | `make eco-repeat` built the stage again from the same start, synthesis included, and `compare_builds.sh` found every file equal by content (databases, netlist and DEF by bytes, SPEF but for the date, the SDC but for the date and the order of its cell derates, GDS by `strmcmp`) |
+| `make handoff` | 31 files with the ECO'd top as `rast_top` (GDS with the tile merged, netlist, SPEF at SS and FF, SDC by mode), manifest of `50c8bad` with a clean work tree (its build inputs equal `f78c36d`'s), every view read back (`READBACK PASS`) |
+| Records | `runs/m10.rst`, `runs/d01.rst`, `runs/runs.csv`, `runs/signoff.csv` |
+
+Since 1.0.1, only the ECO's own files were added: `eco/drained/`,
+`flow/eco/`, `designs/rast_top_drained.json` and
+`signoff/rast_top_drained.toml`. `make signoff` and `make handoff` now run
+the ECO and hand off the ECO'd top, and the tile ownership check and a
+flat-timing case on a tile without cells joined the own checks. Software
+notes for the new bit are in `doc/integration.rst`. The records, this
+README, the build comparison's handling of derate order (`50c8bad`) and
+the bench test for mutant 31 (`dd76417`) landed after `f78c36d`; none of
+them changes a file that the ECO's build reads.
 
 ## Release 1.0.1
 
@@ -116,6 +178,24 @@ landed after `d5813e6` and change no file that the build reads.
 ## Status
 
 Closed:
+- Release 1.1 (above): STATUS.DRAINED is specified (interface
+  specification, Section 5 and Table 4; specification, Sections 8.3, 8.4
+  and 13), modelled and tested in the top's bench, reviewed case by case
+  before its RTL (`doc/design_review.rst`, DR-19 to DR-29), and added to the
+  routed top by a scripted ECO that keeps the ports, pins, outline,
+  placement and clock tree of 1.0.1 (`[frozen]` passes) and repeats by
+  content. The ECO'd top passes every check of the command but the goal on
+  rerouted nets, and the own checks on it pass: flat timing in both modes
+  at SS and FF, the scan shift simulation through all ten chains, the
+  four-state simulation with DRAINED known after reset, and the floorplan
+  figures.
+- The rule comparison behind mutant 98 is an own check (`make
+  ownership`): setup's tile mask and the walker's own-block test, run as
+  RTL, agree with the specification's ownership rule on 3,249,256,192
+  cases, and the check fails on setup moved by one bin (`make
+  ownership-negative`, in `make check-negative`).
+- Flat timing on a tile netlist without cells fails, in `make
+  check-negative` (`make flat-timing-negative-empty`).
 - Release 1.0.1 (above): two clean builds of one commit are equal and sign
   off both levels, the release bars pass at both, and the hand-off views
   are built and read back.
@@ -186,6 +266,23 @@ Closed:
   checker.
 
 Open:
+- The ECO's bar that no endpoint of release 1.0.1 loses more than 2 ps is
+  not met (`make eco-slack` fails): 3,860 endpoints lose more than 2 ps of
+  setup at SS and 238 of hold at FF, up to 76.9 and 5.6 ps, of which 1 and
+  19 had less than 20 ps at the start. The worst slacks moved from +13.6
+  to +13.4 ps (setup, SS) and from +7.2 to +7.1 ps (hold, FF) in the flow's
+  timing. The detailed router moved wires around the new ones, and the
+  clock nets that took the new flops were routed again (`runs/m10.rst`,
+  Section 3). Routing the changed nets alone with every other wire held
+  was not tried.
+- The DRAINED register stays off the scan chains, so the stuck-at faults
+  of its 37-gate stamp term are tested only through STATUS reads
+  (specification, Section 8.3).
+- Mutant 31 of the ECO's draw (`bc_idle` of tile 1 stuck at 1 in
+  `core_idle_next`) survived the top's bench in m10. The test that kills it
+  (a tile held at its last queue credit, in the `stall` run) landed after
+  the release commit; a function run of the patched design catches 30 of
+  30 and 20 of 20 with it.
 - The top's DRC was judged by the command on the windows it draws: 229 of
   the die's 1,144 in m06 and its release run, and another draw of 229 with
   `--seed 2` on m04h's top (d01), whose final netlist m06 equals, all with
@@ -208,8 +305,9 @@ Open:
   98 (`u_walker.block_token` stuck at 0) survives. No stimulus at the top's
   ports can reach it: setup sends a tile only triangles with a bin of its
   own in the view block box, so the bit is never 1 there (`runs/m08.rst`,
-  Section 7). The tile's own bench catches it, and a test at the top would
-  need an RTL change.
+  Section 7, and the own check `make ownership`, which compares both
+  decisions with the rule on every case of its bounds). The tile's own
+  bench catches it, and a test at the top would need an RTL change.
 - The SRAM layouts are not part of the top GDS, no TT views are handed
   off, and the power figure counts the SRAMs' Liberty power (72.9 mW) and
   the 44 mW that the limits state for them together
@@ -225,13 +323,16 @@ run, and the tile flow through placement with
 the floorplan and chain check and its negative test, quick tile views, top
 synthesis and `signoff run --early` at both levels.
 
-`make signoff` rebuilds every level to GDS, runs the sign-off command at
-each level and the own checks. It takes hours and runs outside CI. `make
+`make signoff` rebuilds every level to GDS and then the release 1.1 ECO,
+runs the sign-off command on `rast_tile`, `rast_top` and
+`rast_top_drained`, and the own checks on both tops. It takes hours and runs outside CI. `make
 handoff` then collects and reads back the hand-off views. `make
 compare-builds OTHER=path/to/build` compares this build with another one
 stage by stage. Other targets:
-`make handoff-tile`, `make top`, `make eco-top`, `make eco-tile`, `make
-xcheck`, `make scan-sim-tile`, `make scan-sim-top`, `make flat-timing`, `make
+`make eco` (the release 1.1 ECO), `make eco-repeat`, `make eco-slack`,
+`make eco-xcheck`, `make eco-scan-sim-top`, `make eco-flat-timing`, `make
+eco-figures-top`, `make ownership`, `make handoff-tile`, `make top`, `make
+eco-top`, `make eco-tile`, `make xcheck`, `make scan-sim-tile`, `make scan-sim-top`, `make flat-timing`, `make
 figures-tile`, `make figures-top`, `make rf-ports`, `make throughput`, `make
 units-top`, `make scan-enable`, `make check-negative`, `make
 handoff-negative`, `make latency`, `make model-test`, `make cases`.
@@ -253,4 +354,5 @@ make and Python 3, with the ASAP7 platform under
 | `constraints/` | SDC of both levels in `func` and `shift` mode |
 | `flow/` | Yosys and OpenROAD scripts by stage, the own checks, CI |
 | `designs/`, `signoff/` | sign-off descriptions, configurations, pending list |
+| `eco/` | patches of the release 1.1 ECO to the RTL, bench, model and four-state bench |
 | `runs/` | table of runs and records of the runs that decided something |
