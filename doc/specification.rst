@@ -1374,6 +1374,14 @@ top's final database and its extracted parasitics. Its steps are:
    of any pin still over its slew limit the SLVT cell of the same size,
    which moves no cell and no wire.
 
+Step 6 is the cause of both misses of the release run m10 (Section 13.3).
+A second routing method, ``make eco ECO_ROUTE=held``, routes the changed
+nets in a session of their own with every other signal net's wires held as
+fixed shapes, copies their wiring back by its wire codes, and clears what
+is left with one detailed route over the whole database. It is on trial
+and is not the release's method: its trials (``runs/d02.rst``) have not yet
+routed clean.
+
 13.3 Targets
 ------------
 

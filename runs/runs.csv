@@ -95,3 +95,11 @@ d01g,2026-12-22,rast_top_drained,eco final,13.1,,7.0,0,0,,,"repair to the global
 m10,2026-12-23,both,signoff,19.1,0.0,7.1,0,0,5408.5,38963,"release run of 1.1 (f78c36d): 1.0.1 stages built from an empty folder at adb8603 and equal to m09a by content; make signoff THREADS=8 21 of 24 steps; tile and top SIGNOFF PASS; rast_top_drained 30 checks passed, goal nets_rerouted 267 over 250 (pending); eco-slack fails (pending); eco-repeat killed for memory, passed alone (COMPARE PASS)"
 m10r,2026-12-23,both,release,19.1,0.0,7.1,0,0,5408.5,38963,"signoff --release in m10's clone: tile SIGNOFF PASS (28 checks); rast_top_drained 26 checks passed when recorded, mutants, drc and goals still running, goal nets_rerouted fails"
 m10h,2026-12-23,both,handoff,,,,,,,,"make handoff in m10's clone at 50c8bad: 31 files with the ECO'd top, manifest clean, every view read back (READBACK PASS)"
+m11,2026-12-23,both,gds,13.6,0.0,7.2,0,0,5398.9,38886,"fresh clone of 4ef62ed with an empty build folder: make handoff-tile image-tile then make top THREADS=8 (1.0.1 stages only); equal to m09a by content at every stage of both levels (COMPARE PASS)"
+d02a,2026-12-23,rast_top_drained,eco route,,,,,52,,,"changed nets routed from the DEF with every other net's wires held as fixed shapes; 52 violations from the 7th iteration on, stopped"
+d02b,2026-12-23,rast_top_drained,eco route,,,,,96,,,"held route in rounds, named held nets released without wires: round 1 52 left, round 2 96 after 4 iterations, stopped"
+d02c,2026-12-23,rast_top_drained,eco route,,,,,304,,,"released nets keep their wires, release within 1 um of a violation (1080 nets): round 2 304 after 5 iterations, stopped"
+d02d,2026-12-23,rast_top_drained,eco route,,,,,5,,,"58 growing start nets keep their wires, released nets get guides: rounds left 17, 2, 8, then 5 when stopped"
+d02e,2026-12-23,rast_top_drained,eco route,,,,,9,,,"isolation test again after legalization (3 more buffers): round 1 18 left, round 2 9, stopped"
+d02f,2026-12-23,rast_top_drained,eco route,,,,,0,,,"one held round then a detailed route over the whole database: 0 violations, but 61 new pins of growing nets unconnected (found by a probe)"
+d02g,2026-12-23,rast_top_drained,eco route,,,,,59,,,"gained pins routed as stub nets from the nearest start pin: held round 29 left; cleanup 59 from the 10th to the 64th iteration, stage stopped"

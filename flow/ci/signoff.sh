@@ -63,6 +63,11 @@ step top_flow        make --no-print-directory top THREADS="$threads"
 # The ECO needs only the top's final database, so it runs beside the
 # tile's sign-off. The level sign-offs need the tile's report.
 step eco_flow        make --no-print-directory eco THREADS="$threads"
+
+# The ECO stage once more from the same start, compared by content. It runs
+# before the top's sign-offs: beside them and the own checks, m10's repeat
+# was killed for memory in its detailed route.
+step eco_repeat      make --no-print-directory eco-repeat THREADS="$threads"
 wait "$tile_signoff"
 
 # ============================================================================
@@ -97,14 +102,9 @@ eco_checks() {
 eco_checks &
 eco_checks=$!
 
-# The ECO stage once more from the same start, compared by content
-step eco_repeat      make --no-print-directory eco-repeat THREADS="$threads" &
-eco_repeat=$!
-
 step eco_signoff     verdict signoff/rast_top_drained.toml build/signoff/rast_top_drained "$side_jobs"
 wait "$own_checks"
 wait "$eco_checks"
-wait "$eco_repeat"
 wait "$top_signoff"
 
 # Throughput by order and view count, from the sign-off run's bench and

@@ -91,12 +91,31 @@ $(ECO)/cones.json: $(ECO)/cones.key
 # the key.
 ECO_START := $(TOP)/6_final.odb $(TOP)/6_final.ss.spef $(TOP)/6_final.ff.spef
 
+# ECO_ROUTE selects how the changed nets are routed. "full" (the release
+# run m10's method) removes their wires and runs the detailed router on the
+# whole database, which also moves neighbours' wires. "held", on trial
+# (runs/d02.rst), writes the edited database and DEF; route.tcl routes the
+# changed nets from the DEF with every other wire held, and splice.tcl
+# copies their wiring into the edited database and clears what is left
+# with a detailed route over the whole database.
+ECO_ROUTE ?= full
+ECO_ROUTE_SCRIPTS := flow/eco/eco.tcl flow/eco/wires.tcl
+ifeq ($(ECO_ROUTE),held)
+ECO_ROUTE_SCRIPTS += flow/eco/route.tcl flow/eco/splice.tcl
+endif
+
 $(ECO)/5_eco.key: $(ECO)/cones.json $(ECO_START) $(TOP_TILE) FORCE
-	@$(KEY) $@ $(TOP_SCRIPTS) flow/eco/eco.tcl $(TOP_CONSTRAINTS) $(filter-out FORCE,$^) \
-	    -- "threads $(THREADS)"
+	@$(KEY) $@ $(TOP_SCRIPTS) $(ECO_ROUTE_SCRIPTS) $(TOP_CONSTRAINTS) $(filter-out FORCE,$^) \
+	    -- "threads $(THREADS)" "route $(ECO_ROUTE)"
 
 $(ECO)/5_eco.odb: $(ECO)/5_eco.key
-	$(call run,$(ECO),5_eco,$(ECO_ENV) CONES=$(ECO)/cones.json $(OPENROAD) flow/eco/eco.tcl)
+ifeq ($(ECO_ROUTE),held)
+	$(call run,$(ECO),5_eco_edit,$(ECO_ENV) ECO_ROUTE=held CONES=$(ECO)/cones.json $(OPENROAD) flow/eco/eco.tcl)
+	$(call run,$(ECO),5_eco_route,$(ECO_ENV) $(OPENROAD) flow/eco/route.tcl)
+	$(call run,$(ECO),5_eco,$(ECO_ENV) $(OPENROAD) flow/eco/splice.tcl)
+else
+	$(call run,$(ECO),5_eco,$(ECO_ENV) ECO_ROUTE=full CONES=$(ECO)/cones.json $(OPENROAD) flow/eco/eco.tcl)
+endif
 	@cat $(ECO)/reports/5_eco.summary.txt
 
 # A pin that the extracted routing leaves over its slew limit gets a faster

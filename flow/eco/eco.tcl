@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/../common/openroad.tcl
 source [file dirname [info script]]/../top/settings.tcl
+source [file dirname [info script]]/wires.tcl
 package require json
 
 set start $::env(START_DIR)
@@ -101,9 +102,25 @@ foreach net [$block getNets] {
     }
 }
 
+set route_method $::env(ECO_ROUTE)
+if {$route_method ni {full held}} {
+    error "ECO_ROUTE is $route_method, not full or held"
+}
 if {![grt::have_routes]} {
     error "$start/6_final.odb holds no global-route guides"
 }
+# Each start net's wires, as a checksum of their opcodes, so that the held
+# route can count the nets whose wires it changed
+if {$route_method eq "held"} {
+    set file [open $build/5_eco.start_wires.txt w]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            puts $file [list [$net getName] [zlib crc32 [wire_ops $net]]]
+        }
+    }
+    close $file
+}
+
 # Fill of the start is taken out to free sites, and put back once the new
 # cells are placed, wherever none of them stands.
 set start_fill {}
@@ -410,46 +427,67 @@ for {set round 0} {$round < 60} {incr round} {
 # then sees one buffer input beside its driver instead of the new wire,
 # which its extracted parasitics would not show during repair.
 # Nets go in the order of their names, so that the buffers' names and
-# places repeat from run to run.
+# places repeat from run to run. The test runs on the estimated places, and
+# with the held route again once the new cells are legalized: in a trial
+# the legalizer moved a gate 12 um further, and three start nets of tile 7's
+# stream then carried a 27 um branch through the crowded region to it.
 set isolation_um 15.0
 set isolated 0
 set start_nets [dict create]
 foreach net $boundary_nets {
     dict set start_nets [$net getName] $net
 }
-foreach name [lsort [dict keys $start_nets]] {
-    set net [dict get $start_nets $name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set source [inst_center [$driver getInst]]
-    set loads {}
-    set far 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![dict exists $added $inst]} continue
-        lappend loads $iterm
-        lassign [dict get $position $inst] x y
-        set distance [expr {(abs($x - [lindex $source 0]) + abs($y - [lindex $source 1])) / $dbu}]
-        if {$distance > $isolation_um} {
-            set far 1
+proc isolate {placed} {
+    global start_nets added position dbu isolation_um isolated added_nets added_insts block
+    set count 0
+    foreach name [lsort [dict keys $start_nets]] {
+        set net [dict get $start_nets $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set source [inst_center [$driver getInst]]
+        set loads {}
+        set far 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $added $inst]} continue
+            if {[string match eco_drained_isolation_* [$inst getName]]} continue
+            lappend loads $iterm
+            if {$placed} {
+                lassign [inst_center $inst] x y
+            } else {
+                lassign [dict get $position $inst] x y
+            }
+            set distance [expr {(abs($x - [lindex $source 0]) + abs($y - [lindex $source 1])) / $dbu}]
+            if {$distance > $isolation_um} {
+                set far 1
+            }
+        }
+        if {!$far} continue
+        incr isolated
+        incr count
+        set buffer [new_inst BUFx2_ASAP7_75t_R eco_drained_isolation_$isolated]
+        set output [odb::dbNet_create $block eco_drained_isolation_${isolated}_net]
+        lappend added_nets $output
+        foreach iterm $loads {
+            odb::dbITerm_disconnect $iterm
+            odb::dbITerm_connect $iterm $output
+        }
+        odb::dbITerm_connect [find_iterm $buffer A] $net
+        odb::dbITerm_connect [find_iterm $buffer Y] $output
+        dict set position $buffer $source
+        dict set added $buffer 1
+        lappend added_insts $buffer
+        if {$placed} {
+            set master [$buffer getMaster]
+            $buffer setLocation [expr {int([lindex $source 0] - [$master getWidth] / 2)}] \
+                [expr {int([lindex $source 1] - [$master getHeight] / 2)}]
+            $buffer setPlacementStatus PLACED
         }
     }
-    if {!$far} continue
-    incr isolated
-    set buffer [new_inst BUFx2_ASAP7_75t_R eco_drained_isolation_$isolated]
-    set output [odb::dbNet_create $block eco_drained_isolation_${isolated}_net]
-    lappend added_nets $output
-    foreach iterm $loads {
-        odb::dbITerm_disconnect $iterm
-        odb::dbITerm_connect $iterm $output
-    }
-    odb::dbITerm_connect [find_iterm $buffer A] $net
-    odb::dbITerm_connect [find_iterm $buffer Y] $output
-    dict set position $buffer $source
-    dict set added $buffer 1
-    lappend added_insts $buffer
+    return $count
 }
-puts "isolation buffers: $isolated of [dict size $start_nets] start nets"
+set isolated_estimated [isolate 0]
+puts "isolation buffers at the estimated places: $isolated_estimated of [dict size $start_nets] start nets"
 
 foreach inst $added_insts {
     if {![dict exists $position $inst]} {
@@ -484,6 +522,13 @@ proc legalize {block start_location} {
     }
 }
 legalize $block $start_location
+if {$route_method eq "held"} {
+    set isolated_placed [isolate 1]
+    puts "isolation buffers at the legalized places: $isolated_placed more"
+    if {$isolated_placed} {
+        legalize $block $start_location
+    }
+}
 
 # The crossing bounds name the registers of each clock when they are read,
 # so they are read again to take in the new flops.
@@ -554,35 +599,114 @@ if {[llength $gone]} {
 # ============================================================================
 # Routing
 # ============================================================================
-# Wires are removed from every net whose pins changed or whose cells moved
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_master $name] ||
-        [dict get $start_master $name] ne [[$inst getMaster] getName] ||
-        [dict get $start_location $name] ne [$inst getLocation]} {
-        dict set changed $name 1
-    }
-}
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set touched [expr {![dict exists $start_terms [$net getName]] ||
-        [dict get $start_terms [$net getName]] ne [net_terms $net]}]
-    foreach iterm [$net getITerms] {
-        if {[dict exists $changed [[$iterm getInst] getName]]} {
-            set touched 1
+# ECO_ROUTE selects the method. "full", the method of release run m10,
+# removes the wires of every changed net and runs the detailed router on
+# the whole database. "held" routes the changed nets with every other
+# wire held (route.tcl, splice.tcl), and is on trial (runs/d02.rst).
+if {$route_method eq "full"} {
+    # Wires are removed from every net whose pins changed or whose cells moved
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_master $name] ||
+            [dict get $start_master $name] ne [[$inst getMaster] getName] ||
+            [dict get $start_location $name] ne [$inst getLocation]} {
+            dict set changed $name 1
         }
     }
-    if {$touched} {
-        incr rerouted
-        if {[$net getWire] ne "NULL"} {
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set touched [expr {![dict exists $start_terms [$net getName]] ||
+            [dict get $start_terms [$net getName]] ne [net_terms $net]}]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed [[$iterm getInst] getName]]} {
+                set touched 1
+            }
+        }
+        if {$touched} {
+            incr rerouted
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "nets to route again: $rerouted"
+    global_route -end_incremental -congestion_report_file $build/reports/5_eco.congestion.rpt
+
+} else {
+    # Every net whose pins changed or whose cells moved is routed again, in a
+    # session of its own (route.tcl), with every other net's wires held. Their
+    # wires are removed, but on start nets that only gain loads.
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_master $name] ||
+            [dict get $start_master $name] ne [[$inst getMaster] getName] ||
+            [dict get $start_location $name] ne [$inst getLocation]} {
+            dict set changed $name 1
+        }
+    }
+    set to_route {}
+    set grown {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set touched [expr {![dict exists $start_terms [$net getName]] ||
+            [dict get $start_terms [$net getName]] ne [net_terms $net]}]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed [[$iterm getInst] getName]]} {
+                set touched 1
+            }
+        }
+        if {!$touched} continue
+        set name [$net getName]
+        lappend to_route $name
+        # A start net that only gains loads on new cells keeps its wires, and
+        # gets branches to the new pins (route.tcl)
+        set is_grown [expr {[dict exists $start_terms $name] && [$net getWire] ne "NULL"}]
+        if {$is_grown} {
+            set terms [net_terms $net]
+            foreach term [dict get $start_terms $name] {
+                if {$term ni $terms} {
+                    set is_grown 0
+                    break
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set inst_name [[$iterm getInst] getName]
+                if {[dict exists $start_master $inst_name] && [dict exists $changed $inst_name]} {
+                    set is_grown 0
+                } elseif {![dict exists $start_master $inst_name] && [$iterm isOutputSignal]} {
+                    set is_grown 0
+                }
+            }
+        }
+        if {$is_grown} {
+            lappend grown $name
+        } elseif {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    set to_route [lsort $to_route]
+    set grown    [lsort $grown]
+    puts "nets to route again: [llength $to_route], of which [llength $grown] keep their wires and grow"
+    # The incremental global route gives the changed nets guides in the edited
+    # database, for the cleanup route of splice.tcl. It removes the wires of
+    # the nets that it routes, so the growing nets' wires are put back.
+    set grown_ops [dict create]
+    foreach name $grown {
+        dict set grown_ops $name [wire_ops [$block findNet $name]]
+    }
+    global_route -end_incremental -congestion_report_file $build/reports/5_eco.congestion.rpt
+    dict for {name ops} $grown_ops {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        wire_encode $block $net $ops
+    }
+
 }
-puts "nets to route again: $rerouted"
-global_route -end_incremental -congestion_report_file $build/reports/5_eco.congestion.rpt
 
 set fill_cells {}
 foreach vt $kit_vts {
@@ -665,83 +789,137 @@ puts "start fill: $restored of [llength $start_fill] put back, $refilled new fil
 global_connect
 check_placement -verbose
 
-# The router reads the tapered vias of a net with a non-default rule with
-# the rule's spacing, so the rules are set aside on nets whose wires stay
-# (flow/common/eco.tcl gives the case).
-set rules [dict create]
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-        dict set rules [$net getName] $rule
-        $net setNonDefaultRule NULL
+if {$route_method eq "held"} {
+    # ============================================================================
+    # Edited database
+    # ============================================================================
+    write_db $build/5_eco_edit.odb
+    write_def $build/5_eco_edit.def
+    set file [open $build/5_eco.to_route.txt w]
+    puts $file [join $to_route "\n"]
+    close $file
+    # Each growing net with the pins it gains
+    set file [open $build/5_eco.grown.txt w]
+    foreach name $grown {
+        set gained {}
+        foreach term [net_terms [$block findNet $name]] {
+            if {$term ni [dict get $start_terms $name]} {
+                lappend gained $term
+            }
+        }
+        puts $file [list $name $gained]
     }
-}
+    close $file
 
-# A pin can lose its access point on an untouched net (DRT-1231): that
-# net's wires are removed and the route is run again, at most twice.
-set drc_report $build/reports/5_eco.drc.rpt
-set attempts 0
-while {1} {
-    file delete $drc_report
-    incr attempts
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
-        break
-    }
-    if {$attempts > 2 || ![regexp {DRT-1231\]? Pin (\S+) does not have access point} $message -> pin]} {
-        write_db $build/5_eco.rejected.odb
-        error "detailed route stopped in attempt $attempts: $message"
-    }
-    set iterm [$block findITerm [string map {\\ ""} $pin]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-        write_db $build/5_eco.rejected.odb
-        error "detailed route stopped on $pin, whose net has no wires to remove"
-    }
-    puts "removing the wires of [[$iterm getNet] getName] for $pin, route again"
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-    incr rerouted
-}
-dict for {name rule} $rules {
-    [$block findNet $name] setNonDefaultRule $rule
-}
-
-set violations [detailed_route_num_drvs]
-check_antennas -report_file $build/reports/5_eco.antenna.txt
-if {$violations} {
-    write_db $build/5_eco.rejected.odb
-    error "detailed route left $violations violations, listed in $drc_report"
-}
-write_db $build/5_eco.odb
-
-# ============================================================================
-# Summary
-# ============================================================================
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
-        if {![dict exists $start_master $name]} {
-            incr added
-        } elseif {[dict get $start_master $name] ne [[$inst getMaster] getName]} {
-            incr resized
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+            if {![dict exists $start_master $name]} {
+                incr added
+            } elseif {[dict get $start_master $name] ne [[$inst getMaster] getName]} {
+                incr resized
+            }
         }
     }
+    set file [open $build/reports/5_eco_edit.summary.txt w]
+    puts $file "Functional ECO on $start/6_final.odb, [ord::thread_count] threads"
+    puts $file ""
+    puts $file [format "%-34s %8d" "cells copied from the new netlist" [llength $added_insts]]
+    puts $file [format "%-34s %8d" "cells added in all" $added]
+    puts $file [format "%-34s %8d" "start cells resized" $resized]
+    puts $file [format "%-34s %8d" "start cells swept" [llength $removed]]
+    puts $file [format "%-34s %8d" "nets whose pins changed or moved" [llength $to_route]]
+    puts $file [format "%-34s %8d" "  of them start nets that grow" [llength $grown]]
+    puts $file ""
+    puts $file [format "%-34s %10s %10s" "estimate, before repair (ps)" start edited]
+    foreach label {"worst setup slack SS" "worst hold slack SS" "worst hold slack FF"} \
+            old [lrange $before 0 2] new [lrange $middle 0 2] {
+        puts $file [format "%-34s %10.1f %10.1f" $label $old $new]
+    }
+    close $file
+    puts "5_eco edit: [llength $added_insts] cells copied, $added added in all, [llength $removed] swept, [llength $to_route] nets to route"
+
+} else {
+    # The router reads the tapered vias of a net with a non-default rule with
+    # the rule's spacing, so the rules are set aside on nets whose wires stay
+    # (flow/common/eco.tcl gives the case).
+    set rules [dict create]
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+            dict set rules [$net getName] $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+
+    # A pin can lose its access point on an untouched net (DRT-1231): that
+    # net's wires are removed and the route is run again, at most twice.
+    set drc_report $build/reports/5_eco.drc.rpt
+    set attempts 0
+    while {1} {
+        file delete $drc_report
+        incr attempts
+        if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+            break
+        }
+        if {$attempts > 2 || ![regexp {DRT-1231\]? Pin (\S+) does not have access point} $message -> pin]} {
+            write_db $build/5_eco.rejected.odb
+            error "detailed route stopped in attempt $attempts: $message"
+        }
+        set iterm [$block findITerm [string map {\\ ""} $pin]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            write_db $build/5_eco.rejected.odb
+            error "detailed route stopped on $pin, whose net has no wires to remove"
+        }
+        puts "removing the wires of [[$iterm getNet] getName] for $pin, route again"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr rerouted
+    }
+    dict for {name rule} $rules {
+        [$block findNet $name] setNonDefaultRule $rule
+    }
+
+    set violations [detailed_route_num_drvs]
+    check_antennas -report_file $build/reports/5_eco.antenna.txt
+    if {$violations} {
+        write_db $build/5_eco.rejected.odb
+        error "detailed route left $violations violations, listed in $drc_report"
+    }
+    write_db $build/5_eco.odb
+
+    # ============================================================================
+    # Summary
+    # ============================================================================
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+            if {![dict exists $start_master $name]} {
+                incr added
+            } elseif {[dict get $start_master $name] ne [[$inst getMaster] getName]} {
+                incr resized
+            }
+        }
+    }
+    set file [open $build/reports/5_eco.summary.txt w]
+    puts $file "Functional ECO on $start/6_final.odb, [ord::thread_count] threads"
+    puts $file ""
+    puts $file [format "%-34s %8d" "cells copied from the new netlist" [llength $added_insts]]
+    puts $file [format "%-34s %8d" "cells added in all" $added]
+    puts $file [format "%-34s %8d" "start cells resized" $resized]
+    puts $file [format "%-34s %8d" "start cells swept" [llength $removed]]
+    puts $file [format "%-34s %8d" "nets routed again" $rerouted]
+    puts $file [format "%-34s %8d" "router runs" $attempts]
+    puts $file [format "%-34s %8d" "router violations" $violations]
+    puts $file ""
+    puts $file [format "%-34s %10s %10s" "estimate, before repair (ps)" start edited]
+    foreach label {"worst setup slack SS" "worst hold slack SS" "worst hold slack FF"} \
+            old [lrange $before 0 2] new [lrange $middle 0 2] {
+        puts $file [format "%-34s %10.1f %10.1f" $label $old $new]
+    }
+    close $file
+    puts "5_eco: [llength $added_insts] cells copied, $added added in all, [llength $removed] swept, $rerouted nets routed again, $violations violations"
 }
-set file [open $build/reports/5_eco.summary.txt w]
-puts $file "Functional ECO on $start/6_final.odb, [ord::thread_count] threads"
-puts $file ""
-puts $file [format "%-34s %8d" "cells copied from the new netlist" [llength $added_insts]]
-puts $file [format "%-34s %8d" "cells added in all" $added]
-puts $file [format "%-34s %8d" "start cells resized" $resized]
-puts $file [format "%-34s %8d" "start cells swept" [llength $removed]]
-puts $file [format "%-34s %8d" "nets routed again" $rerouted]
-puts $file [format "%-34s %8d" "router runs" $attempts]
-puts $file [format "%-34s %8d" "router violations" $violations]
-puts $file ""
-puts $file [format "%-34s %10s %10s" "estimate, before repair (ps)" start edited]
-foreach label {"worst setup slack SS" "worst hold slack SS" "worst hold slack FF"} \
-        old [lrange $before 0 2] new [lrange $middle 0 2] {
-    puts $file [format "%-34s %10.1f %10.1f" $label $old $new]
-}
-close $file
-puts "5_eco: [llength $added_insts] cells copied, $added added in all, [llength $removed] swept, $rerouted nets routed again, $violations violations"

@@ -26,7 +26,10 @@ is unchanged. In the release run m10, `make signoff` gave `SIGNOFF PASS` at `ras
 `rast_top_drained` passed 30 checks and failed one goal: the ECO rerouted
 267 nets against the 250 derived beforehand. The ECO also misses its bar
 that no endpoint of 1.0.1 loses more than 2 ps. Both items stand in
-`signoff/pending`, so **release 1.1 is not signed off**. Every other own
+`signoff/pending`, so **release 1.1 is not signed off**. A second routing
+method for the ECO, which holds every other wire, is on trial and not yet
+clean (`runs/d02.rst`); a fresh clone's rebuild of the 1.0.1 stages (m11)
+again equals m09a's by content (`runs/m11.rst`). Every other own
 check passed on both tops, and the ECO stage repeats by content. What is open is
 listed below.
 
@@ -274,7 +277,11 @@ Open:
   timing. The detailed router moved wires around the new ones, and the
   clock nets that took the new flops were routed again (`runs/m10.rst`,
   Section 3). Routing the changed nets alone with every other wire held
-  was not tried.
+  (`make eco ECO_ROUTE=held`) is on trial and has not yet routed clean: in
+  seven trials (`runs/d02.rst`) the held wires left 17 to 52 violations at
+  new pins in tile 7's stream output region, and the last trial's cleanup
+  route over the whole database stood at 59. Neither target has been
+  measured on a result of that method.
 - The DRAINED register stays off the scan chains, so the stuck-at faults
   of its 37-gate stamp term are tested only through STATUS reads
   (specification, Section 8.3).
