@@ -116,6 +116,12 @@ routing the stubs on the clock layers with their nets' rules, and a
 cleanup route that keeps the clock nets' rules where their wires were not
 changed.
 
+The method of the release stays the default. At ``b1dfe79``, ``make
+eco-route THREADS=8`` with ``ECO_ROUTE=full`` wrote a ``5_eco.odb`` equal
+by bytes to the one of release run m10 (63 cells copied, 87 added, 10
+swept, 157 nets routed again, 0 router violations, 784 s), so the trial's
+changes to ``eco.tcl`` leave the released ECO as it was.
+
 4. What was not run
 ===================
 
