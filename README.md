@@ -278,9 +278,9 @@ Open:
   clock nets that took the new flops were routed again (`runs/m10.rst`,
   Section 3). Routing the changed nets alone with every other wire held
   (`make eco ECO_ROUTE=held`) is on trial and has not yet routed clean: in
-  seven trials (`runs/d02.rst`) the held wires left 17 to 52 violations at
-  new pins in tile 7's stream output region, and the last trial's cleanup
-  route over the whole database stood at 59. Neither target has been
+  seven trials (`runs/d02.rst`) the held wires left 17 to 52 violations,
+  most at new pins in tile 7's stream output region, and the last trial's
+  cleanup route over the whole database stood at 59. Neither target has been
   measured on a result of that method.
 - The DRAINED register stays off the scan chains, so the stuck-at faults
   of its 37-gate stamp term are tested only through STATUS reads
