@@ -1415,11 +1415,27 @@ The targets are derived from the cones before the ECO runs, and
                                     2 ps of setup at SS or hold at FF
    ===================  ==========  ==============================================
 
-The release run m10 met every bound but two. It rerouted 267 nets, because
-the detailed router moved the wires of about 110 nets beside the new ones,
-and 3,860 endpoints of release 1.0.1 lost more than 2 ps of setup at SS
-and 238 more than 2 ps of hold at FF. Both items are pending
-(``runs/m10.rst``). It added 87 cells and removed 10.
+The release run m10 met every bound but two. It rerouted 267 nets: 170
+start nets with new wiring (70 whose pins changed and 100 neighbours that
+the detailed router moved, most of them beside tile 7's stream output),
+87 new nets and 10 removed ones. 3,860 endpoints of release 1.0.1 lost
+more than 2 ps of setup at SS and 238 more than 2 ps of hold at FF. Of the
+setup endpoints, 3,294 are scan enable pins behind one scan enable net
+that a new wire runs beside for 48 um; the largest losses come from new
+loads on the outputs of SDFHx1 registers, whose delay grows by 5 to 7 ps
+per fF, and the hold losses from the fabric clock leaf net that took the
+new synchronizer flops and was routed afresh (``runs/d03.rst``, Section
+1). Both items are pending (``runs/m10.rst``). It added 87 cells and
+removed 10.
+
+Ten routing trials (``runs/d03.rst``) met neither target. A spacing rule of
+two free tracks on the new nets' M4 to M7 wiring cut the setup endpoints
+over 2 ps from 3,832 to 446, and running the isolation test again after
+legalization removed the 76.9 ps losses, but the router then moved more
+neighbours (146 to 1,103 against m10's 100). A load on a weak start driver
+costs more than 2 ps at the endpoints behind it however it is routed, so
+the 2 ps bar cannot be met at those endpoints by routing alone; this is
+reasoned from the paths and not yet measured.
 
 The resynthesized netlist has 25,138 cells against the released netlist's
 25,555. The difference (-417) comes from mapping the whole top afresh and

@@ -107,14 +107,14 @@ with them. With that fixed, the retry removed ``_05833_``'s wires and the
 router ran again: 130 violations after its first pass, 59 from the tenth
 iteration to the 64th, and the stage stopped on them. Of the 59 (16
 shorts, 27 end-of-line keep-outs, 8 end-of-line spacings, 5 metal spacings,
-3 corner spacings), 17 name a clock leaf net, whose non-default rule the
-cleanup sets aside, and 23 a net of the ECO.
+3 corner spacings), 17 name a clock leaf net and 23 a net of the ECO.
+(This record first said that the cleanup sets aside the clock leaf nets'
+non-default rule; the top holds no such rule, ``runs/d03.rst``, Section
+2.2.)
 
 The held method thus does not yet route clean, and the release keeps the
-method of m10 (``ECO_ROUTE=full``, the default). What remains to try:
-routing the stubs on the clock layers with their nets' rules, and a
-cleanup route that keeps the clock nets' rules where their wires were not
-changed.
+method of m10 (``ECO_ROUTE=full``, the default). What remained to try
+then: routing the stubs on the clock layers; d03 followed other leads.
 
 The method of the release stays the default. At ``b1dfe79``, ``make
 eco-route THREADS=8`` with ``ECO_ROUTE=full`` wrote a ``5_eco.odb`` equal

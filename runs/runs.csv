@@ -103,3 +103,13 @@ d02d,2026-12-23,rast_top_drained,eco route,,,,,5,,,"58 growing start nets keep t
 d02e,2026-12-23,rast_top_drained,eco route,,,,,9,,,"isolation test again after legalization (3 more buffers): round 1 18 left, round 2 9, stopped"
 d02f,2026-12-23,rast_top_drained,eco route,,,,,0,,,"one held round then a detailed route over the whole database: 0 violations, but 61 new pins of growing nets unconnected (found by a probe)"
 d02g,2026-12-23,rast_top_drained,eco route,,,,,59,,,"gained pins routed as stub nets from the nearest start pin: held round 29 left; cleanup 59 from the 10th to the 64th iteration, stage stopped"
+d03a,2026-12-23,rast_top_drained,eco final,12.0,,7.0,,0,,,"isolation test again after legalization and a two-track spacing rule on new nets (M4-M7), 8 threads: 433 nets rerouted by DEF comparison, 446 setup and 203 hold endpoints over 2 ps"
+d03b,2026-12-23,rast_top_drained,eco final,13.3,,7.0,,0,,,"isolation test again after legalization, 6 threads: 322 nets rerouted, 3832 setup (3287 scan enable) and 236 hold endpoints over 2 ps"
+d03c,2026-12-23,rast_top_drained,eco final,13.2,,7.0,,0,,,"held method with every changed net routed afresh, 8 threads: held 62 left, cleanup 0; 510 nets rerouted, 3154 setup and 415 hold endpoints over 2 ps"
+d03d,2026-12-23,rast_top_drained,eco route,,,,,549,,,"d03c with the spacing rule: held route 549 after 4 iterations, stopped"
+d03e,2026-12-23,rast_top_drained,eco route,,,,,99,,,"d03c with new cells moved to sites with less start wire on M2 and M3: held route 99 after 7 iterations, stopped"
+d03f,2026-12-23,rast_top_drained,eco final,13.5,,7.0,,0,,,"d03b routed by single router iterations (rip-up mode 3, then mode 0), 4 threads: 1279 nets rerouted, 5821 setup and 409 hold endpoints over 2 ps"
+d03g,2026-12-23,rast_top_drained,eco route,,,,,,,,"d03f with the spacing rule: stopped in its first iteration"
+d03h,2026-12-23,rast_top_drained,eco final,13.5,,7.1,,0,,,"d03c's held result, cleanup by d03f's iterations, 6 threads: 567 nets rerouted, 1919 setup and 405 hold endpoints over 2 ps"
+d03i,2026-12-23,rast_top_drained,eco route,,,,,615,,,"d03h with rip-up mode 1: 615 after its first iteration, not finished when recorded"
+d03j,2026-12-23,rast_top_drained,eco route,,,,,51,,,"d03h with rip-up mode 2: 51 after its first iteration, not finished when recorded"

@@ -28,8 +28,10 @@ is unchanged. In the release run m10, `make signoff` gave `SIGNOFF PASS` at `ras
 that no endpoint of 1.0.1 loses more than 2 ps. Both items stand in
 `signoff/pending`, so **release 1.1 is not signed off**. A second routing
 method for the ECO, which holds every other wire, is on trial and not yet
-clean (`runs/d02.rst`); a fresh clone's rebuild of the 1.0.1 stages (m11)
-again equals m09a's by content (`runs/m11.rst`). Every other own
+clean (`runs/d02.rst`), and ten more routing trials met neither target
+(`runs/d03.rst`, which also gives the misses' causes); a fresh clone's
+rebuild of the 1.0.1 stages (m11) again equals m09a's by content
+(`runs/m11.rst`). Every other own
 check passed on both tops, and the ECO stage repeats by content. What is open is
 listed below.
 
@@ -274,14 +276,26 @@ Open:
   setup at SS and 238 of hold at FF, up to 76.9 and 5.6 ps, of which 1 and
   19 had less than 20 ps at the start. The worst slacks moved from +13.6
   to +13.4 ps (setup, SS) and from +7.2 to +7.1 ps (hold, FF) in the flow's
-  timing. The detailed router moved wires around the new ones, and the
-  clock nets that took the new flops were routed again (`runs/m10.rst`,
-  Section 3). Routing the changed nets alone with every other wire held
-  (`make eco ECO_ROUTE=held`) is on trial and has not yet routed clean: in
-  seven trials (`runs/d02.rst`) the held wires left 17 to 52 violations,
-  most at new pins in tile 7's stream output region, and the last trial's
-  cleanup route over the whole database stood at 59. Neither target has been
-  measured on a result of that method.
+  timing (`runs/m10.rst`, Section 3). The causes, read from m10's paths
+  and parasitics (`runs/d03.rst`, Section 1): 3,294 of the setup endpoints
+  are scan enable pins behind one scan enable net that a new wire runs
+  beside for 48 um on M6; the 76.9 ps losses come from a 34 um branch on
+  tile 7's `count[1]` output, left without an isolation buffer because the
+  full method does not test again after legalization; the read data ports
+  lose up to 50 ps from eight new loads on an SDFHx1 output; and the hold
+  losses from the fabric clock leaf net that took the new flops and was
+  routed afresh. A new load on an SDFHx1 output costs more than 2 ps
+  however it is routed (reasoned, not measured).
+- The ECO reroutes 267 nets against the 250 derived beforehand: 100 of
+  them are neighbours that the detailed router moved, most beside tile 7's
+  stream output. Ten routing trials (`runs/d03.rst`) cut the endpoints
+  over 2 ps (to 446 with a spacing rule on the new nets) but moved more
+  neighbours (146 to 1,103), and none met both targets. Routing the changed
+  nets with every other wire held (`make eco ECO_ROUTE=held`, `runs/d02.rst`)
+  leaves violations at tile 7's stream output that only a route over the
+  whole database clears, which moved 284 to 340 neighbours. The release
+  run of 1.1 waits for a method that meets both targets; the ECO's method
+  stays m10's.
 - The DRAINED register stays off the scan chains, so the stuck-at faults
   of its 37-gate stamp term are tested only through STATUS reads
   (specification, Section 8.3).
