@@ -110,8 +110,8 @@ The trials' changes:
    d03f   4        0                              1,279     5,821      409
    d03g   4        stopped in its 1st iteration   -         -          -
    d03h   6        0                              567       1,919      405
-   d03i   7        not finished (Section 2.1)     -         -          -
-   d03j   7        not finished (Section 2.1)     -         -          -
+   d03i   7        1,547 after 21, stopped        -         -          -
+   d03j   7        35 after 57, stage stopped     -         -          -
    =====  =======  =============================  ========  =========  =========
 
 Worst slacks stayed close to the start in every finished trial: setup at
@@ -148,9 +148,10 @@ What the trials show:
 ``drt::step_dr`` takes the rip-up mode as a number. d03f and d03h used 0,
 taken to rip up only the nets that a violation names; the nets they moved
 (1,103 and 340) show that it does not. d03i and d03j repeat d03h with
-modes 1 and 2. When this record landed, d03i stood at 615 violations after
-its first iteration and d03j at 51, and neither had finished; their
-figures are not part of this record.
+modes 1 and 2. Mode 1 drove the violations up, to 1,547 after 21
+iterations, and the trial was stopped. Mode 2 ended its 57 iterations
+with 35 violations, and the stage stopped on them. Neither reached a
+routed result, so neither was measured.
 
 2.2 Corrections
 ---------------

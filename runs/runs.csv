@@ -111,5 +111,5 @@ d03e,2026-12-23,rast_top_drained,eco route,,,,,99,,,"d03c with new cells moved t
 d03f,2026-12-23,rast_top_drained,eco final,13.5,,7.0,,0,,,"d03b routed by single router iterations (rip-up mode 3, then mode 0), 4 threads: 1279 nets rerouted, 5821 setup and 409 hold endpoints over 2 ps"
 d03g,2026-12-23,rast_top_drained,eco route,,,,,,,,"d03f with the spacing rule: stopped in its first iteration"
 d03h,2026-12-23,rast_top_drained,eco final,13.5,,7.1,,0,,,"d03c's held result, cleanup by d03f's iterations, 6 threads: 567 nets rerouted, 1919 setup and 405 hold endpoints over 2 ps"
-d03i,2026-12-23,rast_top_drained,eco route,,,,,615,,,"d03h with rip-up mode 1: 615 after its first iteration, not finished when recorded"
-d03j,2026-12-23,rast_top_drained,eco route,,,,,51,,,"d03h with rip-up mode 2: 51 after its first iteration, not finished when recorded"
+d03i,2026-12-23,rast_top_drained,eco route,,,,,1547,,,"d03h with rip-up mode 1: 615 after its first iteration, 1547 after 21, stopped"
+d03j,2026-12-23,rast_top_drained,eco route,,,,,35,,,"d03h with rip-up mode 2: 35 violations after 57 iterations, stage stopped"
