@@ -1347,12 +1347,29 @@ top's final database and its extracted parasitics. Its steps are:
 2. Find the fan-in cones of the changed registers and ports in the new
    netlist (``flow/eco/drained.targets``), back to registers, macros, ports
    and the data inputs of unchanged registers. Buffers that synthesis put in
-   for load are left out.
+   for load are left out. A cone also stops at any net that a gate of the
+   released netlist computes already: both netlists are simulated on 8,192
+   random patterns, their register outputs keyed by register name, and a
+   new net whose pattern word equals a released gate's output is taken from
+   that gate, which the database holds under the same name
+   (``flow/eco/signatures.py``). A changed output port whose new value is
+   its released value OR a product of registers is patched rather than
+   copied: the product's literals are found over every combination of the
+   registers that the change depends on, and checked to give the new value
+   exactly there, and the patch is that product and one OR gate in front of
+   the port's buffer (``rectify_port`` in ``flow/eco/cones.py``). For
+   ``ahb_hrdata[3]`` the product is the STATUS read of ``data_index``,
+   ``data_valid`` and ``data_write`` with both synchronized bits, 4 cells,
+   where the copied cone had 17 and swept 10 released cells. The matches
+   rest on simulation; sign-off's equivalence check proves the final netlist
+   equal to the new one.
 3. Copy the cones into the database. Boundary signals map to the database
-   nets of the same registers, macro pins and ports by name. The new flops
-   take the clock nets of the registers beside them (``core_idle`` and the
-   stages of ``u_idle_status_sync``). The output buffer of ``ahb_hrdata[3]``
-   moves to the new cone, and the old cone is swept back from its net.
+   nets of the same registers, macro pins, ports and released gates by name.
+   The new flops take the clock nets of the registers beside them
+   (``core_idle`` and the stages of ``u_idle_status_sync``). The output
+   buffer of ``ahb_hrdata[3]`` moves to the patch, whose OR gate takes the
+   released logic from the buffer's old input; a copied cone's old logic
+   would be swept back from the net it left.
 4. Place each new flop beside its clock partner, the gate that feeds it
    beside the flop, and each other new gate at the mean of its nets'
    centres. A start net whose new loads lie more than 15 um from its driver

@@ -42,6 +42,7 @@ signoff_step() {
 # on the 15 cores.
 top_function() {
     step top model_selftest make --no-print-directory model-test
+    step top eco_cones_test python3 -m unittest discover -s tests/eco
     step top cases_current  make --no-print-directory cases-check
     step top signoff_top_function signoff_step build/ci/signoff_top 4 \
         signoff/rast_top.toml --only lock,design,bench,coverage,mutants

@@ -72,7 +72,7 @@ $(ECO)/1_synth.v: $(ECO)/1_synth.key
 # Fan-in cones of the changed registers and ports in the new netlist
 # and the cell counts of both netlists
 $(ECO)/cones.key: $(ECO)/1_synth.v $(TOP)/1_synth.v FORCE
-	@$(KEY) $@ flow/eco/netlist_json.tcl flow/eco/cones.py flow/eco/$(ECO_NAME).targets \
+	@$(KEY) $@ flow/eco/netlist_json.tcl flow/eco/cones.py flow/eco/signatures.py flow/eco/$(ECO_NAME).targets \
 	    $(filter-out FORCE,$^) $(TOP_VIEWS)/rast_tile.ss.lib
 
 $(ECO)/cones.json: $(ECO)/cones.key
@@ -81,7 +81,7 @@ $(ECO)/cones.json: $(ECO)/cones.key
 	$(call run,$(ECO),released_json,TILE_VIEWS=$(TOP_VIEWS) NETLIST=$(TOP)/1_synth.v \
 	    JSON=$(ECO)/released.json $(YOSYS) -c flow/eco/netlist_json.tcl)
 	$(call run,$(ECO),cones,python3 flow/eco/cones.py --netlist $(ECO)/1_synth.json \
-	    --released $(ECO)/released.json --targets flow/eco/$(ECO_NAME).targets --out $@)
+	    --released $(ECO)/released.json --libs $(ECO)/released.json.libs --targets flow/eco/$(ECO_NAME).targets --out $@)
 	@cat $(ECO)/logs/cones.log
 
 # ============================================================================

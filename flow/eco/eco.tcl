@@ -217,6 +217,36 @@ dict for {bit entry} [dict get $cones boundary] {
         port {
             set net [port_net $block [dict get $entry name]]
         }
+        port_driver {
+            # The released logic of a changed output port, at its buffer's
+            # input, which a rectification patch keeps (cones.py)
+            set bterm [$block findBTerm [dict get $entry name]]
+            if {$bterm eq "NULL"} {
+                error "no port [dict get $entry name]"
+            }
+            set driver [[$bterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                error "port [dict get $entry name] has no output buffer"
+            }
+            set net [[find_iterm [$driver getInst] A] getNet]
+        }
+        cell {
+            # A gate of the released netlist whose output the new netlist
+            # computes too (cones.py); repair may have resized it, never
+            # changed its function
+            set name [dict get $entry name]
+            if {![dict exists $instances $name]} {
+                error "no cell $name of the released netlist in the database"
+            }
+            set inst [dict get $instances $name]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+_ASAP7} $master -> family]
+                    || ![regexp {^([A-Za-z0-9]+?)x[0-9p]+_ASAP7} [dict get $entry type] -> released_family]
+                    || $family ne $released_family} {
+                error "cell $name is $master in the database, [dict get $entry type] in the released netlist"
+            }
+            set net [[find_iterm $inst [dict get $entry pin]] getNet]
+        }
         default {
             error "boundary bit $bit of kind [dict get $entry kind] is not handled"
         }
