@@ -1375,7 +1375,8 @@ top's final database and its extracted parasitics. Its steps are:
    centres. A start net whose new loads lie more than 15 um from its driver
    gets a buffer beside the driver, which takes the new loads, so that the
    start path sees one buffer input and not the new wire. Legalize with
-   every start cell locked.
+   every start cell locked, test the isolation distance again on the
+   legalized places, and legalize again if that added buffers.
 5. Read the crossing bounds again for the new flops, repair slew and load on
    the new nets, and repair timing with every start cell and net held and no
    buffer removed. The new nets are estimated from placement while the start
@@ -1385,8 +1386,11 @@ top's final database and its extracted parasitics. Its steps are:
    left ``drained`` at +3.2 ps of setup at SS once extracted, against +13.6
    ps estimated, and two new gate inputs at 377 and 335 ps of slew.
 6. Put the start fill back wherever no new cell stands, fill the rest of
-   those spans, destroy the wires of every net whose pins changed, and run
-   incremental global routing and detailed routing.
+   those spans, give the new nets a spacing rule (0.120 um on M4 and M5 and
+   0.160 um on M6 and M7, about two free tracks, and the default spacing
+   on M2 and M3),
+   destroy the wires of every net whose pins changed, and run incremental
+   global routing and detailed routing.
 7. Extract the routed result in a session of its own and give the driver
    of any pin still over its slew limit the SLVT cell of the same size,
    which moves no cell and no wire.

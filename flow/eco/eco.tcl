@@ -458,9 +458,10 @@ for {set round 0} {$round < 60} {incr round} {
 # which its extracted parasitics would not show during repair.
 # Nets go in the order of their names, so that the buffers' names and
 # places repeat from run to run. The test runs on the estimated places, and
-# with the held route again once the new cells are legalized: in a trial
-# the legalizer moved a gate 12 um further, and three start nets of tile 7's
-# stream then carried a 27 um branch through the crowded region to it.
+# again once the new cells are legalized: in a trial the legalizer moved a
+# gate 12 um further, and three start nets of tile 7's stream then carried
+# a 27 um branch through the crowded region to it; in release run m10 a
+# 34 um branch on tile 7's count[1] cost 76.9 ps (runs/d03.rst).
 set isolation_um 15.0
 set isolated 0
 set start_nets [dict create]
@@ -552,12 +553,10 @@ proc legalize {block start_location} {
     }
 }
 legalize $block $start_location
-if {$route_method eq "held"} {
-    set isolated_placed [isolate 1]
-    puts "isolation buffers at the legalized places: $isolated_placed more"
-    if {$isolated_placed} {
-        legalize $block $start_location
-    }
+set isolated_placed [isolate 1]
+puts "isolation buffers at the legalized places: $isolated_placed more"
+if {$isolated_placed} {
+    legalize $block $start_location
 }
 
 # The crossing bounds name the registers of each clock when they are read,
@@ -633,6 +632,21 @@ if {[llength $gone]} {
 # removes the wires of every changed net and runs the detailed router on
 # the whole database. "held" routes the changed nets with every other
 # wire held (route.tcl, splice.tcl), and is on trial (runs/d02.rst).
+#
+# The new nets keep about two free tracks from other wires on M4 to M7,
+# where their long runs lie, and the default spacing on M2 and M3: in
+# release run m10 one new net ran 48 um on M6 beside a scan enable net and
+# added 5.6 fF to it, and 3,294 scan enable pins lost 3 to 10 ps of setup
+# (runs/d03.rst, runs/d04.rst).
+create_ndr -name eco_space -spacing {M2:M3 *1 M4:M5 0.120 M6:M7 0.160}
+set spaced 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $start_terms [$net getName]]} {
+        assign_ndr -ndr eco_space -net [$net getName]
+        incr spaced
+    }
+}
+puts "new nets with the spacing rule: $spaced"
 if {$route_method eq "full"} {
     # Wires are removed from every net whose pins changed or whose cells moved
     set changed [dict create]
