@@ -113,3 +113,6 @@ d03g,2026-12-23,rast_top_drained,eco route,,,,,,,,"d03f with the spacing rule: s
 d03h,2026-12-23,rast_top_drained,eco final,13.5,,7.1,,0,,,"d03c's held result, cleanup by d03f's iterations, 6 threads: 567 nets rerouted, 1919 setup and 405 hold endpoints over 2 ps"
 d03i,2026-12-23,rast_top_drained,eco route,,,,,1547,,,"d03h with rip-up mode 1: 615 after its first iteration, 1547 after 21, stopped"
 d03j,2026-12-23,rast_top_drained,eco route,,,,,35,,,"d03h with rip-up mode 2: 35 violations after 57 iterations, stage stopped"
+d04a,2026-12-23,rast_top_drained,eco final,10.7,,7.0,,0,,,"m10's cones with every tapped start net isolated beside its driver (60 buffers), isolation test after legalization and d03a's spacing rule, 6 threads: 327 nets rerouted, 506 setup and 257 hold endpoints over 2 ps, largest setup loss 93.1 ps"
+d04b,2026-12-23,rast_top_drained,eco final,13.2,,7.2,,0,,,"new cones (released gates reused by signature, ahb_hrdata[3] patched as released logic OR a product), m10's method, 8 threads: 71 cells added, 0 swept; 184 nets rerouted, 4131 setup and 412 hold endpoints over 2 ps"
+d04c,2026-12-23,rast_top_drained,eco final,13.9,,7.0,,0,,,"d04b with the isolation test after legalization and d03a's spacing rule, 8 threads: 233 nets rerouted, 660 setup and 222 hold endpoints over 2 ps, largest losses 36.7 and 9.6 ps; the method of 2317cf4"
