@@ -79,7 +79,7 @@ wait
 cat "$log_dir/top.result" "$log_dir/tile.result" "$log_dir/flow.result"
 passed=$(cat "$log_dir"/*.result | grep -c '^PASS')
 failed=$(cat "$log_dir"/*.result | grep -c '^FAIL')
-expected=14
+expected=15
 echo
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
