@@ -630,8 +630,9 @@ mixes clocks, and synchronizer flip-flops stay out of the chains. In the RTL
 From release 1.1 the DRAINED register (``drained``) stays off the chains as
 well, because the ECO adds it to the routed top without stitching chain 8
 again (Section 13). Shift can neither load nor read it, so the stuck-at
-faults of the stamp term in front of it (37 gates in release 1.1) are tested
-only through STATUS reads. Its two synchronizer flip-flops stay off the
+faults of the stamp term in front of it (15 new gates in release 1.1, which
+also read three gates of the released logic) are tested only through
+STATUS reads. Its two synchronizer flip-flops stay off the
 chains by their names, as every synchronizer does.
 
 ``scan_en`` must be held at 0 throughout functional operation. It may change

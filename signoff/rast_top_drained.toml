@@ -97,10 +97,8 @@ reason = "holding register, stable while the request is high, captured on the sy
 [frozen]
 start  = "build/rast_top/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["drained*", "u_config_slave.u_drained_status_sync.sync_stage*",
-          "_30007_", "_30008_", "_30010_", "_30011_", "_30012_", "_30013_", "_30014_",
-          "_30015_", "_30016_", "place6491"]
-reason = "the DRAINED register and its two synchronizer stages are new flops on the clock nets of core_idle and u_idle_status_sync; the ten removed cells are the released logic of ahb_hrdata[3], which the ECO replaces and sweeps (build/rast_top_drained/reports/5_eco.swept.txt)"
+except = ["drained*", "u_config_slave.u_drained_status_sync.sync_stage*"]
+reason = "the DRAINED register and its two synchronizer stages are new flops on the clock nets of core_idle and u_idle_status_sync; the ECO keeps the released logic of ahb_hrdata[3] and removes no cell (build/rast_top_drained/reports/5_eco.swept.txt lists none)"
 
 # Targets derived in the specification, Section 13.3
 [[goal]]
