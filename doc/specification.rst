@@ -1456,8 +1456,19 @@ over 2 ps from 3,832 to 446, and running the isolation test again after
 legalization removed the 76.9 ps losses, but the router then moved more
 neighbours (146 to 1,103 against m10's 100). A load on a weak start driver
 costs more than 2 ps at the endpoints behind it however it is routed, so
-the 2 ps bar cannot be met at those endpoints by routing alone; this is
-reasoned from the paths and not yet measured.
+the 2 ps bar cannot be met at those endpoints by routing alone. Trial
+d04a (``runs/d04.rst``) measured it in part: with a buffer beside the
+driver of every tapped start net, 506 setup endpoints still lost more than
+2 ps.
+
+The second release run, m12 (``runs/m12.rst``), used the cones of Section
+13.2 (released gates reused, ``ahb_hrdata[3]`` patched), the isolation test
+after legalization and the spacing rule of step 6. It met every bound but
+the 2 ps bar: 71 cells added, 0 removed, 0 moved, 232 nets rerouted (the
+DEF comparison of ``runs/d03.rst`` counts 52 start nets whose pins
+changed, 110 neighbours and 71 new nets, 233 in all), and 660
+setup endpoints at SS and 222 hold endpoints at FF over 2 ps, none of the
+setup ones within 50 ps of failing. The bar stays pending.
 
 The resynthesized netlist has 25,138 cells against the released netlist's
 25,555. The difference (-417) comes from mapping the whole top afresh and

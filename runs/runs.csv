@@ -116,3 +116,6 @@ d03j,2026-12-23,rast_top_drained,eco route,,,,,35,,,"d03h with rip-up mode 2: 35
 d04a,2026-12-23,rast_top_drained,eco final,10.7,,7.0,,0,,,"m10's cones with every tapped start net isolated beside its driver (60 buffers), isolation test after legalization and d03a's spacing rule, 6 threads: 327 nets rerouted, 506 setup and 257 hold endpoints over 2 ps, largest setup loss 93.1 ps"
 d04b,2026-12-23,rast_top_drained,eco final,13.2,,7.2,,0,,,"new cones (released gates reused by signature, ahb_hrdata[3] patched as released logic OR a product), m10's method, 8 threads: 71 cells added, 0 swept; 184 nets rerouted, 4131 setup and 412 hold endpoints over 2 ps"
 d04c,2026-12-23,rast_top_drained,eco final,13.9,,7.0,,0,,,"d04b with the isolation test after legalization and d03a's spacing rule, 8 threads: 233 nets rerouted, 660 setup and 222 hold endpoints over 2 ps, largest losses 36.7 and 9.6 ps; the method of 2317cf4"
+m12,2026-12-23,both,signoff,21.9,0.0,7.0,0,0,5408.1,38957,"release run of 1.1 at 2317cf4 in m11's clone (1.0.1 stages equal to m09a by content): make signoff THREADS=8 22 of 24 steps; tile and top SIGNOFF PASS; rast_top_drained failed on stale frozen exceptions and a pending row only, goals met (71 cells added, 0 removed, 232 nets rerouted); eco-slack fails (660 setup, 222 hold endpoints over 2 ps, pending); eco-repeat COMPARE PASS"
+m12r,2026-12-23,both,release,21.9,0.0,7.0,0,0,5408.1,38957,"at c9aa55f on m12's build: rast_top_drained SIGNOFF PASS (31 checks) and --release SIGNOFF PASS (release true); --release on rast_tile SIGNOFF PASS (28 checks) at 2317cf4"
+m12h,2026-12-23,both,handoff,,,,,,,,"make handoff at c9aa55f: 31 files with the ECO'd top, manifest clean, every view read back (READBACK PASS)"

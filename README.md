@@ -20,20 +20,23 @@ cyan bundles over tiles 1, 2, 5 and 6 are the outer tiles' stamp streams on
 M6 in the bands.
 
 **Release 1.1, STATUS.DRAINED as an ECO on the routed top.** Commit
-`f78c36d` adds STATUS bit 3, DRAINED, to the routed top of release 1.0.1
+`c9aa55f` adds STATUS bit 3, DRAINED, to the routed top of release 1.0.1
 as a functional ECO (`make eco`, `signoff/rast_top_drained.toml`); the tile
-is unchanged. In the release run m10, `make signoff` gave `SIGNOFF PASS` at `rast_tile` and `rast_top`, and
-`rast_top_drained` passed 30 checks and failed one goal: the ECO rerouted
-267 nets against the 250 derived beforehand. The ECO also misses its bar
-that no endpoint of 1.0.1 loses more than 2 ps. Both items stand in
-`signoff/pending`, so **release 1.1 is not signed off**. A second routing
-method for the ECO, which holds every other wire, is on trial and not yet
-clean (`runs/d02.rst`), and ten more routing trials met neither target
-(`runs/d03.rst`, which also gives the misses' causes); a fresh clone's
-rebuild of the 1.0.1 stages (m11) again equals m09a's by content
-(`runs/m11.rst`). Every other own
-check passed on both tops, and the ECO stage repeats by content. What is open is
-listed below.
+is unchanged. In the release run m12 (`runs/m12.rst`), `make signoff` gave
+`SIGNOFF PASS` at `rast_tile` and `rast_top`, and the ECO'd top
+`rast_top_drained` passed every check but two stale lines of its own
+configuration, which `c9aa55f` removed; on the same build its sign-off
+then gave `SIGNOFF PASS`, and `--release` gave `SIGNOFF PASS` at the ECO and
+at the tile. The ECO meets its cell and rerouted-net targets
+(71 cells added, 0 removed, 0 moved, 232 nets rerouted of at most 250) and
+repeats by content. It misses one target of its own: 660 endpoints of
+1.0.1 lose more than 2 ps of setup and 222 of hold, none of the setup
+ones within 50 ps of failing (`signoff/pending`, row `eco-slack`). The
+first release run of 1.1, m10, missed the rerouted-net target too
+(`runs/m10.rst`); the cone method of `runs/d04.rst` and a spacing rule on
+the new nets closed it. Every own check but `make eco-slack` passed on
+both tops. Release 1.1 is thus signed off by the command at every level,
+with the 2 ps bar open. What is open is listed below.
 
 **Release 1.0, signed off at both levels.** Commit `d5813e6` was built
 once from a fresh clone with an empty build folder (`make signoff
@@ -58,22 +61,23 @@ one back. Every sign-off figure of 1.0.1 equals release 1.0's.
 
 ## Targets and results
 
-The figures come from the release run m10 of release 1.1 (commit
-`f78c36d`, record `runs/m10.rst`), except the unit count (u01) and the
-entry count (s01). m10 rebuilt both levels of 1.0.1 equal by content to
-m09a, the release run of 1.0.1 (`runs/m08.rst`), so the rows marked m09a
-hold for m10's tile and released top too; the rows marked m10 give the
-ECO'd top `rast_top_drained`. All runs are listed in `runs/runs.csv`.
+The figures come from the release run m12 of release 1.1 (commit
+`c9aa55f`, whose build inputs equal `2317cf4`'s; record `runs/m12.rst`),
+except the unit count (u01) and the entry count (s01). m12's build of the
+1.0.1 stages is equal by content to m09a's, the release run of 1.0.1
+(`runs/m08.rst`), so the rows marked m09a hold for m12's tile and released
+top too; the rows marked m12 give the ECO'd top `rast_top_drained`. All
+runs are listed in `runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, extracted | 909 ps, slack at least 0 | +9.9 ps setup at SS, +8.8 ps hold at FF | m09a |
 | Core clock, top, extracted | 909 ps, slack at least 0 | sign-off: +22.0 ps setup at SS, +7.2 ps hold at FF, met in both modes at SS, TT and FF | m09a |
-| Core clock, ECO'd top, extracted | 909 ps, slack at least 0 | sign-off: +19.1 ps setup, +7.1 ps hold, met in both modes at SS, TT and FF | m10 |
-| ECO, cells | added at most 160, moved 0, removed at most 27 | 87 added, 0 moved, 10 removed, 1 resized | m10 |
-| ECO, rerouted nets | at most 250 | **267, missed** (pending) | m10 |
-| ECO, start endpoints | none loses more than 2 ps | **missed** (pending): 3,860 lose setup at SS, 238 hold at FF; worst slacks +13.6 to +13.4 ps and +7.2 to +7.1 ps in the flow's timing | m10 |
-| ECO, new paths | 5 ps of setup at SS and hold at FF | met in the flow's timing: `drained` +19.1 ps setup and +42.0 ps hold, the second synchronizer stage +13.9 ps hold, `ahb_hrdata[3]` +64.0 ps hold | m10 |
+| Core clock, ECO'd top, extracted | 909 ps, slack at least 0 | sign-off: +21.9 ps setup, +7.0 ps hold, met in both modes at SS, TT and FF | m12 |
+| ECO, cells | added at most 160, moved 0, removed at most 27 | 71 added, 0 moved, 0 removed, 1 resized | m12 |
+| ECO, rerouted nets | at most 250 | 232 | m12 |
+| ECO, start endpoints | none loses more than 2 ps | **missed** (pending): 660 lose setup at SS (none had less than 50 ps), 222 hold at FF (8 had less than 20 ps); largest losses 36.7 and 9.6 ps; worst slacks +13.6 to +13.9 ps and +7.2 to +7.0 ps in the flow's timing | m12 |
+| ECO, new paths | 5 ps of setup at SS and hold at FF | met in the flow's timing: `drained` +20.0 ps setup, no path under +7.0 ps of hold at FF | m12 |
 | Flat timing, top and tiles | slack at least 0 | func: +13.2 ps setup and +16.4 ps hold at SS, +6.1 ps hold at FF; shift: +17.4 ps hold at SS, +13.5 ps at FF (SRAM hold an estimate) | m09a |
 | Top global route | no overflow | 0 | m09a |
 | Top detailed route | no violation | 0 after 6 passes, 0 after the ECO's route | m09a |
@@ -84,7 +88,7 @@ ECO'd top `rast_top_drained`. All runs are listed in `runs/runs.csv`.
 | Latency to first queued stamp | at most 24 cycles | 19 | m09a (`make latency`) |
 | Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 | m09a (`make latency`) |
 | Tile cells | 28,000 planned | 29,742 synthesized, 33,398 routed (fill and taps aside) | m09a |
-| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed; ECO'd top 25,138 resynthesized, 38,963 routed | m09a, u01, m10 |
+| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed; ECO'd top 25,138 resynthesized, 38,957 routed | m09a, u01, m12 |
 | `RF_ENTRIES` | 3 to 5 | 4 | s01 |
 | SLVT share | at most 32% at each level | tile 14.9%, top 13.6%, both routed | m09a |
 | Tile utilization | 54% after routing, within half a point | 53.7% | m09a |
@@ -95,7 +99,7 @@ ECO'd top `rast_top_drained`. All runs are listed in `runs/runs.csv`.
 | Top IR drop | 2.5% | 1.56% on VDD, 1.42% on VSS, at 191.0 mW (SRAM power an estimate) | m09a |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | m09a |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | m09a |
-| Mutants, ECO'd top | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 (survivor 31, killed by a later test) | m10 |
+| Mutants, ECO'd top | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | m12 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -108,8 +112,10 @@ a functional ECO on the routed top of release 1.0.1: the tile, the
 released RTL and the released flow scripts are unchanged, and `make`
 still builds 1.0.1 first. The RTL, bench, model and four-state bench
 changes are patches in `eco/drained/`, and `make eco` synthesizes the
-patched RTL, copies the new logic's cones into the released final
-database, places, repairs and routes them, and writes the ECO'd top
+patched RTL, finds the new logic's cones, reusing gates that the released
+netlist already has and patching `ahb_hrdata[3]` as its released logic OR
+the STATUS term, copies them into the released final database, places,
+repairs and routes them, and writes the ECO'd top
 (`build/rast_top_drained/`). Its sign-off configuration is
 `signoff/rast_top_drained.toml`, which includes the top's locked limits
 unchanged and adds a `[frozen]` table and the ECO's own targets
@@ -117,33 +123,38 @@ unchanged and adds a `[frozen]` table and the ECO's own targets
 
 ![Area of the release 1.1 ECO: the new cells, selected, along the spine](doc/images/rast_top_drained_eco.png)
 
-The picture shows the box that holds the ECO's 87 new cells, selected, in
-the release run m10; most of them lie along the spine between the stream
+The picture shows the box that holds the ECO's 71 new cells, selected, in
+the release run m12; most of them lie along the spine between the stream
 outputs at the east end and the configuration slave.
 
 | Item | Value |
 |---|---|
 | Version | 1.1 |
-| Commit | COMMIT (no tag is kept in the repository) |
-| Release run | m10: a fresh clone with an empty build folder built the 1.0.1 stages at `adb8603` (`make handoff-tile image-tile top`, then `make top` once more for the top's GDS, since make reads the tile's GDS when it starts); they equal m09a's by content at every stage of both levels. The checkout then moved to `f78c36d`, and `make signoff THREADS=8` built the ECO and ran every sign-off and own check; `--release` ran on `rast_tile` and on `rast_top_drained` (with `--record`, which wrote the configuration's first row), and `make handoff` |
-| `make signoff` | 21 of 24 steps passed (00:48 to 02:51 UTC, the third attempt in the clone): tile `SIGNOFF PASS` (28 checks), top `SIGNOFF PASS` (30 checks), `rast_top_drained` `SIGNOFF FAIL` on the goal `nets_rerouted` (267, at most 250) with its other 30 checks passed; `eco_slack` failed (Section 3 of `runs/m10.rst`); `eco_repeat` was killed by the kernel for memory beside the sign-offs and passed when run again alone |
-| ECO | 63 cells copied (37 gates and 3 flops of the new netlist, 23 buffers that keep new loads off start nets), 87 added in all, 10 swept, 1 start cell swapped to SLVT for slew, 157 nets routed again, 0 router violations |
-| `rast_top_drained` | 30 checks passed, among them frozen (ports, pins, pin order, outline, placement, clock tree), equiv, rtl, gatesim, bench, coverage (100% and 100%), mutants (30 of 30 and 20 of 20, survivor 31 in the draw of all), slack (+19.1 ps setup, +7.1 ps hold), electrical, clocks, crossings, drc and lvs; goals failed on `nets_rerouted`; cells added 87 (at most 160), removed 10 (at most 27), moved 0, resized 1 |
-| `--release`, tile | `SIGNOFF PASS`, 28 checks; mutant 98 survives the top's bench as in 1.0.1 |
-| `--release`, ECO | started at 02:45 UTC on the same build; when this landed, 26 checks had passed (frozen, equiv, rtl, gatesim, bench, coverage, slack, electrical, lvs among them) and mutants, drc and goals were still running. The goal `nets_rerouted` (267, at most 250) fails there as in `make signoff`, and an open item fails a release, so it cannot give `SIGNOFF PASS` |
-| ECO repeat | `make eco-repeat` built the stage again from the same start, synthesis included, and `compare_builds.sh` found every file equal by content (databases, netlist and DEF by bytes, SPEF but for the date, the SDC but for the date and the order of its cell derates, GDS by `strmcmp`) |
-| `make handoff` | 31 files with the ECO'd top as `rast_top` (GDS with the tile merged, netlist, SPEF at SS and FF, SDC by mode), manifest of `50c8bad` with a clean work tree (its build inputs equal `f78c36d`'s), every view read back (`READBACK PASS`) |
-| Records | `runs/m10.rst`, `runs/d01.rst`, `runs/runs.csv`, `runs/signoff.csv` |
+| Commit | `c9aa55f` (no tag is kept in the repository); its build inputs equal `2317cf4`'s |
+| Release run | m12, in the clone of m11, whose build folder, empty when m11 began, held both levels of 1.0.1 equal by content to m09a's (`runs/m11.rst`; compared again after m12, `COMPARE PASS`). At `2317cf4`, `make signoff THREADS=8` built the ECO and ran every sign-off and own check; at `c9aa55f`, which changes only the ECO's configuration and pending list, the ECO's sign-off ran again, `--release` ran on `rast_top_drained`, and `make handoff`; `--release` on `rast_tile` ran at `2317cf4` |
+| `make signoff` | 22 of 24 steps passed (15:01 to 16:38 UTC): tile `SIGNOFF PASS` (28 checks), top `SIGNOFF PASS` (30 checks), `rast_top_drained` `SIGNOFF FAIL` with 29 checks passed, on `frozen` (ten exceptions for cells that the ECO no longer removes) and `goals` (a pending row for a goal that now passes); `eco_slack` failed (Section 3 of `runs/m12.rst`) |
+| ECO | 21 gates copied (4 of them the OR patch of `ahb_hrdata[3]`), 3 released gates reused, 3 flops, 25 buffers that keep new loads off start nets, 22 slew repair buffers: 71 cells added, 0 swept, 1 start cell swapped to SLVT for slew, 123 nets routed again, 0 router violations |
+| `rast_top_drained`, `make signoff` | 29 checks passed, among them equiv, rtl, gatesim, bench, coverage (100% and 100%), mutants (30 of 30 and 20 of 20), slack (+21.9 ps setup, +7.0 ps hold), electrical, clocks, crossings, drc, lvs and record; goals: cells added 71 (at most 160), removed 0 (at most 27), moved 0, resized 1, nets rerouted 232 (at most 250) |
+| `rast_top_drained`, at `c9aa55f` | `SIGNOFF PASS rast_top_drained: 31 passed; not applicable: antenna, rebuilt, faults`, frozen and goals included |
+| `--release`, ECO | `SIGNOFF PASS`, 31 checks, release true |
+| `--release`, tile | `SIGNOFF PASS`, 28 checks, release true; mutant 98 survives the top's bench as in 1.0.1 |
+| ECO repeat | `make eco-repeat` built the stage again from the same start, synthesis included, and found every file equal by content (databases, netlist and DEF by bytes, SPEF but for the date, the SDC but for the date and the order of its cell derates, GDS by `strmcmp`) |
+| `make handoff` | 31 files with the ECO'd top as `rast_top` (GDS with the tile merged, netlist, SPEF at SS and FF, SDC by mode), manifest of `c9aa55f` with a clean work tree, every view read back (`READBACK PASS`) |
+| Records | `runs/m12.rst`, `runs/d04.rst`, `runs/runs.csv`; the first run, m10, in `runs/m10.rst` |
 
 Since 1.0.1, only the ECO's own files were added: `eco/drained/`,
-`flow/eco/`, `designs/rast_top_drained.json` and
-`signoff/rast_top_drained.toml`. `make signoff` and `make handoff` now run
-the ECO and hand off the ECO'd top, and the tile ownership check and a
-flat-timing case on a tile without cells joined the own checks. Software
-notes for the new bit are in `doc/integration.rst`. The records, this
-README, the build comparison's handling of derate order (`50c8bad`) and
-the bench test for mutant 31 (`dd76417`) landed after `f78c36d`; none of
-them changes a file that the ECO's build reads.
+`flow/eco/`, `designs/rast_top_drained.json`,
+`signoff/rast_top_drained.toml` and the unit tests in `tests/eco/`. `make
+signoff` and `make handoff` now run the ECO and hand off the ECO'd top,
+and the tile ownership check and a flat-timing case on a tile without
+cells joined the own checks. Software notes for the new bit are in
+`doc/integration.rst`. The records and this README landed after
+`c9aa55f` and change no file that the build reads.
+
+The first release run of 1.1, m10 at `f78c36d`, copied the whole read
+logic of `ahb_hrdata[3]` and swept the released one, added 87 cells and
+rerouted 267 nets, over the target of 250; 3,860 endpoints lost more than
+2 ps of setup there. Its record stays as it was (`runs/m10.rst`).
 
 ## Release 1.0.1
 
@@ -189,11 +200,21 @@ Closed:
   before its RTL (`doc/design_review.rst`, DR-19 to DR-29), and added to the
   routed top by a scripted ECO that keeps the ports, pins, outline,
   placement and clock tree of 1.0.1 (`[frozen]` passes) and repeats by
-  content. The ECO'd top passes every check of the command but the goal on
-  rerouted nets, and the own checks on it pass: flat timing in both modes
-  at SS and FF, the scan shift simulation through all ten chains, the
-  four-state simulation with DRAINED known after reset, and the floorplan
-  figures.
+  content. The ECO meets its targets on cells and rerouted nets (232 of at
+  most 250, m12), and the own checks on the ECO'd top pass: flat timing in
+  both modes at SS and FF, the scan shift simulation through all ten
+  chains, the four-state simulation with DRAINED known after reset, and the
+  floorplan figures.
+- The ECO's cones reuse the released netlist's gates where a new net has
+  the same function (random-simulation signatures, `flow/eco/signatures.py`)
+  and patch `ahb_hrdata[3]` as its released logic OR a product of
+  registers, checked on every combination of those registers; sign-off's
+  equivalence check proves the result. Unit tests in `tests/eco/` run in
+  CI.
+- Mutant 31 of m10's draw for the ECO'd top (`bc_idle` of tile 1 stuck at
+  1 in `core_idle_next`) is caught by a test in the `stall` run (a tile
+  held at its last queue credit); m12's sign-off caught 30 of 30 and 20 of
+  20.
 - The rule comparison behind mutant 98 is an own check (`make
   ownership`): setup's tile mask and the walker's own-block test, run as
   RTL, agree with the specification's ownership rule on 3,249,256,192
@@ -272,38 +293,24 @@ Closed:
 
 Open:
 - The ECO's bar that no endpoint of release 1.0.1 loses more than 2 ps is
-  not met (`make eco-slack` fails): 3,860 endpoints lose more than 2 ps of
-  setup at SS and 238 of hold at FF, up to 76.9 and 5.6 ps, of which 1 and
-  19 had less than 20 ps at the start. The worst slacks moved from +13.6
-  to +13.4 ps (setup, SS) and from +7.2 to +7.1 ps (hold, FF) in the flow's
-  timing (`runs/m10.rst`, Section 3). The causes, read from m10's paths
-  and parasitics (`runs/d03.rst`, Section 1): 3,294 of the setup endpoints
-  are scan enable pins behind one scan enable net that a new wire runs
-  beside for 48 um on M6; the 76.9 ps losses come from a 34 um branch on
-  tile 7's `count[1]` output, left without an isolation buffer because the
-  full method does not test again after legalization; the read data ports
-  lose up to 50 ps from eight new loads on an SDFHx1 output; and the hold
-  losses from the fabric clock leaf net that took the new flops and was
-  routed afresh. A new load on an SDFHx1 output costs more than 2 ps
-  however it is routed (reasoned, not measured).
-- The ECO reroutes 267 nets against the 250 derived beforehand: 100 of
-  them are neighbours that the detailed router moved, most beside tile 7's
-  stream output. Ten routing trials (`runs/d03.rst`) cut the endpoints
-  over 2 ps (to 446 with a spacing rule on the new nets) but moved more
-  neighbours (146 to 1,103), and none met both targets. Routing the changed
-  nets with every other wire held (`make eco ECO_ROUTE=held`, `runs/d02.rst`)
-  leaves violations at tile 7's stream output that only a route over the
-  whole database clears, which moved 284 to 340 neighbours. The release
-  run of 1.1 waits for a method that meets both targets; the ECO's method
-  stays m10's.
+  not met (`make eco-slack` fails): in m12, 660 endpoints lose more than
+  2 ps of setup at SS and 222 of hold at FF, up to 36.7 and 9.6 ps; none of
+  the setup ones and 8 of the hold ones had less than 20 ps at the start
+  (none of the setup ones less than 50 ps). The worst slacks moved from
+  +13.6 to +13.9 ps (setup, SS) and from +7.2 to +7.0 ps (hold, FF) in the
+  flow's timing (`runs/m12.rst`, Section 3). Every tapped start net adds a
+  load to its driver, often an SDFHx1 output whose delay grows 5 to 7 ps
+  per fF (`runs/d03.rst`), and a trial with a buffer beside the driver of
+  every tapped net still left 506 setup endpoints over 2 ps (`runs/d04.rst`,
+  d04a). The losses of m12's largest endpoints were not traced.
+- Routing the changed nets with every other wire held (`make eco
+  ECO_ROUTE=held`, `runs/d02.rst`, `runs/d03.rst`) leaves violations that
+  only a route over the whole database clears; it is not the release's
+  method.
 - The DRAINED register stays off the scan chains, so the stuck-at faults
-  of its 37-gate stamp term are tested only through STATUS reads
+  of its stamp term (15 new gates, which also read three released ones)
+  are tested only through STATUS reads
   (specification, Section 8.3).
-- Mutant 31 of the ECO's draw (`bc_idle` of tile 1 stuck at 1 in
-  `core_idle_next`) survived the top's bench in m10. The test that kills it
-  (a tile held at its last queue credit, in the `stall` run) landed after
-  the release commit; a function run of the patched design catches 30 of
-  30 and 20 of 20 with it.
 - The top's DRC was judged by the command on the windows it draws: 229 of
   the die's 1,144 in m06 and its release run, and another draw of 229 with
   `--seed 2` on m04h's top (d01), whose final netlist m06 equals, all with
