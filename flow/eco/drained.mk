@@ -151,6 +151,35 @@ eco-slack:
 	    --loss 2.0 $(foreach port,$(ECO_PORTS),--changed '$(port)') --out $(ECO)/reports/slack_compare.txt)
 	@tail -n 1 $(ECO)/reports/slack_compare.txt
 
+# Where the losses arise: each losing endpoint's worst path in the start
+# and the ECO'd database, compared point by point, and the nets at the
+# points that changed most. An analysis for the records, not a check: it
+# reads the stages' databases and reports and rebuilds nothing.
+ECO_LOSSES   := $(ECO)/losses
+ECO_LOSS_ENV := LEVEL=rast_top BUILD_DIR=$(ECO_LOSSES) TILE_VIEWS=$(TOP_VIEWS)
+
+.PHONY: eco-losses
+eco-losses:
+	@mkdir -p $(ECO_LOSSES)
+	$(call run,$(ECO_LOSSES),endpoints,python3 flow/eco/loss_causes.py endpoints \
+	    --start $(ECO)/reports/5_eco.start_endpoints.txt --final $(ECO)/reports/6_final.endpoints.txt \
+	    --loss 2.0 $(foreach port,$(ECO_PORTS),--changed '$(port)') --out $(ECO_LOSSES)/endpoints.txt)
+	$(call run,$(ECO_LOSSES),paths_start,$(ECO_LOSS_ENV) DB=$(TOP)/6_final.odb SPEF_PREFIX=$(TOP)/6_final \
+	    ENDPOINTS=$(ECO_LOSSES)/endpoints.txt OUT=$(ECO_LOSSES)/paths_start.txt $(OPENROAD) flow/eco/loss_paths.tcl)
+	$(call run,$(ECO_LOSSES),paths_final,$(ECO_LOSS_ENV) DB=$(ECO)/6_final.odb SPEF_PREFIX=$(ECO)/6_final \
+	    ENDPOINTS=$(ECO_LOSSES)/endpoints.txt OUT=$(ECO_LOSSES)/paths_final.txt $(OPENROAD) flow/eco/loss_paths.tcl)
+	$(call run,$(ECO_LOSSES),points,python3 flow/eco/loss_causes.py points \
+	    --start $(ECO_LOSSES)/paths_start.txt --final $(ECO_LOSSES)/paths_final.txt \
+	    --out $(ECO_LOSSES)/points.txt --pins $(ECO_LOSSES)/pins.txt)
+	$(call run,$(ECO_LOSSES),nets_start,$(ECO_LOSS_ENV) DB=$(TOP)/6_final.odb PINS=$(ECO_LOSSES)/pins.txt \
+	    OUT=$(ECO_LOSSES)/nets_start.txt $(OPENROAD) flow/eco/loss_nets.tcl)
+	$(call run,$(ECO_LOSSES),nets_final,$(ECO_LOSS_ENV) DB=$(ECO)/6_final.odb PINS=$(ECO_LOSSES)/pins.txt \
+	    OUT=$(ECO_LOSSES)/nets_final.txt $(OPENROAD) flow/eco/loss_nets.tcl)
+	$(call run,$(ECO_LOSSES),classify,python3 flow/eco/loss_causes.py classify --points $(ECO_LOSSES)/points.txt \
+	    --start-nets $(ECO_LOSSES)/nets_start.txt --final-nets $(ECO_LOSSES)/nets_final.txt \
+	    --out $(ECO)/reports/loss_causes.txt)
+	@head -n 40 $(ECO)/reports/loss_causes.txt
+
 # The tile's GDS is the one that the released top merged
 $(ECO)/6_final.gds.key: $(ECO)/6_final.odb FORCE
 	@$(KEY) $@ $(ECO)/6_final.def $(KIT_GDS) $(TOP_TILE_GDS) $(TOP)/6_final.gds.key \
