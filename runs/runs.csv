@@ -119,3 +119,8 @@ d04c,2026-12-23,rast_top_drained,eco final,13.9,,7.0,,0,,,"d04b with the isolati
 m12,2026-12-23,both,signoff,21.9,0.0,7.0,0,0,5408.1,38957,"release run of 1.1 at 2317cf4 in m11's clone (1.0.1 stages equal to m09a by content): make signoff THREADS=8 22 of 24 steps; tile and top SIGNOFF PASS; rast_top_drained failed on stale frozen exceptions and a pending row only, goals met (71 cells added, 0 removed, 232 nets rerouted); eco-slack fails (660 setup, 222 hold endpoints over 2 ps, pending); eco-repeat COMPARE PASS"
 m12r,2026-12-23,both,release,21.9,0.0,7.0,0,0,5408.1,38957,"at c9aa55f on m12's build: rast_top_drained SIGNOFF PASS (31 checks) and --release SIGNOFF PASS (release true); --release on rast_tile SIGNOFF PASS (28 checks) at 2317cf4"
 m12h,2026-12-23,both,handoff,,,,,,,,"make handoff at c9aa55f: 31 files with the ECO'd top, manifest clean, every view read back (READBACK PASS)"
+m13,2026-12-23,both,signoff,21.9,0.0,7.0,0,0,5408.1,38957,"release run of 1.1 at db9c21b from a fresh clone with an empty build folder: make signoff THREADS=8 23 of 24 steps (14321 s); SIGNOFF PASS at rast_tile (28 checks), rast_top (30) and rast_top_drained (31, frozen and goals included: 71 cells added, 0 removed, 232 nets rerouted); 1.0.1 sign-off figures equal to m09a's; ECO equal to m12's in every recorded figure; eco-repeat COMPARE PASS; eco-slack fails (660 setup, 222 hold endpoints over 2 ps, pending)"
+m13r,2026-12-23,both,release,21.9,0.0,7.0,0,0,5408.1,38957,"at db9c21b on m13's build: signoff run --release SIGNOFF PASS at rast_tile (28 checks, release true; survivor 98 of the control draw as in 1.0.1) and at rast_top_drained (31 checks, release true)"
+d05a,2026-12-23,rast_top_drained,eco final,13.9,,7.0,,0,,,"m13's start and cones, 8 threads; new flops of a clock net with more than four sinks on a new BUFx12f beside the reference register, fed from the leaf driver's input net: 73 cells added, 644 setup and 71 hold endpoints over 2 ps, 306 setup ones behind clknet_0_fabric_clk (9.95 to 19.07 fF)"
+d05b,2026-12-23,rast_top_drained,eco final,14.0,,7.0,,0,,,"d05a with the new clock buffer beside the leaf driver: 646 setup and 56 hold endpoints over 2 ps, 306 setup ones behind clknet_0_fabric_clk (9.95 to 18.19 fF); worst slew slack +0.4 ps in both trials"
+m13h,2026-12-23,both,handoff,,,,,,,,"make handoff at db9c21b on m13's build: 31 files with the ECO'd top, manifest clean, every view read back (READBACK PASS)"

@@ -20,23 +20,24 @@ cyan bundles over tiles 1, 2, 5 and 6 are the outer tiles' stamp streams on
 M6 in the bands.
 
 **Release 1.1, STATUS.DRAINED as an ECO on the routed top.** Commit
-`c9aa55f` adds STATUS bit 3, DRAINED, to the routed top of release 1.0.1
+`db9c21b` adds STATUS bit 3, DRAINED, to the routed top of release 1.0.1
 as a functional ECO (`make eco`, `signoff/rast_top_drained.toml`); the tile
-is unchanged. In the release run m12 (`runs/m12.rst`), `make signoff` gave
-`SIGNOFF PASS` at `rast_tile` and `rast_top`, and the ECO'd top
-`rast_top_drained` passed every check but two stale lines of its own
-configuration, which `c9aa55f` removed; on the same build its sign-off
-then gave `SIGNOFF PASS`, and `--release` gave `SIGNOFF PASS` at the ECO and
-at the tile. The ECO meets its cell and rerouted-net targets
-(71 cells added, 0 removed, 0 moved, 232 nets rerouted of at most 250) and
-repeats by content. It misses one target of its own: 660 endpoints of
-1.0.1 lose more than 2 ps of setup and 222 of hold, none of the setup
-ones within 50 ps of failing (`signoff/pending`, row `eco-slack`). The
-first release run of 1.1, m10, missed the rerouted-net target too
-(`runs/m10.rst`); the cone method of `runs/d04.rst` and a spacing rule on
-the new nets closed it. Every own check but `make eco-slack` passed on
-both tops. Release 1.1 is thus signed off by the command at every level,
-with the 2 ps bar open. What is open is listed below.
+is unchanged. In the release run m13 (`runs/m13.rst`), one `make signoff
+THREADS=8` from a fresh clone with an empty build folder built every level
+and the ECO and gave `SIGNOFF PASS` at `rast_tile`, `rast_top` and the
+ECO'd top `rast_top_drained` (its `[frozen]` table and goals included);
+`--release` then gave `SIGNOFF PASS` at the tile and at the ECO, and `make
+handoff` delivered the ECO'd top and read every view back. The ECO meets
+its cell and rerouted-net targets (71 cells added, 0 removed, 0 moved, 232
+nets rerouted of at most 250) and repeats by content. It misses one target
+of its own: 660 endpoints of 1.0.1 lose more than 2 ps of setup and 222 of
+hold, none of the setup ones within 50 ps of failing (`signoff/pending`,
+row `eco-slack`). `runs/d05.rst` traces them: the fabric clock leaf that
+took the two new synchronizer stages, routed afresh, is behind 342 and 176
+of them. Every own check but `make eco-slack` passed on both tops. Release
+1.1 is thus signed off by the command at every level, with the 2 ps bar
+open. The earlier release runs of 1.1, m10 and m12, are recorded as they
+were (`runs/m10.rst`, `runs/m12.rst`). What is open is listed below.
 
 **Release 1.0, signed off at both levels.** Commit `d5813e6` was built
 once from a fresh clone with an empty build folder (`make signoff
@@ -61,23 +62,23 @@ one back. Every sign-off figure of 1.0.1 equals release 1.0's.
 
 ## Targets and results
 
-The figures come from the release run m12 of release 1.1 (commit
-`c9aa55f`, whose build inputs equal `2317cf4`'s; record `runs/m12.rst`),
-except the unit count (u01) and the entry count (s01). m12's build of the
-1.0.1 stages is equal by content to m09a's, the release run of 1.0.1
-(`runs/m08.rst`), so the rows marked m09a hold for m12's tile and released
-top too; the rows marked m12 give the ECO'd top `rast_top_drained`. All
-runs are listed in `runs/runs.csv`.
+The figures come from the release run m13 of release 1.1 (commit
+`db9c21b`; record `runs/m13.rst`), except the unit count (u01) and the
+entry count (s01). m13's sign-off figures of the tile and the released top
+equal those of m09a, the release run of 1.0.1 (`runs/m08.rst`), so the
+rows marked m09a hold for m13's tile and released top too; the rows marked
+m13 give the ECO'd top `rast_top_drained`, whose figures also equal those
+of m12. All runs are listed in `runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, extracted | 909 ps, slack at least 0 | +9.9 ps setup at SS, +8.8 ps hold at FF | m09a |
 | Core clock, top, extracted | 909 ps, slack at least 0 | sign-off: +22.0 ps setup at SS, +7.2 ps hold at FF, met in both modes at SS, TT and FF | m09a |
-| Core clock, ECO'd top, extracted | 909 ps, slack at least 0 | sign-off: +21.9 ps setup, +7.0 ps hold, met in both modes at SS, TT and FF | m12 |
-| ECO, cells | added at most 160, moved 0, removed at most 27 | 71 added, 0 moved, 0 removed, 1 resized | m12 |
-| ECO, rerouted nets | at most 250 | 232 | m12 |
-| ECO, start endpoints | none loses more than 2 ps | **missed** (pending): 660 lose setup at SS (none had less than 50 ps), 222 hold at FF (8 had less than 20 ps); largest losses 36.7 and 9.6 ps; worst slacks +13.6 to +13.9 ps and +7.2 to +7.0 ps in the flow's timing | m12 |
-| ECO, new paths | 5 ps of setup at SS and hold at FF | met in the flow's timing: `drained` +20.0 ps setup, no path under +7.0 ps of hold at FF | m12 |
+| Core clock, ECO'd top, extracted | 909 ps, slack at least 0 | sign-off: +21.9 ps setup, +7.0 ps hold, met in both modes at SS, TT and FF | m13 |
+| ECO, cells | added at most 160, moved 0, removed at most 27 | 71 added, 0 moved, 0 removed, 1 resized | m13 |
+| ECO, rerouted nets | at most 250 | 232 | m13 |
+| ECO, start endpoints | none loses more than 2 ps | **missed** (pending): 660 lose setup at SS (none had less than 50 ps), 222 hold at FF (8 had less than 20 ps); largest losses 36.7 and 9.6 ps; worst slacks +13.6 to +13.9 ps and +7.2 to +7.0 ps in the flow's timing; causes in `runs/d05.rst` | m13 |
+| ECO, new paths | 5 ps of setup at SS and hold at FF | met in the flow's timing: `drained` +20.0 ps setup, no path under +7.0 ps of hold at FF | m13 |
 | Flat timing, top and tiles | slack at least 0 | func: +13.2 ps setup and +16.4 ps hold at SS, +6.1 ps hold at FF; shift: +17.4 ps hold at SS, +13.5 ps at FF (SRAM hold an estimate) | m09a |
 | Top global route | no overflow | 0 | m09a |
 | Top detailed route | no violation | 0 after 6 passes, 0 after the ECO's route | m09a |
@@ -88,7 +89,7 @@ runs are listed in `runs/runs.csv`.
 | Latency to first queued stamp | at most 24 cycles | 19 | m09a (`make latency`) |
 | Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 | m09a (`make latency`) |
 | Tile cells | 28,000 planned | 29,742 synthesized, 33,398 routed (fill and taps aside) | m09a |
-| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed; ECO'd top 25,138 resynthesized, 38,957 routed | m09a, u01, m12 |
+| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed; ECO'd top 25,138 resynthesized, 38,957 routed | m09a, u01, m13 |
 | `RF_ENTRIES` | 3 to 5 | 4 | s01 |
 | SLVT share | at most 32% at each level | tile 14.9%, top 13.6%, both routed | m09a |
 | Tile utilization | 54% after routing, within half a point | 53.7% | m09a |
@@ -99,7 +100,7 @@ runs are listed in `runs/runs.csv`.
 | Top IR drop | 2.5% | 1.56% on VDD, 1.42% on VSS, at 191.0 mW (SRAM power an estimate) | m09a |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | m09a |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | m09a |
-| Mutants, ECO'd top | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | m12 |
+| Mutants, ECO'd top | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | m13 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -124,23 +125,23 @@ unchanged and adds a `[frozen]` table and the ECO's own targets
 ![Area of the release 1.1 ECO: the new cells, selected, along the spine](doc/images/rast_top_drained_eco.png)
 
 The picture shows the box that holds the ECO's 71 new cells, selected, in
-the release run m12; most of them lie along the spine between the stream
-outputs at the east end and the configuration slave.
+the release run m12, whose ECO m13 repeats in every figure; most of them
+lie along the spine between the stream outputs at the east end and the
+configuration slave.
 
 | Item | Value |
 |---|---|
 | Version | 1.1 |
-| Commit | `c9aa55f` (no tag is kept in the repository); its build inputs equal `2317cf4`'s |
-| Release run | m12, in the clone of m11, whose build folder, empty when m11 began, held both levels of 1.0.1 equal by content to m09a's (`runs/m11.rst`; compared again after m12, `COMPARE PASS`). At `2317cf4`, `make signoff THREADS=8` built the ECO and ran every sign-off and own check; at `c9aa55f`, which changes only the ECO's configuration and pending list, the ECO's sign-off ran again, `--release` ran on `rast_top_drained`, and `make handoff`; `--release` on `rast_tile` ran at `2317cf4` |
-| `make signoff` | 22 of 24 steps passed (15:01 to 16:38 UTC): tile `SIGNOFF PASS` (28 checks), top `SIGNOFF PASS` (30 checks), `rast_top_drained` `SIGNOFF FAIL` with 29 checks passed, on `frozen` (ten exceptions for cells that the ECO no longer removes) and `goals` (a pending row for a goal that now passes); `eco_slack` failed (Section 3 of `runs/m12.rst`) |
+| Commit | `db9c21b` (no tag is kept in the repository) |
+| Release run | m13: a fresh clone with an empty build folder; `make signoff THREADS=8`, then `signoff run --release` on `rast_tile` and on `rast_top_drained`, then `make handoff`, all at `db9c21b` |
+| `make signoff` | 23 of 24 steps passed (18:14 to 22:13 UTC): tile `SIGNOFF PASS` (28 checks), top `SIGNOFF PASS` (30 checks), `rast_top_drained` `SIGNOFF PASS` (31 checks, frozen and goals included); `eco_slack` failed (Section 2 of `runs/m13.rst`) |
 | ECO | 21 gates copied (4 of them the OR patch of `ahb_hrdata[3]`), 3 released gates reused, 3 flops, 25 buffers that keep new loads off start nets, 22 slew repair buffers: 71 cells added, 0 swept, 1 start cell swapped to SLVT for slew, 123 nets routed again, 0 router violations |
-| `rast_top_drained`, `make signoff` | 29 checks passed, among them equiv, rtl, gatesim, bench, coverage (100% and 100%), mutants (30 of 30 and 20 of 20), slack (+21.9 ps setup, +7.0 ps hold), electrical, clocks, crossings, drc, lvs and record; goals: cells added 71 (at most 160), removed 0 (at most 27), moved 0, resized 1, nets rerouted 232 (at most 250) |
-| `rast_top_drained`, at `c9aa55f` | `SIGNOFF PASS rast_top_drained: 31 passed; not applicable: antenna, rebuilt, faults`, frozen and goals included |
-| `--release`, ECO | `SIGNOFF PASS`, 31 checks, release true |
-| `--release`, tile | `SIGNOFF PASS`, 28 checks, release true; mutant 98 survives the top's bench as in 1.0.1 |
-| ECO repeat | `make eco-repeat` built the stage again from the same start, synthesis included, and found every file equal by content (databases, netlist and DEF by bytes, SPEF but for the date, the SDC but for the date and the order of its cell derates, GDS by `strmcmp`) |
-| `make handoff` | 31 files with the ECO'd top as `rast_top` (GDS with the tile merged, netlist, SPEF at SS and FF, SDC by mode), manifest of `c9aa55f` with a clean work tree, every view read back (`READBACK PASS`) |
-| Records | `runs/m12.rst`, `runs/d04.rst`, `runs/runs.csv`; the first run, m10, in `runs/m10.rst` |
+| `rast_top_drained` | checks among the 31: equiv, rtl, gatesim, bench, coverage (100% and 100%), mutants (30 of 30 and 20 of 20), slack (+21.9 ps setup, +7.0 ps hold), electrical, clocks, crossings, drc, lvs, record, frozen (the clock tree with the three new flops excepted) and goals: cells added 71 (at most 160), removed 0 (at most 27), moved 0, resized 1, nets rerouted 232 (at most 250) |
+| `--release`, ECO | `SIGNOFF PASS rast_top_drained: 31 passed`, release true |
+| `--release`, tile | `SIGNOFF PASS rast_tile: 28 passed`, release true; mutant 98 survives the control draw as in 1.0.1 |
+| ECO repeat | `make eco-repeat` built the stage again from the same start, synthesis included, and found every file equal by content (databases, netlist, DEF and SDC by bytes, SPEF but for the date, GDS by `strmcmp`) |
+| `make handoff` | 31 files with the ECO'd top as `rast_top` (GDS with the tile merged, netlist, SPEF at SS and FF, SDC by mode), manifest of `db9c21b` with a clean work tree, every view read back (`READBACK PASS`) |
+| Records | `runs/m13.rst`, `runs/d05.rst`, `runs/runs.csv`; the earlier runs m10 and m12 in `runs/m10.rst` and `runs/m12.rst`, the cone method in `runs/d04.rst` |
 
 Since 1.0.1, only the ECO's own files were added: `eco/drained/`,
 `flow/eco/`, `designs/rast_top_drained.json`,
@@ -148,8 +149,9 @@ Since 1.0.1, only the ECO's own files were added: `eco/drained/`,
 signoff` and `make handoff` now run the ECO and hand off the ECO'd top,
 and the tile ownership check and a flat-timing case on a tile without
 cells joined the own checks. Software notes for the new bit are in
-`doc/integration.rst`. The records and this README landed after
-`c9aa55f` and change no file that the build reads.
+`doc/integration.rst`. The records, this README and the loss tracing of
+`make eco-losses` (`runs/d05.rst`) landed after `db9c21b` and change no
+file that a build stage reads.
 
 The first release run of 1.1, m10 at `f78c36d`, copied the whole read
 logic of `ahb_hrdata[3]` and swept the released one, added 87 cells and
@@ -201,7 +203,7 @@ Closed:
   routed top by a scripted ECO that keeps the ports, pins, outline,
   placement and clock tree of 1.0.1 (`[frozen]` passes) and repeats by
   content. The ECO meets its targets on cells and rerouted nets (232 of at
-  most 250, m12), and the own checks on the ECO'd top pass: flat timing in
+  most 250, m13), and the own checks on the ECO'd top pass: flat timing in
   both modes at SS and FF, the scan shift simulation through all ten
   chains, the four-state simulation with DRAINED known after reset, and the
   floorplan figures.
@@ -213,7 +215,7 @@ Closed:
   CI.
 - Mutant 31 of m10's draw for the ECO'd top (`bc_idle` of tile 1 stuck at
   1 in `core_idle_next`) is caught by a test in the `stall` run (a tile
-  held at its last queue credit); m12's sign-off caught 30 of 30 and 20 of
+  held at its last queue credit); m13's sign-off caught 30 of 30 and 20 of
   20.
 - The rule comparison behind mutant 98 is an own check (`make
   ownership`): setup's tile mask and the walker's own-block test, run as
@@ -293,16 +295,28 @@ Closed:
 
 Open:
 - The ECO's bar that no endpoint of release 1.0.1 loses more than 2 ps is
-  not met (`make eco-slack` fails): in m12, 660 endpoints lose more than
-  2 ps of setup at SS and 222 of hold at FF, up to 36.7 and 9.6 ps; none of
-  the setup ones and 8 of the hold ones had less than 20 ps at the start
-  (none of the setup ones less than 50 ps). The worst slacks moved from
-  +13.6 to +13.9 ps (setup, SS) and from +7.2 to +7.0 ps (hold, FF) in the
-  flow's timing (`runs/m12.rst`, Section 3). Every tapped start net adds a
-  load to its driver, often an SDFHx1 output whose delay grows 5 to 7 ps
-  per fF (`runs/d03.rst`), and a trial with a buffer beside the driver of
-  every tapped net still left 506 setup endpoints over 2 ps (`runs/d04.rst`,
-  d04a). The losses of m12's largest endpoints were not traced.
+  not met (`make eco-slack` fails): in m13, as in m12, 660 endpoints lose
+  more than 2 ps of setup at SS and 222 of hold at FF, up to 36.7 and 9.6
+  ps; none of the setup ones and 8 of the hold ones had less than 20 ps at
+  the start (none of the setup ones less than 50 ps). The worst slacks
+  moved from +13.6 to +13.9 ps (setup, SS) and from +7.2 to +7.0 ps (hold,
+  FF) in the flow's timing (`runs/m13.rst`, Section 2). `make eco-losses`
+  traced all 882 (`runs/d05.rst`): 342 setup and 176 hold endpoints lose
+  their delay on the fabric clock leaf that took the two new synchronizer
+  stages and was routed afresh (its wire delay to the configuration
+  slave's clock gates grew by up to 7 ps), 125 and 9 on nets that gained a
+  pin, mostly the cones' taps, whose SDFHx1 drivers lose 5 to 7 ps per fF
+  (`runs/d03.rst`), and 26 and 13 on nets that the router moved; 173 and 27
+  show no change at the point's nets (coupling or slew, not split).
+  Trials d05a and d05b gave the new stages a clock buffer of their own
+  above the leaf and cut the hold endpoints to 71 and 56, but the router
+  rerouted the branch net above both fabric leaves with twice its
+  capacitance, and 644 and 646 setup endpoints stayed over 2 ps, 306 of
+  them behind that net; the change is kept as
+  `runs/d05.eco_clock.patch`, not in the flow. A branch added to a routed
+  clock net, leaving its wires, is what remains to try. A buffer beside the driver
+  of every tapped net still left 506 setup endpoints over 2 ps
+  (`runs/d04.rst`, d04a).
 - Routing the changed nets with every other wire held (`make eco
   ECO_ROUTE=held`, `runs/d02.rst`, `runs/d03.rst`) leaves violations that
   only a route over the whole database clears; it is not the release's
