@@ -100,21 +100,39 @@ ECO_START := $(TOP)/6_final.odb $(TOP)/6_final.ss.spef $(TOP)/6_final.ff.spef
 # with a detailed route over the whole database.
 ECO_ROUTE ?= full
 ECO_ROUTE_SCRIPTS := flow/eco/eco.tcl flow/eco/wires.tcl
+
+# Settings of the stage (runs/d05.rst, runs/d06.rst). ECO_KEEP_GUIDES=all
+# is the method since trial d06e; the other defaults are the method of the
+# release run m13, and the other values are on trial. ECO_CLOCK: a new
+# flop's clock from its partner's leaf (leaf), from a buffer above that leaf (branch), or from a copy of the
+# clock path above the leaf, fed from the clock port's net (tree), for
+# leaves of more than four sinks whose path has at most ECO_CLOCK_LEVELS
+# cells. ECO_GRT: the incremental global route by length (plain) or
+# resistance-aware (resistance). ECO_KEEP_GUIDES: start nets whose guides
+# the incremental route changed keep its guides (none), or get their start
+# guides back with new ones near their new pins, clock nets only (clock) or
+# all (all).
+ECO_CLOCK        ?= leaf
+ECO_CLOCK_LEVELS ?= 40
+ECO_GRT          ?= plain
+ECO_KEEP_GUIDES  ?= all
+ECO_TRIAL_ENV    := ECO_CLOCK=$(ECO_CLOCK) ECO_CLOCK_LEVELS=$(ECO_CLOCK_LEVELS) ECO_GRT=$(ECO_GRT) \
+                    ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES)
 ifeq ($(ECO_ROUTE),held)
 ECO_ROUTE_SCRIPTS += flow/eco/route.tcl flow/eco/splice.tcl
 endif
 
 $(ECO)/5_eco.key: $(ECO)/cones.json $(ECO_START) $(TOP_TILE) FORCE
 	@$(KEY) $@ $(TOP_SCRIPTS) $(ECO_ROUTE_SCRIPTS) $(TOP_CONSTRAINTS) $(filter-out FORCE,$^) \
-	    -- "threads $(THREADS)" "route $(ECO_ROUTE)"
+	    -- "threads $(THREADS)" "route $(ECO_ROUTE)" "settings $(ECO_TRIAL_ENV)"
 
 $(ECO)/5_eco.odb: $(ECO)/5_eco.key
 ifeq ($(ECO_ROUTE),held)
-	$(call run,$(ECO),5_eco_edit,$(ECO_ENV) ECO_ROUTE=held CONES=$(ECO)/cones.json $(OPENROAD) flow/eco/eco.tcl)
+	$(call run,$(ECO),5_eco_edit,$(ECO_ENV) $(ECO_TRIAL_ENV) ECO_ROUTE=held CONES=$(ECO)/cones.json $(OPENROAD) flow/eco/eco.tcl)
 	$(call run,$(ECO),5_eco_route,$(ECO_ENV) $(OPENROAD) flow/eco/route.tcl)
 	$(call run,$(ECO),5_eco,$(ECO_ENV) $(OPENROAD) flow/eco/splice.tcl)
 else
-	$(call run,$(ECO),5_eco,$(ECO_ENV) ECO_ROUTE=full CONES=$(ECO)/cones.json $(OPENROAD) flow/eco/eco.tcl)
+	$(call run,$(ECO),5_eco,$(ECO_ENV) $(ECO_TRIAL_ENV) ECO_ROUTE=full CONES=$(ECO)/cones.json $(OPENROAD) flow/eco/eco.tcl)
 endif
 	@cat $(ECO)/reports/5_eco.summary.txt
 

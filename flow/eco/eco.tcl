@@ -95,6 +95,98 @@ foreach inst [$block getInsts] {
     dict set start_master   [$inst getName] [[$inst getMaster] getName]
     dict set start_location [$inst getName] [$inst getLocation]
 }
+# ECO_KEEP_GUIDES. The incremental global route routes the
+# changed nets by length and moves the guides of thousands of neighbours
+# (3,175 nets in trial d06e); in m13 it put the fabric clock leaf, which
+# the top's resistance-aware route had on M6 and M7, on M1 to M4
+# (runs/d06.rst). "all" gives every start net whose guides it changed its
+# start guides back, with the new guides only near the net's new pins: a
+# box around each new pin out to the nearest start guide and two routing
+# cells beyond; it is the method since d06e. "clock" does so for clock
+# nets only, on trial; "none" (the method of release run m13) keeps the
+# incremental guides.
+set keep_guides [expr {[info exists ::env(ECO_KEEP_GUIDES)] ? $::env(ECO_KEEP_GUIDES) : "all"}]
+if {$keep_guides ni {none clock all}} {
+    error "ECO_KEEP_GUIDES is $keep_guides, not none, clock or all"
+}
+set start_guides [dict create]
+if {$keep_guides ne "none"} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {$keep_guides eq "clock" && [$net getSigType] ne "CLOCK"} continue
+        set saved {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend saved [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] \
+                [$guide isConnectedToTerm]]
+        }
+        if {[llength $saved]} {
+            dict set start_guides [$net getName] $saved
+        }
+    }
+}
+proc create_guide {net tech guide} {
+    lassign $guide layer via x1 y1 x2 y2 congested term
+    set box [odb::Rect]
+    $box init $x1 $y1 $x2 $y2
+    set created [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box $congested]
+    $created setIsConnectedToTerm $term
+}
+proc box_distance {x y x1 y1 x2 y2} {
+    set dx [expr {max($x1 - $x, 0, $x - $x2)}]
+    set dy [expr {max($y1 - $y, 0, $y - $y2)}]
+    return [expr {$dx + $dy}]
+}
+proc restore_guides {block start_terms start_guides} {
+    set tech [[$block getDataBase] getTech]
+    set restored 0
+    dict for {name saved} $start_guides {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![dict exists $start_terms $name]} continue
+        set old_terms [dict get $start_terms $name]
+        set new_pins {}
+        foreach iterm [$net getITerms] {
+            set term [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {$term ni $old_terms} {
+                set box [$iterm getBBox]
+                lappend new_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        set now {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend now [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] \
+                [$guide isConnectedToTerm]]
+        }
+        if {$now eq $saved} continue
+        set cell [expr {[lindex $saved 0 4] - [lindex $saved 0 2]}]
+        set kept {}
+        foreach pin $new_pins {
+            lassign $pin x y
+            set reach 1e12
+            foreach guide $saved {
+                set reach [expr {min($reach, [box_distance $x $y {*}[lrange $guide 2 5]])}]
+            }
+            set reach [expr {$reach + 2 * $cell}]
+            foreach guide $now {
+                lassign $guide layer via x1 y1 x2 y2
+                if {[box_distance $x $y $x1 $y1 $x2 $y2] <= $reach && $guide ni $kept} {
+                    lappend kept $guide
+                }
+            }
+        }
+        $net clearGuides
+        foreach guide [concat $saved $kept] {
+            create_guide $net $tech $guide
+        }
+        incr restored
+        puts "start guides: $name, [llength $saved] kept and [llength $kept] of [llength $now] new ones near [llength $new_pins] new pins"
+    }
+    return $restored
+}
+
 set start_terms [dict create]
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -132,7 +224,18 @@ foreach inst [$block getInsts] {
     }
 }
 remove_fillers
-global_route -start_incremental
+# ECO_GRT, on trial: "resistance" routes the changed nets as the top's
+# global route did (flow/top/grt.tcl), resistance-aware with the worst
+# tenth first; "plain" (release method) by length alone.
+set grt_method [expr {[info exists ::env(ECO_GRT)] ? $::env(ECO_GRT) : "plain"}]
+if {$grt_method eq "plain"} {
+    set grt_flags {}
+} elseif {$grt_method eq "resistance"} {
+    set grt_flags {-resistance_aware -critical_nets_percentage 10}
+} else {
+    error "ECO_GRT is $grt_method, not plain or resistance"
+}
+global_route -start_incremental {*}$grt_flags
 
 # ============================================================================
 # Objects by name
@@ -288,6 +391,110 @@ proc new_inst {type name} {
 
 # A new flop takes the clock net of the register named beside it in the
 # targets, so that it sits on a leaf of its own domain with a known arrival.
+#
+# ECO_CLOCK selects how. "leaf" (release run m12's method) puts the flop on
+# that register's clock net. The net then gains a pin and is routed
+# afresh, and in m12 the fabric clock leaf that took the two synchronizer
+# stages changed its wire delay to its clock gates by up to 7 ps: 342 of
+# the 660 setup and 176 of the 222 hold endpoints over the 2 ps bar lost
+# their delay there (runs/d05.rst). "branch", on trial, leaves a leaf of
+# more than four sinks as it is: the new flops of that leaf get a buffer of
+# their own, of the leaf driver's master, on the net that feeds the leaf
+# driver and beside it. That net, a branch between strong buffers, is
+# routed afresh instead (runs/d05.rst, trials d05a and d05b).
+set clock_method [expr {[info exists ::env(ECO_CLOCK)] ? $::env(ECO_CLOCK) : "leaf"}]
+if {$clock_method ni {leaf branch tree}} {
+    error "ECO_CLOCK is $clock_method, not leaf, branch or tree"
+}
+set branch_sinks 4
+set clock_levels [expr {[info exists ::env(ECO_CLOCK_LEVELS)] ? $::env(ECO_CLOCK_LEVELS) : 40}]
+set clock_branches [dict create]
+set clock_buffers [dict create]
+proc clock_branch {leaf_net reference_inst} {
+    global clock_branches clock_buffers block added_nets added_insts
+    if {[dict exists $clock_branches $leaf_net]} {
+        return [dict get $clock_branches $leaf_net]
+    }
+    set driver [$leaf_net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "clock net [$leaf_net getName] has no driver"
+    }
+    set leaf_driver [$driver getInst]
+    set input [find_iterm $leaf_driver A]
+    if {[$input getNet] eq "NULL"} {
+        error "clock buffer [$leaf_driver getName] has no input net"
+    }
+    set index [expr {[dict size $clock_branches] + 1}]
+    set buffer [new_inst [[$leaf_driver getMaster] getName] eco_drained_clock_$index]
+    set net [odb::dbNet_create $block eco_drained_clock_${index}_net]
+    $net setSigType CLOCK
+    lappend added_nets $net
+    odb::dbITerm_connect [find_iterm $buffer A] [$input getNet]
+    odb::dbITerm_connect [find_iterm $buffer Y] $net
+    dict set clock_branches $leaf_net $net
+    dict set clock_buffers $buffer $leaf_driver
+    lappend added_insts $buffer
+    puts "clock branch: [$buffer getName] on [[$input getNet] getName] for the new flops of [$leaf_net getName]"
+    return $net
+}
+# "tree", on trial: the new flops of a leaf of more than four sinks get a
+# copy of the whole clock path above that leaf, each buffer of the same
+# master and beside the one it copies, fed from the clock port's net. Only
+# that net, common to every register of the clock, gains a pin, beside the
+# first buffer of the tree.
+proc clock_tree_copy {leaf_net} {
+    global clock_branches clock_buffers block added_nets added_insts
+    if {[dict exists $clock_branches $leaf_net]} {
+        return [dict get $clock_branches $leaf_net]
+    }
+    set path {}
+    set net $leaf_net
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "clock net [$net getName] has neither a driver nor a port"
+        }
+        set inst [$driver getInst]
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1 || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            error "clock path above [$leaf_net getName] passes [$inst getName] ([[$inst getMaster] getName]), not a buffer or inverter"
+        }
+        set path [linsert $path 0 [list $inst [[lindex $inputs 0] getMTerm] [$driver getMTerm]]]
+        set net [[lindex $inputs 0] getNet]
+        if {[llength $path] > 40} {
+            error "clock path above [$leaf_net getName] has no port within 40 cells"
+        }
+    }
+    global clock_levels
+    if {[llength $path] > $clock_levels} {
+        puts "clock tree copy: [llength $path] cells above [$leaf_net getName], more than $clock_levels, the leaf is taken"
+        dict set clock_branches $leaf_net $leaf_net
+        return $leaf_net
+    }
+    set index [expr {[dict size $clock_branches] + 1}]
+    set level 0
+    foreach step $path {
+        lassign $step original input_mterm output_mterm
+        incr level
+        set buffer [new_inst [[$original getMaster] getName] eco_drained_clock_${index}_$level]
+        odb::dbITerm_connect [$buffer findITerm [$input_mterm getName]] $net
+        set net [odb::dbNet_create $block eco_drained_clock_${index}_${level}_net]
+        $net setSigType CLOCK
+        lappend added_nets $net
+        odb::dbITerm_connect [$buffer findITerm [$output_mterm getName]] $net
+        dict set clock_buffers $buffer $original
+        lappend added_insts $buffer
+    }
+    dict set clock_branches $leaf_net $net
+    set port_net [[[lindex $path 0 0] findITerm [[lindex $path 0 1] getName]] getNet]
+    puts "clock tree copy: $level cells from [$port_net getName] for the new flops of [$leaf_net getName]"
+    return $net
+}
 set added_insts {}
 set anchors [dict create]
 set port_targets {}
@@ -305,7 +512,13 @@ foreach target [dict get $cones targets] {
             error "register [dict get $target name] names no register to share a clock net with"
         }
         set reference_inst [find_register $reference]
-        odb::dbITerm_connect [find_iterm $inst CLK] [[find_iterm $reference_inst CLK] getNet]
+        set clock_net [[find_iterm $reference_inst CLK] getNet]
+        if {$clock_method eq "branch" && [llength [$clock_net getITerms]] > $branch_sinks} {
+            set clock_net [clock_branch $clock_net $reference_inst]
+        } elseif {$clock_method eq "tree" && [llength [$clock_net getITerms]] > $branch_sinks} {
+            set clock_net [clock_tree_copy $clock_net]
+        }
+        odb::dbITerm_connect [find_iterm $inst CLK] $clock_net
         dict set anchors $inst $reference_inst
         lappend added_insts $inst
     } else {
@@ -416,9 +629,12 @@ set position [dict create]
 dict for {inst reference_inst} $anchors {
     dict set position $inst [inst_center $reference_inst]
 }
+dict for {inst reference_inst} $clock_buffers {
+    dict set position $inst [inst_center $reference_inst]
+}
 
 # The gate that drives a new flop's data input stands beside the flop
-set fixed [dict keys $anchors]
+set fixed [concat [dict keys $anchors] [dict keys $clock_buffers]]
 foreach {inst reference_inst} $anchors {
     set driver [[[find_iterm $inst D] getNet] getFirstOutput]
     if {$driver ne "NULL" && [dict exists $added [$driver getInst]]} {
@@ -676,7 +892,10 @@ if {$route_method eq "full"} {
         }
     }
     puts "nets to route again: $rerouted"
-    global_route -end_incremental -congestion_report_file $build/reports/5_eco.congestion.rpt
+    global_route -end_incremental {*}$grt_flags -congestion_report_file $build/reports/5_eco.congestion.rpt
+    if {$keep_guides ne "none"} {
+        puts "start guides given back to [restore_guides $block $start_terms $start_guides] nets"
+    }
 
 } else {
     # Every net whose pins changed or whose cells moved is routed again, in a
@@ -741,7 +960,7 @@ if {$route_method eq "full"} {
     foreach name $grown {
         dict set grown_ops $name [wire_ops [$block findNet $name]]
     }
-    global_route -end_incremental -congestion_report_file $build/reports/5_eco.congestion.rpt
+    global_route -end_incremental {*}$grt_flags -congestion_report_file $build/reports/5_eco.congestion.rpt
     dict for {name ops} $grown_ops {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
@@ -900,19 +1119,29 @@ if {$route_method eq "held"} {
 
     # A pin can lose its access point on an untouched net (DRT-1231): that
     # net's wires are removed and the route is run again, at most twice.
+    # The error that catch returns names no pin, so the pin is read from the
+    # router's log, as in splice.tcl.
     set drc_report $build/reports/5_eco.drc.rpt
+    set route_log  $build/reports/5_eco.route.log
     set attempts 0
     while {1} {
         file delete $drc_report
         incr attempts
-        if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+        if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
+                      -droute_end_iter 64 -verbose 1]} message]} {
             break
         }
-        if {$attempts > 2 || ![regexp {DRT-1231\]? Pin (\S+) does not have access point} $message -> pin]} {
+        set file [open $route_log]
+        set text [read $file]
+        close $file
+        if {$attempts > 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
             write_db $build/5_eco.rejected.odb
             error "detailed route stopped in attempt $attempts: $message"
         }
-        set iterm [$block findITerm [string map {\\ ""} $pin]]
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ ""} $pin]]
+        }
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
             write_db $build/5_eco.rejected.odb
             error "detailed route stopped on $pin, whose net has no wires to remove"
