@@ -1404,6 +1404,27 @@ is left with one detailed route over the whole database. It is on trial
 and is not the release's method: its trials (``runs/d02.rst``) have not yet
 routed clean.
 
+Four make variables select the stage's settings (``flow/eco/drained.mk``).
+With each at the value of the release run m13 the stage writes the same
+database as before they existed (trial d06z, ``runs/d06.rst``). Since
+trial d06e the default of ``ECO_KEEP_GUIDES`` is ``all``, which changes
+step 6: after the incremental global route, every start net whose guides
+it changed gets its start guides back, with the new guides only near its
+new pins (a box around each new pin out to the nearest start guide and two
+routing cells beyond), so that the detailed router follows the top's
+resistance-aware route again. The incremental route by length had put the
+fabric clock leaf, on M6 and M7 in the start, on M1 to M4, and changed the
+guides of 3,175 start nets. On m13's start, d06e cut the endpoints of
+release 1.0.1 that lose more than 2 ps from 660 to 257 (setup, SS) and from
+222 to 29 (hold, FF), with 71 cells added and 228 nets rerouted. The other
+values are on trial: ``ECO_CLOCK=tree`` (with ``ECO_CLOCK_LEVELS``) gives
+the new flops a copy of the clock path above their leaf, fed from the clock
+port's net; ``ECO_CLOCK=branch`` a buffer above the leaf;
+``ECO_GRT=resistance`` a resistance-aware incremental route; and
+``ECO_KEEP_GUIDES=clock`` the start guides on clock nets only. The best of
+them, d06c, left 597 and 49 endpoints over 2 ps; ``ECO_CLOCK=tree`` with
+``ECO_KEEP_GUIDES=all`` was not tried.
+
 13.3 Targets
 ------------
 

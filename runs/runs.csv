@@ -124,3 +124,11 @@ m13r,2026-12-23,both,release,21.9,0.0,7.0,0,0,5408.1,38957,"at db9c21b on m13's 
 d05a,2026-12-23,rast_top_drained,eco final,13.9,,7.0,,0,,,"m13's start and cones, 8 threads; new flops of a clock net with more than four sinks on a new BUFx12f beside the reference register, fed from the leaf driver's input net: 73 cells added, 644 setup and 71 hold endpoints over 2 ps, 306 setup ones behind clknet_0_fabric_clk (9.95 to 19.07 fF)"
 d05b,2026-12-23,rast_top_drained,eco final,14.0,,7.0,,0,,,"d05a with the new clock buffer beside the leaf driver: 646 setup and 56 hold endpoints over 2 ps, 306 setup ones behind clknet_0_fabric_clk (9.95 to 18.19 fF); worst slew slack +0.4 ps in both trials"
 m13h,2026-12-23,both,handoff,,,,,,,,"make handoff at db9c21b on m13's build: 31 files with the ECO'd top, manifest clean, every view read back (READBACK PASS)"
+d06,2026-12-24,both,eco final,13.9,,7.0,,0,,,"1.0.1 stages and ECO rebuilt at 087e096 in one build folder, 8 threads: ECO equal to m13 in every recorded figure (71 cells added, 123 nets routed, 660 setup and 222 hold endpoints over 2 ps); fabric clock leaf routed on M2-M4 with guides on M1-M4 against M6-M7 in the start"
+d06a,2026-12-24,rast_top_drained,eco route,,,,,,,,"ECO_GRT=resistance: detailed route at 915 violations through its first iterations, stopped by hand"
+d06b,2026-12-24,rast_top_drained,eco route,,,,,,,,"ECO_CLOCK=tree (copies of 22 and 2 clock buffers): first start stopped on DRT-1231 (retry never matched; fixed), second left 193 violations after 64 iterations"
+d06c,2026-12-24,rast_top_drained,eco final,14.0,,7.0,,0,,,"ECO_CLOCK=tree ECO_CLOCK_LEVELS=4 (2 fabric clock buffers copied): 73 cells added, 597 setup and 49 hold endpoints over 2 ps; 297 setup ones at the port net fabric_clk, rerouted on M4"
+d06d,2026-12-24,rast_top_drained,eco final,13.8,,7.0,,0,,,"d06c with ECO_KEEP_GUIDES=clock (35 nets): 597 setup and 50 hold endpoints over 2 ps, 299 setup ones at fabric_clk"
+d06e,2026-12-24,rast_top_drained,eco final,14.3,,7.2,,0,,,"ECO_KEEP_GUIDES=all (start guides back on 3175 nets): 71 cells added, 123 nets routed, 0 violations; 257 setup and 29 hold endpoints over 2 ps (largest 23.4 and 9.55 ps); 5_eco.odb of a second run equal by content"
+d06z,2026-12-24,rast_top_drained,eco final,13.9,,7.0,,0,,,"eco.tcl with every trial setting at its default and the DRT-1231 retry fix: 5_eco.odb and 6_final.odb equal by bytes to d06's"
+d06s,2026-12-24,rast_top_drained,signoff,22.6,,7.2,,0,5408.1,,"signoff run of rast_top_drained at 087e096 on d06e's ECO'd top (a checkout whose build folder links the d06 build and d06e): 29 passed, among them frozen, goals (71 cells added, 0 moved, 0 removed, 228 nets rerouted), slack, clocks, lvs, drc, equiv, gatesim; failed levels (no tile run in that build folder) and record (power 140.0 against 191.0 mW: without the tile's own run the tiles' power is not counted); eco-scan-sim-top, eco-flat-timing and eco-figures-top run on d06e (see runs/d06.rst)"

@@ -39,6 +39,19 @@ of them. Every own check but `make eco-slack` passed on both tops. Release
 open. The earlier release runs of 1.1, m10 and m12, are recorded as they
 were (`runs/m10.rst`, `runs/m12.rst`). What is open is listed below.
 
+**Since release 1.1: the ECO keeps its start guides.** Commit `51c57ac`
+changes the ECO stage (`runs/d06.rst`). Its incremental global route,
+routing by length, had moved the guides of 3,175 start nets and put the
+fabric clock leaf, on M6 and M7 in the start, on M1 to M4; each start net
+whose guides it changed now gets its start guides back, with new guides
+only near its new pins (`ECO_KEEP_GUIDES=all`). On m13's start, trial d06e
+cut the endpoints of 1.0.1 that lose more than 2 ps from 660 to 257
+(setup, SS) and from 222 to 29 (hold, FF), with 71 cells added and 228
+nets rerouted, and its stage repeated by content. The command's run on
+d06e's ECO'd top (d06s) is recorded in `runs/runs.csv`. No release run
+has used the new method: release 1.1 is m13's build at `db9c21b`, and a
+`make signoff` at `51c57ac` or later builds a different ECO'd top.
+
 **Release 1.0, signed off at both levels.** Commit `d5813e6` was built
 once from a fresh clone with an empty build folder (`make signoff
 THREADS=8`, run m06). In that run the tile `rast_tile` and the top
@@ -77,7 +90,7 @@ of m12. All runs are listed in `runs/runs.csv`.
 | Core clock, ECO'd top, extracted | 909 ps, slack at least 0 | sign-off: +21.9 ps setup, +7.0 ps hold, met in both modes at SS, TT and FF | m13 |
 | ECO, cells | added at most 160, moved 0, removed at most 27 | 71 added, 0 moved, 0 removed, 1 resized | m13 |
 | ECO, rerouted nets | at most 250 | 232 | m13 |
-| ECO, start endpoints | none loses more than 2 ps | **missed** (pending): 660 lose setup at SS (none had less than 50 ps), 222 hold at FF (8 had less than 20 ps); largest losses 36.7 and 9.6 ps; worst slacks +13.6 to +13.9 ps and +7.2 to +7.0 ps in the flow's timing; causes in `runs/d05.rst` | m13 |
+| ECO, start endpoints | none loses more than 2 ps | **missed** (pending): 660 lose setup at SS (none had less than 50 ps), 222 hold at FF (8 had less than 20 ps); largest losses 36.7 and 9.6 ps; worst slacks +13.6 to +13.9 ps and +7.2 to +7.0 ps in the flow's timing; causes in `runs/d05.rst`; with the start guides kept, 257 and 29 (trial d06e, `runs/d06.rst`) | m13 |
 | ECO, new paths | 5 ps of setup at SS and hold at FF | met in the flow's timing: `drained` +20.0 ps setup, no path under +7.0 ps of hold at FF | m13 |
 | Flat timing, top and tiles | slack at least 0 | func: +13.2 ps setup and +16.4 ps hold at SS, +6.1 ps hold at FF; shift: +17.4 ps hold at SS, +13.5 ps at FF (SRAM hold an estimate) | m09a |
 | Top global route | no overflow | 0 | m09a |
@@ -141,7 +154,7 @@ configuration slave.
 | `--release`, tile | `SIGNOFF PASS rast_tile: 28 passed`, release true; mutant 98 survives the control draw as in 1.0.1 |
 | ECO repeat | `make eco-repeat` built the stage again from the same start, synthesis included, and found every file equal by content (databases, netlist, DEF and SDC by bytes, SPEF but for the date, GDS by `strmcmp`) |
 | `make handoff` | 31 files with the ECO'd top as `rast_top` (GDS with the tile merged, netlist, SPEF at SS and FF, SDC by mode), manifest of `db9c21b` with a clean work tree, every view read back (`READBACK PASS`) |
-| Records | `runs/m13.rst`, `runs/d05.rst`, `runs/runs.csv`; the earlier runs m10 and m12 in `runs/m10.rst` and `runs/m12.rst`, the cone method in `runs/d04.rst` |
+| Records | `runs/m13.rst`, `runs/d05.rst`, `runs/d06.rst`, `runs/runs.csv`; the earlier runs m10 and m12 in `runs/m10.rst` and `runs/m12.rst`, the cone method in `runs/d04.rst` |
 
 Since 1.0.1, only the ECO's own files were added: `eco/drained/`,
 `flow/eco/`, `designs/rast_top_drained.json`,
@@ -151,7 +164,8 @@ and the tile ownership check and a flat-timing case on a tile without
 cells joined the own checks. Software notes for the new bit are in
 `doc/integration.rst`. The records, this README and the loss tracing of
 `make eco-losses` (`runs/d05.rst`) landed after `db9c21b` and change no
-file that a build stage reads.
+file that a build stage reads; commit `51c57ac` then changed the ECO stage
+(above).
 
 The first release run of 1.1, m10 at `f78c36d`, copied the whole read
 logic of `ahb_hrdata[3]` and swept the released one, added 87 cells and
@@ -295,28 +309,26 @@ Closed:
 
 Open:
 - The ECO's bar that no endpoint of release 1.0.1 loses more than 2 ps is
-  not met (`make eco-slack` fails): in m13, as in m12, 660 endpoints lose
-  more than 2 ps of setup at SS and 222 of hold at FF, up to 36.7 and 9.6
-  ps; none of the setup ones and 8 of the hold ones had less than 20 ps at
-  the start (none of the setup ones less than 50 ps). The worst slacks
-  moved from +13.6 to +13.9 ps (setup, SS) and from +7.2 to +7.0 ps (hold,
-  FF) in the flow's timing (`runs/m13.rst`, Section 2). `make eco-losses`
-  traced all 882 (`runs/d05.rst`): 342 setup and 176 hold endpoints lose
-  their delay on the fabric clock leaf that took the two new synchronizer
-  stages and was routed afresh (its wire delay to the configuration
-  slave's clock gates grew by up to 7 ps), 125 and 9 on nets that gained a
-  pin, mostly the cones' taps, whose SDFHx1 drivers lose 5 to 7 ps per fF
-  (`runs/d03.rst`), and 26 and 13 on nets that the router moved; 173 and 27
-  show no change at the point's nets (coupling or slew, not split).
-  Trials d05a and d05b gave the new stages a clock buffer of their own
-  above the leaf and cut the hold endpoints to 71 and 56, but the router
-  rerouted the branch net above both fabric leaves with twice its
-  capacitance, and 644 and 646 setup endpoints stayed over 2 ps, 306 of
-  them behind that net; the change is kept as
-  `runs/d05.eco_clock.patch`, not in the flow. A branch added to a routed
-  clock net, leaving its wires, is what remains to try. A buffer beside the driver
-  of every tapped net still left 506 setup endpoints over 2 ps
-  (`runs/d04.rst`, d04a).
+  not met (`make eco-slack` fails). In the release run m13, as in m12,
+  660 endpoints lose more than 2 ps of setup at SS and 222 of hold at FF,
+  up to 36.7 and 9.6 ps; none of the setup ones and 8 of the hold ones had
+  less than 20 ps at the start (none of the setup ones less than 50 ps),
+  and the worst slacks moved from +13.6 to +13.9 ps (setup, SS) and from
+  +7.2 to +7.0 ps (hold, FF) in the flow's timing (`runs/m13.rst`,
+  Section 2). `make eco-losses` traced all 882 (`runs/d05.rst`): 342 setup
+  and 176 hold endpoints lost their delay on the fabric clock leaf that
+  took the two new synchronizer stages, which the incremental global route
+  had moved from M6 and M7 to M1 to M4 (`runs/d06.rst`). With the start
+  guides kept (`ECO_KEEP_GUIDES=all`, the stage's default since `51c57ac`),
+  trial d06e on the same start left 257 setup and 29 hold endpoints over 2
+  ps, up to 23.4 and 9.55 ps: 122 setup ones behind the cones' taps, most
+  of them outputs of SDFHx1 registers, which lose 5 to 7 ps per fF of new
+  load however the load is routed (`runs/d03.rst`, `runs/d04.rst`), and 125
+  with no change at the point's nets; the two of m13's that were read are
+  coupled to start nets that the ECO routed afresh. Trials of a clock path
+  copied for the new flops (d06b to d06d), of a buffer above their leaf
+  (d05a, d05b) and of a resistance-aware incremental route (d06a) did not
+  come near d06e. No release run has used the kept guides yet.
 - Routing the changed nets with every other wire held (`make eco
   ECO_ROUTE=held`, `runs/d02.rst`, `runs/d03.rst`) leaves violations that
   only a route over the whole database clears; it is not the release's
