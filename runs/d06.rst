@@ -158,14 +158,27 @@ at FF), ``clocks``, ``electrical``, ``lvs``, ``drc``, ``equiv`` and
 ``gatesim``. Two failed: ``levels``, because no run of the tile's own had
 judged its GDS in that build folder, and ``record``, because the power
 read 140.0 mW against 191.0 recorded: a hardened block's power comes from
-its own run, which was missing. ``make eco-scan-sim-top`` passed on all
-ten chains of d06e's top.
+its own run, which was missing. ``signoff run signoff/rast_tile.toml``
+then ran in the same checkout and gave ``SIGNOFF PASS rast_tile: 28
+passed``, and the command's run on d06e's ECO'd top was repeated (d06t):
+``SIGNOFF PASS rast_top_drained: 31 passed``, with ``levels``, ``goals``
+and ``record`` passing (power 191.0 mW; 228 nets rerouted).
+
+The own checks of ``make signoff`` on the ECO'd top ran on d06e's
+result: ``make eco-scan-sim-top`` (``SCAN PASS 10 chains, longest
+5115``), ``make eco-flat-timing`` (``FLAT PASS`` in func and shift at SS
+and FF; func +13.2 ps setup and +16.4 ps hold at SS, +7.2 ps hold at FF;
+shift +17.6 and +13.5 ps hold) and ``make eco-figures-top`` (``FIGURES
+PASS``). ``make eco-xcheck`` reads only the patched sources, which d06
+did not change, and was not run again.
 
 5. What was not run
 ===================
 
-No trial but d06e went to sign-off or to an own check. No
-``make eco-repeat`` ran on a trial; d06e's repeat is the one of Section
+No trial but d06e went to sign-off or to an own check. These runs were
+made at ``087e096`` with the scripts of ``51c57ac`` in a scratch checkout,
+not by one ``make signoff`` from a fresh clone: release 1.1 stays m13's
+build. No ``make eco-repeat`` ran on a trial; d06e's repeat is the one of Section
 3. The route of ``fabric_clk`` in d06d was not read. The 125 "neither"
 endpoints of d06e were not traced to their neighbours one by one;
 Section 2.2 reads two of m13's. ``ECO_CLOCK=tree`` with

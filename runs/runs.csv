@@ -132,3 +132,4 @@ d06d,2026-12-24,rast_top_drained,eco final,13.8,,7.0,,0,,,"d06c with ECO_KEEP_GU
 d06e,2026-12-24,rast_top_drained,eco final,14.3,,7.2,,0,,,"ECO_KEEP_GUIDES=all (start guides back on 3175 nets): 71 cells added, 123 nets routed, 0 violations; 257 setup and 29 hold endpoints over 2 ps (largest 23.4 and 9.55 ps); 5_eco.odb of a second run equal by content"
 d06z,2026-12-24,rast_top_drained,eco final,13.9,,7.0,,0,,,"eco.tcl with every trial setting at its default and the DRT-1231 retry fix: 5_eco.odb and 6_final.odb equal by bytes to d06's"
 d06s,2026-12-24,rast_top_drained,signoff,22.6,,7.2,,0,5408.1,,"signoff run of rast_top_drained at 087e096 on d06e's ECO'd top (a checkout whose build folder links the d06 build and d06e): 29 passed, among them frozen, goals (71 cells added, 0 moved, 0 removed, 228 nets rerouted), slack, clocks, lvs, drc, equiv, gatesim; failed levels (no tile run in that build folder) and record (power 140.0 against 191.0 mW: without the tile's own run the tiles' power is not counted); eco-scan-sim-top, eco-flat-timing and eco-figures-top run on d06e (see runs/d06.rst)"
+d06t,2026-12-24,rast_top_drained,signoff,22.6,,7.2,,0,5408.1,,"after signoff run of rast_tile in the same scratch checkout (SIGNOFF PASS, 28 checks): signoff run of rast_top_drained on d06e's ECO'd top SIGNOFF PASS, 31 checks (levels, goals and record included; power 191.0 mW, 71 cells added, 228 nets rerouted); own checks on d06e: SCAN PASS 10 chains, FLAT PASS in func and shift at SS and FF, FIGURES PASS"

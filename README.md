@@ -47,10 +47,12 @@ whose guides it changed now gets its start guides back, with new guides
 only near its new pins (`ECO_KEEP_GUIDES=all`). On m13's start, trial d06e
 cut the endpoints of 1.0.1 that lose more than 2 ps from 660 to 257
 (setup, SS) and from 222 to 29 (hold, FF), with 71 cells added and 228
-nets rerouted, and its stage repeated by content. The command's run on
-d06e's ECO'd top (d06s) is recorded in `runs/runs.csv`. No release run
-has used the new method: release 1.1 is m13's build at `db9c21b`, and a
-`make signoff` at `51c57ac` or later builds a different ECO'd top.
+nets rerouted, and its stage repeated by content. In a scratch checkout
+beside a tile run of its own, the command gave `SIGNOFF PASS
+rast_top_drained: 31 passed` on d06e's ECO'd top (run d06t), and the scan
+shift, flat-timing and floorplan-figure checks passed on it. No release
+run has used the new method: release 1.1 is m13's build at `db9c21b`, and
+a `make signoff` at `51c57ac` or later builds a different ECO'd top.
 
 **Release 1.0, signed off at both levels.** Commit `d5813e6` was built
 once from a fresh clone with an empty build folder (`make signoff
