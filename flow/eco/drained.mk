@@ -111,13 +111,18 @@ ECO_ROUTE_SCRIPTS := flow/eco/eco.tcl flow/eco/wires.tcl
 # resistance-aware (resistance). ECO_KEEP_GUIDES: start nets whose guides
 # the incremental route changed keep its guides (none), or get their start
 # guides back with new ones near their new pins, clock nets only (clock) or
-# all (all).
+# all (all). ECO_SPACE: the new nets' spacing rule on M4 to M7 (upper) or
+# on M2 to M7 (all). ECO_NEW_LAYERS: the new nets' guides as routed (any),
+# or those on M2 and M3 moved to M4 and M5 (upper).
 ECO_CLOCK        ?= leaf
 ECO_CLOCK_LEVELS ?= 40
 ECO_GRT          ?= plain
 ECO_KEEP_GUIDES  ?= all
+ECO_SPACE        ?= upper
+ECO_NEW_LAYERS   ?= any
 ECO_TRIAL_ENV    := ECO_CLOCK=$(ECO_CLOCK) ECO_CLOCK_LEVELS=$(ECO_CLOCK_LEVELS) ECO_GRT=$(ECO_GRT) \
-                    ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES)
+                    ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) ECO_SPACE=$(ECO_SPACE) \
+                    ECO_NEW_LAYERS=$(ECO_NEW_LAYERS)
 ifeq ($(ECO_ROUTE),held)
 ECO_ROUTE_SCRIPTS += flow/eco/route.tcl flow/eco/splice.tcl
 endif
@@ -195,6 +200,8 @@ eco-losses:
 	    OUT=$(ECO_LOSSES)/nets_final.txt $(OPENROAD) flow/eco/loss_nets.tcl)
 	$(call run,$(ECO_LOSSES),classify,python3 flow/eco/loss_causes.py classify --points $(ECO_LOSSES)/points.txt \
 	    --start-nets $(ECO_LOSSES)/nets_start.txt --final-nets $(ECO_LOSSES)/nets_final.txt \
+	    --spef ss $(TOP)/6_final.ss.spef $(ECO)/6_final.ss.spef \
+	    --spef ff $(TOP)/6_final.ff.spef $(ECO)/6_final.ff.spef \
 	    --out $(ECO)/reports/loss_causes.txt)
 	@head -n 40 $(ECO)/reports/loss_causes.txt
 

@@ -11,8 +11,16 @@
 #              hold, and the reverse); writes those pins for loss_nets.tcl
 #   classify   with loss_nets.tcl's records of both databases, sorts the
 #              endpoints by what happened to the net at that point: it gained
-#              or lost a pin, its wire was moved, or neither (coupling to a
-#              changed wire nearby, or a changed slew upstream)
+#              or lost a pin, or its wire was moved. Where neither happened
+#              to the point's net or to its cell's input nets, the extracted
+#              parasitics of both databases (--spef CORNER START FINAL) name
+#              the one of those nets whose capacitance grew most (setup) or
+#              fell most (hold), if by more than --coupling fF, and the
+#              neighbour whose coupling to it changed most that way: a new
+#              net, a start net that gained or lost a pin, a start net
+#              rerouted (same pins, other resistances), or one unchanged.
+#              What is left is 'neither' (a changed slew upstream, or below
+#              the threshold).
 # Any line or report it cannot read stops it with an error.
 import argparse
 import collections
@@ -141,10 +149,129 @@ def read_nets(path, tcl):
     return records
 
 
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def read_spef(path):
+    """Per net: total capacitance (fF), its pins, the sum of its resistances,
+    and its coupling capacitance (fF) to each other net."""
+    names = {}
+    nets = {}
+    pin_net = {}
+    raw = []
+    section = None
+    net = None
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            head = fields[0]
+            if head == "*NAME_MAP":
+                section = "map"
+                continue
+            if section == "map" and head.startswith("*") and head[1:].isdigit():
+                if len(fields) != 2:
+                    fail(f"unparsed name map line {number} of {path}")
+                names[head] = fields[1]
+                continue
+            if head == "*D_NET":
+                if len(fields) != 3:
+                    fail(f"unparsed line {number} of {path}")
+                net = plain_name(names.get(fields[1], fields[1]))
+                nets[net] = {"total": float(fields[2]) * 1000.0, "pins": set(), "res": 0.0,
+                             "coupling": collections.Counter()}
+                section = "net"
+                continue
+            if net is None:
+                section = None if head.startswith("*") and head != "*NAME_MAP" else section
+                continue
+            if head in ("*CONN", "*CAP", "*RES"):
+                section = head
+                continue
+            if head == "*END":
+                net = None
+                section = None
+                continue
+            if section == "*CONN":
+                if head not in ("*I", "*P") or len(fields) < 3:
+                    fail(f"unparsed connection line {number} of {path}")
+                node = fields[1]
+                if head == "*I":
+                    index, _, pin = node.rpartition(":")
+                    node = plain_name(names.get(index, index)) + "/" + pin
+                else:
+                    node = plain_name(names.get(node, node))
+                nets[net]["pins"].add(node)
+                pin_net[node] = net
+            elif section == "*CAP":
+                if len(fields) == 4:
+                    raw.append((net, fields[1], fields[2], float(fields[3]) * 1000.0))
+                elif len(fields) != 3:
+                    fail(f"unparsed capacitance line {number} of {path}")
+            elif section == "*RES":
+                if len(fields) != 4:
+                    fail(f"unparsed resistance line {number} of {path}")
+                nets[net]["res"] += float(fields[3])
+    if not nets:
+        fail(f"no net in {path}")
+
+    def owner(node):
+        index, colon, tail = node.rpartition(":")
+        if not colon:
+            index = node
+        name = plain_name(names.get(index, index))
+        if name in nets:
+            return name
+        return pin_net.get(f"{name}/{tail}" if colon else name)
+
+    for net, node_a, node_b, value in raw:
+        owners = {owner(node_a), owner(node_b)}
+        owners.discard(net)
+        if len(owners) != 1 or None in owners:
+            fail(f"coupling of {net} between {node_a} and {node_b} in {path} has no other net")
+        nets[net]["coupling"][owners.pop()] += value
+    return nets
+
+
+def coupling_cause(nets, spef_start, spef_final, threshold, sign):
+    """The net among NETS whose capacitance grew most (sign 1, for setup) or
+    fell most (sign -1, for hold), and the neighbour behind it, or None."""
+    best = None
+    for name in nets:
+        key = plain_name(name)
+        if key not in spef_start or key not in spef_final:
+            fail(f"no parasitics for {name}")
+        growth = (spef_final[key]["total"] - spef_start[key]["total"]) * sign
+        if best is None or growth > best[1]:
+            best = (name, growth)
+    name, growth = best
+    if growth <= threshold:
+        return None
+    key = plain_name(name)
+    before = spef_start[key]["coupling"]
+    after = spef_final[key]["coupling"]
+    neighbour = max(set(before) | set(after), key=lambda other: (after[other] - before[other]) * sign)
+    gain = after[neighbour] - before[neighbour]
+    if neighbour not in spef_start:
+        kind = "a new net"
+    elif spef_start[neighbour]["pins"] != spef_final[neighbour]["pins"]:
+        kind = "a start net that gained or lost a pin"
+    elif abs(spef_start[neighbour]["res"] - spef_final[neighbour]["res"]) > 1e-3:
+        kind = "a rerouted start net"
+    else:
+        kind = "an unchanged start net"
+    return name, growth, neighbour, gain, kind
+
+
 def classify(options):
     tcl = tkinter.Tcl()
     start = read_nets(options.start_nets, tcl)
     final = read_nets(options.final_nets, tcl)
+    spefs = {}
+    for corner, path_start, path_final in options.spef:
+        spefs[corner] = (read_spef(path_start), read_spef(path_final))
 
     def change(before, after):
         # name, terminal count, wire checksum, terminal checksum
@@ -176,14 +303,27 @@ def classify(options):
                         net = after[0]
                         place = "at the cell's input net"
                         break
+            detail = ""
             if what is None:
-                what, place, net = "neither", "", net_after[0]
+                if corner not in spefs:
+                    fail(f"no parasitics given for corner {corner}")
+                candidates = [net_after[0]] + [entry[0] for entry in inputs_after]
+                sign = 1 if side == "max" else -1
+                found = coupling_cause(candidates, *spefs[corner], options.coupling, sign)
+                if found:
+                    net, growth, neighbour, gain, kind = found
+                    place = ("at the point's net" if net == net_after[0]
+                             else "at the cell's input net")
+                    what = f"{'more' if sign > 0 else 'less'} coupling to {kind}"
+                    detail = f" {growth * sign:+.2f} fF, {gain:+.2f} fF to {neighbour}"
+                else:
+                    what, place, net = "neither", "", net_after[0]
             clock = " (clock)" if "clk" in net else ""
             label = f"{what} {place}{clock}".strip()
             causes[(corner, side, label)] += 1
             nets[(corner, side, label, net)] += 1
             rows.append(f"{corner} {side} {float(loss):6.2f} {endpoint} <- {pin} {part} "
-                        f"{float(cost):+.2f} ps: {label}: {net}")
+                        f"{float(cost):+.2f} ps: {label}: {net}{detail}")
 
     lines = ["ECO slack losses by cause (loss_causes.py)", ""]
     for corner, side, name in (("ss", "max", "setup at SS"), ("ff", "min", "hold at FF")):
@@ -223,6 +363,9 @@ def main():
     step.add_argument("--start-nets", required=True)
     step.add_argument("--final-nets", required=True)
     step.add_argument("--min-count", type=int, default=4)
+    step.add_argument("--spef", nargs=3, action="append", default=[],
+                      metavar=("CORNER", "START", "FINAL"))
+    step.add_argument("--coupling", type=float, default=0.5)
     step.add_argument("--out", required=True)
     options = parser.parse_args()
     {"endpoints": endpoints, "points": points, "classify": classify}[options.step](options)
