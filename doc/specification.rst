@@ -1423,7 +1423,14 @@ port's net; ``ECO_CLOCK=branch`` a buffer above the leaf;
 ``ECO_GRT=resistance`` a resistance-aware incremental route; and
 ``ECO_KEEP_GUIDES=clock`` the start guides on clock nets only. The best of
 them, d06c, left 597 and 49 endpoints over 2 ps; ``ECO_CLOCK=tree`` with
-``ECO_KEEP_GUIDES=all`` was not tried.
+``ECO_KEEP_GUIDES=all`` was not tried. Two more are on trial since the
+release run m14 (``runs/d07.rst``), each off by default: ``ECO_SPACE=all``
+gives the new nets the spacing rule on M2 and M3 too (0.090 um), and
+``ECO_NEW_LAYERS=upper`` moves the M2 and M3 guides of each new net with
+more than 20 um of them to M4 and M5, with a guide stack from M1 to M5 in
+each of its pins' routing cells. On m14's start the first left 696 setup
+and 95 hold endpoints over 2 ps, since the router moved 397 start nets,
+and the second 209 and 12.
 
 13.3 Targets
 ------------
@@ -1489,7 +1496,12 @@ the 2 ps bar: 71 cells added, 0 removed, 0 moved, 232 nets rerouted (the
 DEF comparison of ``runs/d03.rst`` counts 52 start nets whose pins
 changed, 110 neighbours and 71 new nets, 233 in all), and 660
 setup endpoints at SS and 222 hold endpoints at FF over 2 ps, none of the
-setup ones within 50 ps of failing. The bar stays pending.
+setup ones within 50 ps of failing. The bar stays pending. The release run m14
+(``runs/m14.rst``), with the start guides kept, met the same bounds (228
+nets rerouted) and left 257 setup and 29 hold endpoints over 2 ps: 122
+of the setup ones behind the taps, which no routing keeps under 2 ps, 77
+behind coupling to new nets and most of the rest behind start nets that
+the router moved (``runs/d07.rst``). The bar stays pending.
 
 The resynthesized netlist has 25,138 cells against the released netlist's
 25,555. The difference (-417) comes from mapping the whole top afresh and

@@ -133,3 +133,11 @@ d06e,2026-12-24,rast_top_drained,eco final,14.3,,7.2,,0,,,"ECO_KEEP_GUIDES=all (
 d06z,2026-12-24,rast_top_drained,eco final,13.9,,7.0,,0,,,"eco.tcl with every trial setting at its default and the DRT-1231 retry fix: 5_eco.odb and 6_final.odb equal by bytes to d06's"
 d06s,2026-12-24,rast_top_drained,signoff,22.6,,7.2,,0,5408.1,,"signoff run of rast_top_drained at 087e096 on d06e's ECO'd top (a checkout whose build folder links the d06 build and d06e): 29 passed, among them frozen, goals (71 cells added, 0 moved, 0 removed, 228 nets rerouted), slack, clocks, lvs, drc, equiv, gatesim; failed levels (no tile run in that build folder) and record (power 140.0 against 191.0 mW: without the tile's own run the tiles' power is not counted); eco-scan-sim-top, eco-flat-timing and eco-figures-top run on d06e (see runs/d06.rst)"
 d06t,2026-12-24,rast_top_drained,signoff,22.6,,7.2,,0,5408.1,,"after signoff run of rast_tile in the same scratch checkout (SIGNOFF PASS, 28 checks): signoff run of rast_top_drained on d06e's ECO'd top SIGNOFF PASS, 31 checks (levels, goals and record included; power 191.0 mW, 71 cells added, 228 nets rerouted); own checks on d06e: SCAN PASS 10 chains, FLAT PASS in func and shift at SS and FF, FIGURES PASS"
+d07a,2026-12-24,rast_top_drained,eco final,17.4,,7.2,,0,,,"d06e's routed ECO with the 50 drivers of tapped start nets (not clock buffers) swapped to SLVT, d06e's parasitics: 133 setup and 154 hold endpoints over 2 ps (largest hold loss 13.88 ps); not taken into the stage"
+d07b,2026-12-24,rast_top_drained,eco route,,,,,,,,"ECO_GRT=resistance with the start guides kept, 6 threads: detailed route 2244, 1065, 3087 violations in its first three passes; stopped"
+d07c,2026-12-24,rast_top_drained,eco final,13.0,,7.2,,0,,,"ECO_SPACE=all (new nets spaced on M2 and M3 too), 6 threads: 0 violations after 9 passes; 397 start nets moved; 696 setup and 95 hold endpoints over 2 ps (372 behind a scan enable net, 83 hold behind a u_setup.s2_clk leaf)"
+d07d,2026-12-24,rast_top_drained,eco final,13.8,,7.2,,0,,,"ECO_NEW_LAYERS=upper (M2 and M3 guides of 40 new nets moved to M4 and M5), 6 threads: 71 cells added, 123 nets routed, 0 violations after 7 passes; 209 setup and 12 hold endpoints over 2 ps (largest 19.2 and 3.69 ps); worst slew slack +0.9 ps; not signed off or repeated"
+d07z,2026-12-24,rast_top_drained,eco final,14.3,,7.2,,0,,,"every setting at its default with the ECO_SPACE and ECO_NEW_LAYERS code, 6 threads: 5_eco.odb equal by sha256 to d06e's (8 threads); 257 setup and 29 hold endpoints over 2 ps"
+m14,2026-12-24,both,signoff,22.6,0.0,7.2,0,0,5408.1,38957,"release run of 1.1 at 4ecfc2b (start guides kept) from a fresh clone with an empty build folder: make signoff THREADS=8 23 of 24 steps (12469 s); SIGNOFF PASS at rast_tile (28 checks), rast_top (30) and rast_top_drained (31, frozen and goals included: 71 cells added, 0 removed, 0 moved, 228 nets rerouted); 1.0.1 databases equal by sha256 to the d06 build's, sign-off figures equal to m09a's; 5_eco.odb equal to d06e's; eco-repeat COMPARE PASS; eco-slack fails (257 setup, 29 hold endpoints over 2 ps, pending)"
+m14h,2026-12-24,both,handoff,,,,,,,,"make handoff at 4ecfc2b on m14's build: 31 files with the ECO'd top, manifest clean, every view read back (READBACK PASS)"
+m14r,2026-12-24,both,release,22.6,0.0,7.2,0,0,5408.1,38957,"at 4ecfc2b on m14's build: signoff run --release SIGNOFF PASS at rast_tile (28 checks, release true; survivor 98 of the control draw as in 1.0.1) and at rast_top_drained (31 checks, release true)"

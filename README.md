@@ -20,39 +20,37 @@ cyan bundles over tiles 1, 2, 5 and 6 are the outer tiles' stamp streams on
 M6 in the bands.
 
 **Release 1.1, STATUS.DRAINED as an ECO on the routed top.** Commit
-`db9c21b` adds STATUS bit 3, DRAINED, to the routed top of release 1.0.1
+`4ecfc2b` adds STATUS bit 3, DRAINED, to the routed top of release 1.0.1
 as a functional ECO (`make eco`, `signoff/rast_top_drained.toml`); the tile
-is unchanged. In the release run m13 (`runs/m13.rst`), one `make signoff
+is unchanged. In the release run m14 (`runs/m14.rst`), one `make signoff
 THREADS=8` from a fresh clone with an empty build folder built every level
 and the ECO and gave `SIGNOFF PASS` at `rast_tile`, `rast_top` and the
 ECO'd top `rast_top_drained` (its `[frozen]` table and goals included);
 `--release` then gave `SIGNOFF PASS` at the tile and at the ECO, and `make
 handoff` delivered the ECO'd top and read every view back. The ECO meets
-its cell and rerouted-net targets (71 cells added, 0 removed, 0 moved, 232
+its cell and rerouted-net targets (71 cells added, 0 removed, 0 moved, 228
 nets rerouted of at most 250) and repeats by content. It misses one target
-of its own: 660 endpoints of 1.0.1 lose more than 2 ps of setup and 222 of
-hold, none of the setup ones within 50 ps of failing (`signoff/pending`,
-row `eco-slack`). `runs/d05.rst` traces them: the fabric clock leaf that
-took the two new synchronizer stages, routed afresh, is behind 342 and 176
-of them. Every own check but `make eco-slack` passed on both tops. Release
-1.1 is thus signed off by the command at every level, with the 2 ps bar
-open. The earlier release runs of 1.1, m10 and m12, are recorded as they
-were (`runs/m10.rst`, `runs/m12.rst`). What is open is listed below.
+of its own: 257 endpoints of 1.0.1 lose more than 2 ps of setup and 29 of
+hold (`signoff/pending`, row `eco-slack`). `runs/d07.rst` gives their
+causes: 122 of the setup endpoints lie behind start registers whose
+outputs the new logic taps, which no routing can keep under 2 ps, and most
+of the rest behind coupling to the new nets and to start nets that the
+router moved. Every own check but `make eco-slack` passed on both tops.
+Release 1.1 is thus signed off by the command at every level, with the
+2 ps bar open. m14 is the first release run with the ECO method of
+`51c57ac`, which gives the start nets their global-route guides back
+(`runs/d06.rst`); the earlier release runs of 1.1, m10, m12 and m13 (660
+and 222 endpoints over 2 ps), are recorded as they were.
 
-**Since release 1.1: the ECO keeps its start guides.** Commit `51c57ac`
-changes the ECO stage (`runs/d06.rst`). Its incremental global route,
-routing by length, had moved the guides of 3,175 start nets and put the
-fabric clock leaf, on M6 and M7 in the start, on M1 to M4; each start net
-whose guides it changed now gets its start guides back, with new guides
-only near its new pins (`ECO_KEEP_GUIDES=all`). On m13's start, trial d06e
-cut the endpoints of 1.0.1 that lose more than 2 ps from 660 to 257
-(setup, SS) and from 222 to 29 (hold, FF), with 71 cells added and 228
-nets rerouted, and its stage repeated by content. In a scratch checkout
-beside a tile run of its own, the command gave `SIGNOFF PASS
-rast_top_drained: 31 passed` on d06e's ECO'd top (run d06t), and the scan
-shift, flat-timing and floorplan-figure checks passed on it. No release
-run has used the new method: release 1.1 is m13's build at `db9c21b`, and
-a `make signoff` at `51c57ac` or later builds a different ECO'd top.
+**Since release 1.1.** Two settings of the ECO stage were added on trial,
+each off by default, so that a `make signoff` after `4ecfc2b` builds m14's
+ECO'd top (trial d07z wrote the same database). `ECO_NEW_LAYERS=upper`
+moves the new nets' M2 and M3 guides to M4 and M5: on m14's start, trial
+d07d left 209 setup and 12 hold endpoints over 2 ps, but it was neither
+signed off nor repeated. `ECO_SPACE=all` spaces the new nets on M2 and M3
+too: trial d07c made the router move 397 start nets and left 696 and 95.
+`make eco-losses` now names, for losses at nets that kept their pins and
+wires, the neighbour whose coupling changed most (`runs/d07.rst`).
 
 **Release 1.0, signed off at both levels.** Commit `d5813e6` was built
 once from a fresh clone with an empty build folder (`make signoff
@@ -77,23 +75,22 @@ one back. Every sign-off figure of 1.0.1 equals release 1.0's.
 
 ## Targets and results
 
-The figures come from the release run m13 of release 1.1 (commit
-`db9c21b`; record `runs/m13.rst`), except the unit count (u01) and the
-entry count (s01). m13's sign-off figures of the tile and the released top
+The figures come from the release run m14 of release 1.1 (commit
+`4ecfc2b`; record `runs/m14.rst`), except the unit count (u01) and the
+entry count (s01). m14's sign-off figures of the tile and the released top
 equal those of m09a, the release run of 1.0.1 (`runs/m08.rst`), so the
-rows marked m09a hold for m13's tile and released top too; the rows marked
-m13 give the ECO'd top `rast_top_drained`, whose figures also equal those
-of m12. All runs are listed in `runs/runs.csv`.
+rows marked m09a hold for m14's tile and released top too; the rows marked
+m14 give the ECO'd top `rast_top_drained`. All runs are listed in `runs/runs.csv`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, extracted | 909 ps, slack at least 0 | +9.9 ps setup at SS, +8.8 ps hold at FF | m09a |
 | Core clock, top, extracted | 909 ps, slack at least 0 | sign-off: +22.0 ps setup at SS, +7.2 ps hold at FF, met in both modes at SS, TT and FF | m09a |
-| Core clock, ECO'd top, extracted | 909 ps, slack at least 0 | sign-off: +21.9 ps setup, +7.0 ps hold, met in both modes at SS, TT and FF | m13 |
-| ECO, cells | added at most 160, moved 0, removed at most 27 | 71 added, 0 moved, 0 removed, 1 resized | m13 |
-| ECO, rerouted nets | at most 250 | 232 | m13 |
-| ECO, start endpoints | none loses more than 2 ps | **missed** (pending): 660 lose setup at SS (none had less than 50 ps), 222 hold at FF (8 had less than 20 ps); largest losses 36.7 and 9.6 ps; worst slacks +13.6 to +13.9 ps and +7.2 to +7.0 ps in the flow's timing; causes in `runs/d05.rst`; with the start guides kept, 257 and 29 (trial d06e, `runs/d06.rst`) | m13 |
-| ECO, new paths | 5 ps of setup at SS and hold at FF | met in the flow's timing: `drained` +20.0 ps setup, no path under +7.0 ps of hold at FF | m13 |
+| Core clock, ECO'd top, extracted | 909 ps, slack at least 0 | sign-off: +22.6 ps setup, +7.2 ps hold, met in both modes at SS, TT and FF | m14 |
+| ECO, cells | added at most 160, moved 0, removed at most 27 | 71 added, 0 moved, 0 removed, 1 resized | m14 |
+| ECO, rerouted nets | at most 250 | 228 | m14 |
+| ECO, start endpoints | none loses more than 2 ps | **missed** (pending): 257 lose setup at SS, 29 hold at FF; largest losses 23.4 and 9.55 ps; worst slacks +13.6 to +14.3 ps and +7.2 ps at both in the flow's timing; causes in `runs/d07.rst` (m13, before the start guides were kept: 660 and 222) | m14 |
+| ECO, new paths | 5 ps of setup at SS and hold at FF | met in the flow's timing: `drained` +19.6 ps setup, no path under +7.2 ps of hold at FF | m14 |
 | Flat timing, top and tiles | slack at least 0 | func: +13.2 ps setup and +16.4 ps hold at SS, +6.1 ps hold at FF; shift: +17.4 ps hold at SS, +13.5 ps at FF (SRAM hold an estimate) | m09a |
 | Top global route | no overflow | 0 | m09a |
 | Top detailed route | no violation | 0 after 6 passes, 0 after the ECO's route | m09a |
@@ -104,7 +101,7 @@ of m12. All runs are listed in `runs/runs.csv`.
 | Latency to first queued stamp | at most 24 cycles | 19 | m09a (`make latency`) |
 | Credit loop | at most 4 x `RF_ENTRIES` = 16 cycles | 10 | m09a (`make latency`) |
 | Tile cells | 28,000 planned | 29,742 synthesized, 33,398 routed (fill and taps aside) | m09a |
-| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed; ECO'd top 25,138 resynthesized, 38,957 routed | m09a, u01, m13 |
+| Top cells | 28,000 in the limits | 25,555 synthesized (26,810 with its hierarchy, by unit in the specification), 38,886 routed; ECO'd top 25,138 resynthesized, 38,957 routed | m09a, u01, m14 |
 | `RF_ENTRIES` | 3 to 5 | 4 | s01 |
 | SLVT share | at most 32% at each level | tile 14.9%, top 13.6%, both routed | m09a |
 | Tile utilization | 54% after routing, within half a point | 53.7% | m09a |
@@ -115,7 +112,7 @@ of m12. All runs are listed in `runs/runs.csv`.
 | Top IR drop | 2.5% | 1.56% on VDD, 1.42% on VSS, at 191.0 mW (SRAM power an estimate) | m09a |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | m09a |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | m09a |
-| Mutants, ECO'd top | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | m13 |
+| Mutants, ECO'd top | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | m14 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -140,23 +137,23 @@ unchanged and adds a `[frozen]` table and the ECO's own targets
 ![Area of the release 1.1 ECO: the new cells, selected, along the spine](doc/images/rast_top_drained_eco.png)
 
 The picture shows the box that holds the ECO's 71 new cells, selected, in
-the release run m12, whose ECO m13 repeats in every figure; most of them
+the release run m14 (the same cells and places as in m12 and m13); most of them
 lie along the spine between the stream outputs at the east end and the
 configuration slave.
 
 | Item | Value |
 |---|---|
 | Version | 1.1 |
-| Commit | `db9c21b` (no tag is kept in the repository) |
-| Release run | m13: a fresh clone with an empty build folder; `make signoff THREADS=8`, then `signoff run --release` on `rast_tile` and on `rast_top_drained`, then `make handoff`, all at `db9c21b` |
-| `make signoff` | 23 of 24 steps passed (18:14 to 22:13 UTC): tile `SIGNOFF PASS` (28 checks), top `SIGNOFF PASS` (30 checks), `rast_top_drained` `SIGNOFF PASS` (31 checks, frozen and goals included); `eco_slack` failed (Section 2 of `runs/m13.rst`) |
+| Commit | `4ecfc2b` (no tag is kept in the repository) |
+| Release run | m14: a fresh clone with an empty build folder; `make signoff THREADS=8`, then `signoff run --release` on `rast_tile` and on `rast_top_drained`, and `make handoff`, all at `4ecfc2b` |
+| `make signoff` | 23 of 24 steps passed (06:04 to 09:32 UTC): tile `SIGNOFF PASS` (28 checks), top `SIGNOFF PASS` (30 checks), `rast_top_drained` `SIGNOFF PASS` (31 checks, frozen and goals included); `eco_slack` failed (Section 2 of `runs/m14.rst`) |
 | ECO | 21 gates copied (4 of them the OR patch of `ahb_hrdata[3]`), 3 released gates reused, 3 flops, 25 buffers that keep new loads off start nets, 22 slew repair buffers: 71 cells added, 0 swept, 1 start cell swapped to SLVT for slew, 123 nets routed again, 0 router violations |
-| `rast_top_drained` | checks among the 31: equiv, rtl, gatesim, bench, coverage (100% and 100%), mutants (30 of 30 and 20 of 20), slack (+21.9 ps setup, +7.0 ps hold), electrical, clocks, crossings, drc, lvs, record, frozen (the clock tree with the three new flops excepted) and goals: cells added 71 (at most 160), removed 0 (at most 27), moved 0, resized 1, nets rerouted 232 (at most 250) |
+| `rast_top_drained` | checks among the 31: equiv, rtl, gatesim, bench, coverage (100% and 100%), mutants (30 of 30 and 20 of 20), slack (+22.6 ps setup, +7.2 ps hold), electrical, clocks, crossings, drc, lvs, record, frozen (the clock tree with the three new flops excepted) and goals: cells added 71 (at most 160), removed 0 (at most 27), moved 0, resized 1, nets rerouted 228 (at most 250) |
 | `--release`, ECO | `SIGNOFF PASS rast_top_drained: 31 passed`, release true |
 | `--release`, tile | `SIGNOFF PASS rast_tile: 28 passed`, release true; mutant 98 survives the control draw as in 1.0.1 |
 | ECO repeat | `make eco-repeat` built the stage again from the same start, synthesis included, and found every file equal by content (databases, netlist, DEF and SDC by bytes, SPEF but for the date, GDS by `strmcmp`) |
-| `make handoff` | 31 files with the ECO'd top as `rast_top` (GDS with the tile merged, netlist, SPEF at SS and FF, SDC by mode), manifest of `db9c21b` with a clean work tree, every view read back (`READBACK PASS`) |
-| Records | `runs/m13.rst`, `runs/d05.rst`, `runs/d06.rst`, `runs/runs.csv`; the earlier runs m10 and m12 in `runs/m10.rst` and `runs/m12.rst`, the cone method in `runs/d04.rst` |
+| `make handoff` | 31 files with the ECO'd top as `rast_top` (GDS with the tile merged, netlist, SPEF at SS and FF, SDC by mode), manifest of `4ecfc2b` with a clean work tree, every view read back (`READBACK PASS`) |
+| Records | `runs/m14.rst`, `runs/d06.rst`, `runs/d07.rst`, `runs/runs.csv`; the earlier runs m10, m12 and m13 in `runs/m10.rst`, `runs/m12.rst` and `runs/m13.rst`, the cone method in `runs/d04.rst`, the loss tracing in `runs/d05.rst` |
 
 Since 1.0.1, only the ECO's own files were added: `eco/drained/`,
 `flow/eco/`, `designs/rast_top_drained.json`,
@@ -164,10 +161,10 @@ Since 1.0.1, only the ECO's own files were added: `eco/drained/`,
 signoff` and `make handoff` now run the ECO and hand off the ECO'd top,
 and the tile ownership check and a flat-timing case on a tile without
 cells joined the own checks. Software notes for the new bit are in
-`doc/integration.rst`. The records, this README and the loss tracing of
-`make eco-losses` (`runs/d05.rst`) landed after `db9c21b` and change no
-file that a build stage reads; commit `51c57ac` then changed the ECO stage
-(above).
+`doc/integration.rst`. The records of m14, this README, the redrawn ECO
+picture and the trial settings `ECO_SPACE` and `ECO_NEW_LAYERS` (off by
+default; `runs/d07.rst`) landed after `4ecfc2b`; with their defaults the
+ECO stage writes m14's database (trial d07z).
 
 The first release run of 1.1, m10 at `f78c36d`, copied the whole read
 logic of `ahb_hrdata[3]` and swept the released one, added 87 cells and
@@ -218,8 +215,8 @@ Closed:
   before its RTL (`doc/design_review.rst`, DR-19 to DR-29), and added to the
   routed top by a scripted ECO that keeps the ports, pins, outline,
   placement and clock tree of 1.0.1 (`[frozen]` passes) and repeats by
-  content. The ECO meets its targets on cells and rerouted nets (232 of at
-  most 250, m13), and the own checks on the ECO'd top pass: flat timing in
+  content. The ECO meets its targets on cells and rerouted nets (228 of at
+  most 250, m14), and the own checks on the ECO'd top pass: flat timing in
   both modes at SS and FF, the scan shift simulation through all ten
   chains, the four-state simulation with DRAINED known after reset, and the
   floorplan figures.
@@ -231,7 +228,7 @@ Closed:
   CI.
 - Mutant 31 of m10's draw for the ECO'd top (`bc_idle` of tile 1 stuck at
   1 in `core_idle_next`) is caught by a test in the `stall` run (a tile
-  held at its last queue credit); m13's sign-off caught 30 of 30 and 20 of
+  held at its last queue credit); m14's sign-off caught 30 of 30 and 20 of
   20.
 - The rule comparison behind mutant 98 is an own check (`make
   ownership`): setup's tile mask and the walker's own-block test, run as
@@ -311,26 +308,21 @@ Closed:
 
 Open:
 - The ECO's bar that no endpoint of release 1.0.1 loses more than 2 ps is
-  not met (`make eco-slack` fails). In the release run m13, as in m12,
-  660 endpoints lose more than 2 ps of setup at SS and 222 of hold at FF,
-  up to 36.7 and 9.6 ps; none of the setup ones and 8 of the hold ones had
-  less than 20 ps at the start (none of the setup ones less than 50 ps),
-  and the worst slacks moved from +13.6 to +13.9 ps (setup, SS) and from
-  +7.2 to +7.0 ps (hold, FF) in the flow's timing (`runs/m13.rst`,
-  Section 2). `make eco-losses` traced all 882 (`runs/d05.rst`): 342 setup
-  and 176 hold endpoints lost their delay on the fabric clock leaf that
-  took the two new synchronizer stages, which the incremental global route
-  had moved from M6 and M7 to M1 to M4 (`runs/d06.rst`). With the start
-  guides kept (`ECO_KEEP_GUIDES=all`, the stage's default since `51c57ac`),
-  trial d06e on the same start left 257 setup and 29 hold endpoints over 2
-  ps, up to 23.4 and 9.55 ps: 122 setup ones behind the cones' taps, most
-  of them outputs of SDFHx1 registers, which lose 5 to 7 ps per fF of new
-  load however the load is routed (`runs/d03.rst`, `runs/d04.rst`), and 125
-  with no change at the point's nets; the two of m13's that were read are
-  coupled to start nets that the ECO routed afresh. Trials of a clock path
-  copied for the new flops (d06b to d06d), of a buffer above their leaf
-  (d05a, d05b) and of a resistance-aware incremental route (d06a) did not
-  come near d06e. No release run has used the kept guides yet.
+  not met (`make eco-slack` fails). In the release run m14, 257 endpoints
+  lose more than 2 ps of setup at SS and 29 of hold at FF, up to 23.4 and
+  9.55 ps, and the worst slacks moved from +13.6 to +14.3 ps (setup, SS)
+  and stayed at +7.2 ps (hold, FF) in the flow's timing (`runs/m14.rst`).
+  `make eco-losses` sorts them by cause (`runs/d07.rst`): 122 setup
+  endpoints lie behind the cones' taps, outputs of SDFHx1 registers, which
+  lose 5 to 7 ps per fF of new load however it is routed (`runs/d03.rst`,
+  `runs/d04.rst`); 77 behind coupling to new nets, which run 76% of their
+  length on M2 and M3; most of the rest, and most hold ones, behind start
+  nets that the detailed router moved. The bar cannot be met at the taps
+  by routing: SLVT drivers there (trial d07a) traded setup for hold (133
+  and 154). The best trial, d07d (`ECO_NEW_LAYERS=upper`), left 209 and
+  12 and was not signed off. Before the start guides were kept (m13),
+  660 and 222 endpoints lost more than 2 ps (`runs/d05.rst`,
+  `runs/d06.rst`).
 - Routing the changed nets with every other wire held (`make eco
   ECO_ROUTE=held`, `runs/d02.rst`, `runs/d03.rst`) leaves violations that
   only a route over the whole database clears; it is not the release's
