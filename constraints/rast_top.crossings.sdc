@@ -5,21 +5,25 @@
 # core_clk and fabric_clk are asynchronous. Every crossing ends in a two-flop
 # synchronizer, or in the holding or staging registers that a synchronized
 # request or acknowledge qualifies, so each is bounded to one core period
-# with the clock trees left out, and has no hold check.
+# with the clock trees left out, and has no hold check. Every crossing starts
+# at a register, so each bound and hold exception below starts at the
+# registers of its clock: an input port timed against a clock is no crossing
+# and keeps its own setup and hold checks. The one port path between the
+# clocks, scan_en into the fabric, has its own multicycle in
+# rast_top.func.sdc. No path runs from a register of either clock to an
+# output port timed against the other.
 
 # Commit request, holding register and status into the core
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock fabric_clk] -to [get_clocks core_clk]
 
-# Commit acknowledge and status into the fabric. The bound starts at the
-# core registers, because the one core-timed input that reaches the fabric,
-# scan_en, is static in functional operation and has a budget of its own.
+# Commit acknowledge and status into the fabric
 set_max_delay 909 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks fabric_clk]
 
 # Asynchronous crossings have no hold relation between the clocks
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [all_registers -clock fabric_clk] -to [get_clocks core_clk]
 
 # Asynchronous crossings have no hold relation between the clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks fabric_clk]
 
 # core_rst_n is asynchronous to core_clk and reaches only the first stages
 # of the two reset synchronizers, which take both of its edges, so its paths

@@ -88,8 +88,12 @@ set_multicycle_path -hold -end 10 -from [get_ports scan_en] -to [get_clocks core
 
 # The same 10 ns, 4 fabric periods, for scan_en into the fabric chain and
 # clock gates. It is no crossing, since it is static in this mode, so the
-# crossing bound does not cover it.
+# crossing bounds, which start at registers, do not cover it.
 set_multicycle_path -setup -end 4 -from [get_ports scan_en] -to [get_clocks fabric_clk]
+
+# Hold of the same scan_en paths stays at the launch edge, since scan_en
+# changes just after the edge that launches it
+set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks fabric_clk]
 
 # ============================================================================
 # Clock crossings
