@@ -23,7 +23,7 @@ TOP_CHAINS         ?= $(TOP)/reports/scan_chains.txt
         scan-negative-tile scan-negative-top flat-timing flat-timing-negative flat-timing-negative-empty \
         figures-tile figures-top figures-negative rf-ports rf-ports-negative throughput throughput-negative units-top units-negative \
         check-negative compare-builds
-.PHONY: ownership ownership-negative
+.PHONY: ownership ownership-negative scan-en-hold scan-en-hold-negative
 
 # ============================================================================
 # Four-state simulation
@@ -203,6 +203,48 @@ flat-timing-negative-empty:
 	@grep 'no setup path into the tiles' $(FLAT_NEGATIVE)/empty_tile.log
 	@grep 'no setup path out of the tiles' $(FLAT_NEGATIVE)/empty_tile.log
 	@echo "flat timing rejected the tile without cells"
+
+# ============================================================================
+# scan_en into the fabric
+# ============================================================================
+# Setup and hold of every path from scan_en to the fabric chain and the
+# fabric clock gates, flat at SS and FF in func mode (scan_en is a constant
+# in shift mode)
+SCAN_EN_HOLD         := $(CHECK)/scan_en_hold
+SCAN_EN_HOLD_CORNERS := ss ff
+
+# $(call scan_en_hold,CORNER,NAME,EXTRA_SDC)
+define scan_en_hold
+CORNER=$(1) MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) TILE_NETLIST=$(TILE_FINAL_NETLIST) \
+    TOP_SPEF=$(basename $(TOP_FINAL_DB)).$(1).spef TILE_SPEF=$(basename $(TILE_FINAL_DB)).$(1).spef \
+    EXTRA_SDC=$(3) REPORT=$(SCAN_EN_HOLD)/$(2).rpt $(CHECK_STA) flow/check/scan_en_hold.tcl \
+    > $(SCAN_EN_HOLD)/$(2).log 2>&1
+endef
+
+scan-en-hold:
+	@mkdir -p $(SCAN_EN_HOLD)
+	@failed=""; for corner in $(SCAN_EN_HOLD_CORNERS); do \
+	    $(call scan_en_hold,$$corner,$$corner,) || failed="$$failed $$corner"; \
+	    sed -n '/^SCAN_EN_HOLD/,$$p' $(SCAN_EN_HOLD)/$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan_en timing into the fabric missed at:$$failed"; exit 1; fi; \
+	echo "scan_en timing into the fabric met at $(SCAN_EN_HOLD_CORNERS)"
+
+# The released hold exception between the clocks, read after the func
+# constraints, must fail for want of hold paths, and a hold uncertainty of
+# 2 ns on fabric_clk must fail on the violations
+scan-en-hold-negative:
+	@mkdir -p $(SCAN_EN_HOLD)
+	@if $(call scan_en_hold,ff,released,tests/cases/scan_en_hold/released_crossing.sdc); then \
+	    sed -n '/^SCAN_EN_HOLD/,$$p' $(SCAN_EN_HOLD)/released.log; \
+	    echo "scan_en check passed the released hold exception"; exit 1; fi
+	@grep '^SCAN_EN_HOLD FAIL' $(SCAN_EN_HOLD)/released.log
+	@grep 'no hold path from scan_en to fabric_clk' $(SCAN_EN_HOLD)/released.log
+	@if $(call scan_en_hold,ff,hold_miss,tests/cases/scan_en_hold/hold_miss.sdc); then \
+	    sed -n '/^SCAN_EN_HOLD/,$$p' $(SCAN_EN_HOLD)/hold_miss.log; \
+	    echo "scan_en check passed a hold uncertainty of 2 ns"; exit 1; fi
+	@grep -m 3 'hold VIOLATED at' $(SCAN_EN_HOLD)/hold_miss.log
+	@echo "scan_en check rejected the released hold exception and the missed hold"
 
 # ============================================================================
 # Tile ownership
@@ -408,4 +450,4 @@ scan-enable-negative: $(SCAN_ENABLE)/obj/bench
 	@echo "scan_en checker stopped the run at speed and the run close to an edge"
 
 check-negative: xcheck-negative scan-negative flat-timing-negative flat-timing-negative-empty figures-negative \
-                rf-ports-negative scan-enable-negative units-negative ownership-negative
+                rf-ports-negative scan-enable-negative units-negative ownership-negative scan-en-hold-negative

@@ -79,6 +79,7 @@ own_checks() {
     step scan_tile       make --no-print-directory scan-sim-tile
     step scan_top        make --no-print-directory scan-sim-top
     step flat_timing     make --no-print-directory flat-timing
+    step scan_en_hold    make --no-print-directory scan-en-hold
     step figures_tile    make --no-print-directory figures-tile
     step figures_top     make --no-print-directory figures-top
     step rf_ports        make --no-print-directory rf-ports
@@ -97,6 +98,7 @@ eco_checks() {
     step eco_xcheck      make --no-print-directory eco-xcheck
     step eco_scan_top    make --no-print-directory eco-scan-sim-top
     step eco_flat_timing make --no-print-directory eco-flat-timing
+    step eco_scan_en_hold make --no-print-directory eco-scan-en-hold
     step eco_figures_top make --no-print-directory eco-figures-top
 }
 eco_checks &

@@ -258,7 +258,7 @@ ECO_XCHECK    := $(ECO_SRC)/tb/models/ICGx1_ASAP7_75t_R.v $(ECO_SRC)/tb/models/f
                  $(ECO_SRC)/tb/models/fakeregfile_128x64.v $(ECO_RTL_COMMON) $(ECO_RTL_TILE) \
                  $(ECO_RTL_TOP) $(ECO_SRC)/tb/rast_ahb_master.sv $(ECO_SRC)/tests/xcheck/rast_xcheck_tb.sv
 
-.PHONY: eco-xcheck eco-scan-sim-top eco-flat-timing eco-figures-top
+.PHONY: eco-xcheck eco-scan-sim-top eco-flat-timing eco-scan-en-hold eco-figures-top
 
 eco-xcheck: $(ECO_SRC)/patched
 	$(MAKE) --no-print-directory xcheck CHECK=$(ECO_CHECK) XCHECK_SOURCES="$(ECO_XCHECK)"
@@ -268,6 +268,9 @@ eco-scan-sim-top:
 
 eco-flat-timing:
 	$(MAKE) --no-print-directory flat-timing $(ECO_ON_TOP)
+
+eco-scan-en-hold:
+	$(MAKE) --no-print-directory scan-en-hold $(ECO_ON_TOP)
 
 eco-figures-top:
 	$(MAKE) --no-print-directory figures-top $(ECO_ON_TOP)
