@@ -178,8 +178,9 @@ with the worst output at +115.9 ps of setup at SS (``scan_out[7]``) and
 The block has two clocks, which are asynchronous to each other. Every signal
 that crosses between them ends in a two-flop synchronizer or in a holding
 register that a synchronized request qualifies, so the chip need not relate
-their phases. Table 4 gives the clocks with the mean arrival of their
-registers, which the chip's tree must meet at the port registers on the
+their phases. The block is specified at the periods of Table 4, at any phase
+between the two clocks. Table 4 gives the clocks with the mean arrival of
+their registers, which the chip's tree must meet at the port registers on the
 other side.
 
 .. table:: Table 4. Clocks
@@ -204,11 +205,17 @@ balances.
 5 Resets
 ========
 
-Each clock domain has its own active-low reset. Either reset can be applied
-alone or with the other, and both clocks must run during a reset. Table 5
-gives what each reset does. The cycle counts after a reset are given in the
-interface specification, Table 4, and the outcome of a reset that meets a
-commit in the specification, Table 15.
+Each clock domain has its own active-low reset. Both resets are asserted at
+power-up (interface specification, Section 6). After that, either reset can be
+applied alone or with the other, and both clocks must run during a reset.
+Either clock can be stopped and restarted outside a reset. Its domain keeps
+its state, and a commit in progress completes once both clocks run. The one
+exception is ``core_clk`` in the first seven ``fabric_clk`` cycles after the
+release of ``fabric_rst_n``, where it must run, because a stop there can let
+the acknowledge of a commit that the fabric reset cut retire a new COMMIT that
+was never applied. Table 5 gives what each reset does. The cycle counts after
+a reset are given in the interface specification, Table 4, and the outcome of
+a reset that meets a commit in the specification, Table 15.
 
 .. table:: Table 5. Resets
 
@@ -249,8 +256,9 @@ the active configuration with a commit. The sequence is as follows.
    Table 3).
 2. Write COMMIT. The response is OKAY and the commit starts, or ERROR while
    STATUS.PENDING is 1, in which case nothing changes.
-3. Read STATUS until PENDING is 0. On an idle block this takes 9
-   ``fabric_clk`` cycles from the end of the COMMIT data phase.
+3. Read STATUS until PENDING is 0. On an idle block the first read with
+   PENDING at 0 has its address phase 7 or 8 ``fabric_clk`` cycles after
+   the end of the COMMIT data phase.
 
 The core holds ``tri_ready`` low from the fourth ``core_clk`` edge after the
 request is set, waits until no triangle is left in the core, and applies the

@@ -222,10 +222,11 @@ CORE_RESET at 1 and CORE_IDLE and DRAINED at 0.
 both clocks, and must stay low for at least 3 ``core_clk`` cycles.
 ``fabric_rst_n`` is asserted and released synchronously to ``fabric_clk`` and
 is low for at least one ``fabric_clk`` edge. Both clocks run during a reset.
-Either reset can be asserted alone or with the other. What each reset clears
-is given in the specification, Section 8.2, and its effect on a commit in
-Table 15 there. No port accepts a transfer while the logic behind it is in
-reset.
+Both resets are asserted at power-up, and they can be released in either
+order. After that, either reset can be asserted alone or with the other. What
+each reset clears is given in the specification, Section 8.2, and its effect
+on a commit in Table 15 there. No port accepts a transfer while the logic
+behind it is in reset.
 
 Every port changes only just after a rising edge of its own clock, during a
 reset as at any other time. ``tri_ready`` and ``stamp_valid`` fall just after
@@ -243,16 +244,18 @@ transfer is taken, and a write whose data phase ends at an edge with
 After a fabric reset, the transfer whose address phase is sampled at the first
 ``fabric_clk`` edge with ``fabric_rst_n`` high is taken. A COMMIT taken then
 completes, with its request held back for the first seven cycles
-(specification, Section 8.5). After a core reset, ``tri_ready`` rises a fixed
-number of cycles after the release when no commit is pending, and a triangle
-offered from the first cycle after the release is transferred at the first
-edge with ``tri_ready`` high. When a commit is pending at the release,
-``tri_ready`` stays low until the commit has been applied.
+(specification, Section 8.5), unless PENDING reads 1 from the late acknowledge
+of a commit that the reset cut, when it gets ERROR (Table 2). After a core
+reset, ``tri_ready`` rises a fixed number of cycles after the release when no
+commit is pending, and a triangle offered from the first cycle after the
+release is transferred at the first edge with ``tri_ready`` high. When a
+commit is pending at the release, ``tri_ready`` stays low until the commit has
+been applied.
 
 The RTL fixes the cycle counts of Table 4. Their values were measured by the
 core reset run and the commits run of the testbench. The commit counts are
-taken on an idle block, and the PENDING count can move by a cycle or two with
-the phase of the two clocks. The STATUS lags are bounds over every phase of
+taken on an idle block, and the PENDING count moves by a cycle with the
+phase of the two clocks. The STATUS lags are bounds over every phase of
 the two clocks, derived from the synchronizers and checked by the random,
 core reset and fabric reset runs.
 
@@ -271,8 +274,9 @@ core reset and fabric reset runs.
    +--------------------------------------------------+------------+------------------------+
    | ``tri_ready`` low for a COMMIT                   | core_clk   | 4                      |
    +--------------------------------------------------+------------+------------------------+
-   | end of the COMMIT data phase to the first read   | fabric_clk | 9                      |
-   | of STATUS with PENDING at 0                      |            |                        |
+   | end of the COMMIT data phase to the address      | fabric_clk | 7 or 8                 |
+   | phase of the first read of STATUS with PENDING   |            |                        |
+   | at 0                                             |            |                        |
    +--------------------------------------------------+------------+------------------------+
    | edge that transfers the last stamp, core idle,   | ns         | 5.91, one ``core_clk`` |
    | to the address phase of the first read that must |            | and two ``fabric_clk`` |
@@ -337,7 +341,11 @@ cycle. The tile pulses ``bc_credit`` high for one cycle for each entry that it
 frees, at most one pulse per cycle. Over time the pulses equal the triangles
 received, including triangles that produce no stamps in the tile. ``bc_idle``
 is high when the tile holds no triangle and no stamp, counting stamps that
-wait for a queue credit.
+wait for a queue credit. It is registered one edge behind the ingress
+register, so it falls at the edge after the one that takes a triangle, and
+the entry credit that the top holds for the triangle covers that cycle.
+``bc_idle`` rises at most 6 cycles after the later of the tile's last
+``bc_credit`` pulse and its last ``st_valid``.
 
 7.2 Stamps and queue credits
 ----------------------------
@@ -354,9 +362,9 @@ queue.
 ------------------------
 
 The ``cfg_*`` inputs are registered in the top from the active configuration.
-They change only while ``bc_idle`` is high and no ``bc_valid`` is sent, which
-the commit handshake ensures. Their values for each tile are given in the
-specification, Table 4.
+They change only while ``bc_idle`` is high and the top holds all
+``RF_ENTRIES`` credits of the tile, which the commit handshake ensures. Their
+values for each tile are given in the specification, Table 4.
 
 7.4 Tile reset
 --------------
@@ -364,8 +372,8 @@ specification, Table 4.
 ``core_rst_n`` of the tile is a synchronous reset. It frees all entries, sets
 the queue credits to 128 and discards any triangle and stamp. ``bc_idle``,
 ``bc_credit`` and ``st_valid`` are low from the first edge in reset.
-``bc_idle`` rises at the first edge after the release, unless a triangle
-arrives in that cycle.
+``bc_idle`` rises at the first edge after the release, also when that edge
+takes a triangle, and then falls at the next edge.
 The top core logic and the tiles leave reset at the same edge, so the top
 sends no ``bc_valid`` while a tile is in reset, and no ``st_credit``, because
 its queues are empty. A ``bc_valid`` in the first

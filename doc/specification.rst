@@ -139,7 +139,9 @@ its figure replaces the planned one.
 
 From a queue the stamp is read into a pipeline register, runs east to the
 prefetch FIFO of its stream and leaves from the output register. The
-``stamp_*`` outputs come from flip-flops.
+``stamp_*`` outputs come from flip-flops. On an empty stream with
+``stamp_ready`` high, a stamp written into its queue at edge n is
+transferred at edge n + 5.
 
 4 Arithmetic
 ============
@@ -797,15 +799,20 @@ defaults. If the acknowledge did not reach the fabric, the request stays high
 and PENDING reads 1 through the reset. After the release the core applies the
 holding register again, which is still the committed value, and ``tri_ready``
 stays low until then (10 ``core_clk`` cycles after the release on an idle block,
-against 5 without a commit). Both cases end with PENDING at 0, and neither can
+against 5 without a commit). When the acknowledge reached the fabric but the
+core leaves reset while its synchronized request is still high, the core
+starts the commit again and drops it at step 5 once the request has fallen,
+and ``tri_ready`` then rises 6 to 10 cycles after the release on an idle
+block. Both cases end with PENDING at 0, and neither can
 hang the handshake. For a core reset of at least 24 ``core_clk`` cycles,
 PENDING read from the seventh ``fabric_clk`` cycle after ``core_rst_n`` falls
 tells the two outcomes apart while CORE_RESET reads 1. After a shorter reset
 the outcome is the committed configuration exactly when the core still sees
 the request high through the check of step 5. In the testbench, with an idle
 block, a core reset asserted up to the third ``core_clk`` edge after the
-request keeps the commit, and one asserted at the fourth or later edge leaves
-the defaults. That edge moves with the phase of the two clocks.
+request keeps the commit, one asserted at the fifth or later edge leaves the
+defaults, and one asserted at the fourth edge can leave either, with the
+phase of the two clocks. The length of the reset does not move that edge.
 
 9 Floorplan
 ===========
