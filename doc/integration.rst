@@ -314,6 +314,15 @@ launch edge, which is the 10 ns of the shift clock. A test controller that
 changes ``scan_en`` at functional speed breaks that exception. The testbench
 checks the rule with ``tb/rast_scan_en_check.sv``.
 
+``scan_en`` is timed against ``core_clk`` (Table 3) and is the only port
+with paths into the fabric domain, to the SE pins of the 292 flip-flops of
+chain 9 and the test enables of the seven fabric clock gates. The crossing
+exceptions between the clocks start at registers, so these 299 paths keep
+their setup and hold checks in ``func`` mode. On the delivered top of m15
+their hold at the launch edge was met by at least +555.8 ps at SS and
++364.7 ps at FF, flat with the tiles' netlists (``make scan-en-hold``). In
+``shift`` mode ``scan_en`` is held at 1, and no path from it is timed.
+
 The constraints hold no mode besides ``func`` and ``shift``. No test patterns
 are part of the hand-off.
 

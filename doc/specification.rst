@@ -642,7 +642,11 @@ only while both clocks run at the 10 ns shift period, and at least one shift
 period before the next rising edge of either clock. A path that starts at
 ``scan_en`` is therefore exercised only at the shift period, and the ``func``
 constraints give it 10 ns (11 core periods, 4 fabric periods) as a multicycle
-path. The ``shift`` constraints time the same paths at 10 ns directly. The
+path, with hold at the launch edge in both clock domains. ``scan_en`` is the
+only port with a path into the other clock's domain, so the crossing
+exceptions between the clocks start at registers and leave its hold checks
+in place. The ``shift`` constraints hold ``scan_en`` at 1, so no path from it
+is timed in that mode. The
 testbench checks the rule with ``tb/rast_scan_en_check.sv``, which stops the
 simulation at the first change of ``scan_en`` that breaks it.
 

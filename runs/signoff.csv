@@ -19,10 +19,10 @@ rast_top,cell_area_um2,5398.93
 rast_top,core_area_um2,105222
 rast_top,die_area_um2,108339
 rast_top,excepted_endpoints,11542
-rast_top,exceptions,10
+rast_top,exceptions,11
 rast_top,hold_slack_ns,0.007204
 rast_top,max_delays_ns,0.909
-rast_top,multicycles,25
+rast_top,multicycles,28
 rast_top,period_ns,0.909
 rast_top,power_mw,190.997
 rast_top,setup_slack_ns,0.021996
@@ -35,10 +35,10 @@ rast_top_drained,cell_area_um2,5408.45
 rast_top_drained,core_area_um2,105222
 rast_top_drained,die_area_um2,108339
 rast_top_drained,excepted_endpoints,11546
-rast_top_drained,exceptions,10
+rast_top_drained,exceptions,11
 rast_top_drained,hold_slack_ns,0.007082
 rast_top_drained,max_delays_ns,0.909
-rast_top_drained,multicycles,25
+rast_top_drained,multicycles,28
 rast_top_drained,period_ns,0.909
 rast_top_drained,power_mw,191.019
 rast_top_drained,setup_slack_ns,0.019105
