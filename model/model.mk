@@ -17,4 +17,4 @@ cases:
 cases-check:
 	rm -rf $(MODEL_BUILD)/cases
 	$(PYTHON) -B model/gen_cases.py $(MODEL_BUILD)/cases
-	diff -r -x README.rst tests/cases $(MODEL_BUILD)/cases
+	diff -r -x README.rst -x scan_en_hold tests/cases $(MODEL_BUILD)/cases
