@@ -141,3 +141,8 @@ d07z,2026-12-24,rast_top_drained,eco final,14.3,,7.2,,0,,,"every setting at its 
 m14,2026-12-24,both,signoff,22.6,0.0,7.2,0,0,5408.1,38957,"release run of 1.1 at 4ecfc2b (start guides kept) from a fresh clone with an empty build folder: make signoff THREADS=8 23 of 24 steps (12469 s); SIGNOFF PASS at rast_tile (28 checks), rast_top (30) and rast_top_drained (31, frozen and goals included: 71 cells added, 0 removed, 0 moved, 228 nets rerouted); 1.0.1 databases equal by sha256 to the d06 build's, sign-off figures equal to m09a's; 5_eco.odb equal to d06e's; eco-repeat COMPARE PASS; eco-slack fails (257 setup, 29 hold endpoints over 2 ps, pending)"
 m14h,2026-12-24,both,handoff,,,,,,,,"make handoff at 4ecfc2b on m14's build: 31 files with the ECO'd top, manifest clean, every view read back (READBACK PASS)"
 m14r,2026-12-24,both,release,22.6,0.0,7.2,0,0,5408.1,38957,"at 4ecfc2b on m14's build: signoff run --release SIGNOFF PASS at rast_tile (28 checks, release true; survivor 98 of the control draw as in 1.0.1) and at rast_top_drained (31 checks, release true)"
+m15,2026-12-24,both,signoff,22.6,0.0,7.2,0,0,5408.1,38957,"mended constraints (scan_en hold into the fabric) at dd10f4f from a fresh clone with an empty build folder: make signoff THREADS=8 23 of 26 steps (10949 s); tile SIGNOFF PASS; top and rast_top_drained SIGNOFF FAIL on record only (exceptions 11 and multicycles 28 against 10 and 25 recorded); lock not compared (no ../shared beside the clone); 5_eco.odb equal by sha256 to m14's; scan-en-hold PASS on both tops (299 paths, hold +555.8 ps SS and +364.7 ps FF on the ECO'd top); eco-slack fails (257 setup, 30 hold)"
+m15x,2026-12-24,both,signoff,,,,,,,,"scan-en-hold on m15's routed top with the released constraints of 21a5b8e: SCAN_EN_HOLD FAIL at SS and FF, 299 fabric SE pins without a hold path"
+m15h,2026-12-24,both,handoff,,,,,,,,"make handoff at dd10f4f on m15's build: 31 files with the ECO'd top, manifest clean, READBACK PASS; hand-off func SDC holds both scan_en hold multicycles and the hold false paths from registers"
+m15rec,2026-12-24,both,record,,,,,,,,"signoff run --only exceptions --record on m15's build at rast_top and rast_top_drained: exceptions 11, multicycles 28 written to runs/signoff.csv (6ff690d)"
+m15b,2026-12-24,both,signoff,22.6,0.0,7.2,0,0,5408.1,38957,"make signoff THREADS=8 at 6ff690d (new record) in m15's clone on m15's build, nothing rebuilt: 25 of 26 steps (5686 s); SIGNOFF PASS at rast_tile (28 checks), rast_top (30) and rast_top_drained (31, lock compared); eco-repeat COMPARE PASS; scan-en-hold PASS on both tops; eco-slack fails (257 setup, 30 hold, pending)"

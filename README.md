@@ -42,15 +42,41 @@ Release 1.1 is thus signed off by the command at every level, with the
 (`runs/d06.rst`); the earlier release runs of 1.1, m10, m12 and m13 (660
 and 222 endpoints over 2 ps), are recorded as they were.
 
-**Since release 1.1.** Two settings of the ECO stage were added on trial,
-each off by default, so that a `make signoff` after `4ecfc2b` builds m14's
-ECO'd top (trial d07z wrote the same database). `ECO_NEW_LAYERS=upper`
-moves the new nets' M2 and M3 guides to M4 and M5: on m14's start, trial
-d07d left 209 setup and 12 hold endpoints over 2 ps, but it was neither
-signed off nor repeated. `ECO_SPACE=all` spaces the new nets on M2 and M3
-too: trial d07c made the router move 397 start nets and left 696 and 95.
-`make eco-losses` now names, for losses at nets that kept their pins and
-wires, the neighbour whose coupling changed most (`runs/d07.rst`).
+**Since release 1.1: the hold of `scan_en` into the fabric is timed.**
+The released constraints gave the 299 paths from the core-timed input
+`scan_en` to the fabric chain and the fabric clock gates no hold check in
+either mode, since the hold false path between the clocks started at the
+clock `core_clk`. Commit `05a6341` starts every crossing bound and hold
+false path between the clocks at registers and gives `scan_en`'s fabric
+multicycle its hold half (launch edge). The own check `make scan-en-hold`
+(`dd10f4f`) times every one of those paths flat at SS and FF and fails on
+the released constraints (no hold path) and on a missed hold. Run m15
+built everything from a fresh clone of `dd10f4f` with an empty build
+folder (`runs/m15.rst`): the layout did not change (the ECO's database is
+m14's by sha256), the 299 paths hold by at least +555.8 ps at SS and
++364.7 ps at FF on the delivered top, and `make handoff` wrote the mended
+exceptions into the hand-off SDC. Its sign-off record failed on the new
+count of exceptions (11) and multicycles (28); once those were recorded
+(`6ff690d`), run m15b, `make signoff` at `6ff690d` in the same clone,
+with m15's build reused by content, gave `SIGNOFF PASS` at `rast_tile` (28 checks), `rast_top` (30) and
+`rast_top_drained` (31), with every own check passing but `eco_slack`
+(pending, as in m14).
+
+The interface specification, the specification and the integration notes
+now also give the tile's `bc_idle` timing and the rules on resets, clock
+stops, clock periods and commit counts that were left open (`a4e4730`),
+each confirmed on the RTL by simulation. One of them is a usage limit:
+`core_clk` must run through the first seven `fabric_clk` cycles after
+`fabric_rst_n` is released (integration notes, Section 5).
+
+Two settings of the ECO stage are on trial, each off by default, so that
+`make signoff` builds m14's ECO'd top. `ECO_NEW_LAYERS=upper` moves the
+new nets' M2 and M3 guides to M4 and M5: on m14's start, trial d07d left
+209 setup and 12 hold endpoints over 2 ps, but it was neither signed off
+nor repeated. `ECO_SPACE=all` spaces the new nets on M2 and M3 too: trial
+d07c made the router move 397 start nets and left 696 and 95. `make
+eco-losses` names, for losses at nets that kept their pins and wires, the
+neighbour whose coupling changed most (`runs/d07.rst`).
 
 **Release 1.0, signed off at both levels.** Commit `d5813e6` was built
 once from a fresh clone with an empty build folder (`make signoff
@@ -76,8 +102,10 @@ one back. Every sign-off figure of 1.0.1 equals release 1.0's.
 ## Targets and results
 
 The figures come from the release run m14 of release 1.1 (commit
-`4ecfc2b`; record `runs/m14.rst`), except the unit count (u01) and the
-entry count (s01). m14's sign-off figures of the tile and the released top
+`4ecfc2b`; record `runs/m14.rst`), except the unit count (u01), the entry
+count (s01) and the `scan_en` rows (m15). m15 (`dd10f4f`, mended
+constraints) built the same databases, and its sign-off figures equal
+m14's but for the counts of exceptions and multicycles (`runs/m15.rst`). m14's sign-off figures of the tile and the released top
 equal those of m09a, the release run of 1.0.1 (`runs/m08.rst`), so the
 rows marked m09a hold for m14's tile and released top too; the rows marked
 m14 give the ECO'd top `rast_top_drained`. All runs are listed in `runs/runs.csv`.
@@ -91,6 +119,7 @@ m14 give the ECO'd top `rast_top_drained`. All runs are listed in `runs/runs.csv
 | ECO, rerouted nets | at most 250 | 228 | m14 |
 | ECO, start endpoints | none loses more than 2 ps | **missed** (pending): 257 lose setup at SS, 29 hold at FF; largest losses 23.4 and 9.55 ps; worst slacks +13.6 to +14.3 ps and +7.2 ps at both in the flow's timing; causes in `runs/d07.rst` (m13, before the start guides were kept: 660 and 222) | m14 |
 | ECO, new paths | 5 ps of setup at SS and hold at FF | met in the flow's timing: `drained` +19.6 ps setup, no path under +7.2 ps of hold at FF | m14 |
+| `scan_en` into the fabric, func | setup and hold at the launch edge timed and met at SS and FF | 299 of 299 paths timed; hold +555.8 ps at SS and +364.7 ps at FF, setup +6,258.8 ps at SS, on the ECO'd top (released top +556.5 and +363.8 ps) | m15 |
 | Flat timing, top and tiles | slack at least 0 | func: +13.2 ps setup and +16.4 ps hold at SS, +6.1 ps hold at FF; shift: +17.4 ps hold at SS, +13.5 ps at FF (SRAM hold an estimate) | m09a |
 | Top global route | no overflow | 0 | m09a |
 | Top detailed route | no violation | 0 after 6 passes, 0 after the ECO's route | m09a |
@@ -209,6 +238,12 @@ landed after `d5813e6` and change no file that the build reads.
 ## Status
 
 Closed:
+- Hold of `scan_en` into the fabric domain: the crossing exceptions start
+  at registers, `scan_en`'s fabric multicycle has its hold half, and `make
+  scan-en-hold` (in `make signoff`, with its negative run in `make
+  check-negative`) finds every one of the 299 paths timed and met at SS
+  and FF on both tops (m15); on the released constraints it finds no hold
+  path. The hand-off SDC carries the mended exceptions.
 - Release 1.1 (above): STATUS.DRAINED is specified (interface
   specification, Section 5 and Table 4; specification, Sections 8.3, 8.4
   and 13), modelled and tested in the top's bench, reviewed case by case
@@ -303,12 +338,15 @@ Closed:
 - Own checks, each seen to fail on a bad input: floorplan and chain check,
   four-state simulation, scan shift simulation (all ten chains of the
   routed top pass), flat timing, floorplan figures, the register-file port
-  report, the throughput table, the unit count and the `scan_en` usage
-  checker.
+  report, the throughput table, the unit count, the `scan_en` usage
+  checker and the `scan_en` timing into the fabric.
 
 Open:
 - The ECO's bar that no endpoint of release 1.0.1 loses more than 2 ps is
-  not met (`make eco-slack` fails). In the release run m14, 257 endpoints
+  not met (`make eco-slack` fails). In m15, 257 endpoints lose more than
+  2 ps of setup at SS and 30 of hold at FF; the 30th is a `scan_en` path
+  into the fabric, timed since the mended constraints, that loses 2.09 ps
+  of its 443.5 ps. In the release run m14, 257 endpoints
   lose more than 2 ps of setup at SS and 29 of hold at FF, up to 23.4 and
   9.55 ps, and the worst slacks moved from +13.6 to +14.3 ps (setup, SS)
   and stayed at +7.2 ps (hold, FF) in the flow's timing (`runs/m14.rst`).
@@ -356,6 +394,12 @@ Open:
   Section 7, and the own check `make ownership`, which compares both
   decisions with the rule on every case of its bounds). The tile's own
   bench catches it, and a test at the top would need an RTL change.
+- `core_clk` must not stop in the first seven `fabric_clk` cycles after
+  `fabric_rst_n` is released. A stop there, after a one-edge fabric reset
+  that cut a commit just before the core applied it, let the stale
+  acknowledge retire a new COMMIT that was never applied (31 of 46 clock
+  phases in simulation). The design keeps that limit, and the integration
+  notes state it; no RTL change was made.
 - The SRAM layouts are not part of the top GDS, no TT views are handed
   off, and the power figure counts the SRAMs' Liberty power (72.9 mW) and
   the 44 mW that the limits state for them together
@@ -379,8 +423,8 @@ compare-builds OTHER=path/to/build` compares this build with another one
 stage by stage. Other targets:
 `make eco` (the release 1.1 ECO), `make eco-repeat`, `make eco-slack`,
 `make eco-xcheck`, `make eco-scan-sim-top`, `make eco-flat-timing`, `make
-eco-figures-top`, `make ownership`, `make handoff-tile`, `make top`, `make
-eco-top`, `make eco-tile`, `make xcheck`, `make scan-sim-tile`, `make scan-sim-top`, `make flat-timing`, `make
+eco-scan-en-hold`, `make eco-figures-top`, `make ownership`, `make handoff-tile`, `make top`, `make
+eco-top`, `make eco-tile`, `make xcheck`, `make scan-sim-tile`, `make scan-sim-top`, `make flat-timing`, `make scan-en-hold`, `make
 figures-tile`, `make figures-top`, `make rf-ports`, `make throughput`, `make
 units-top`, `make scan-enable`, `make check-negative`, `make
 handoff-negative`, `make latency`, `make model-test`, `make cases`.
