@@ -255,9 +255,11 @@ been applied.
 The RTL fixes the cycle counts of Table 4. Their values were measured by the
 core reset run and the commits run of the testbench. The commit counts are
 taken on an idle block, and the PENDING count moves by a cycle with the
-phase of the two clocks. The STATUS lags are bounds over every phase of
-the two clocks, derived from the synchronizers and checked by the random,
-core reset and fabric reset runs.
+phase of the two clocks. The testbench checks the ``tri_ready`` count of a
+COMMIT on the idle commits that start the configurations of its runs and on
+the timed idle commit of the commits run. The STATUS lags are bounds
+over every phase of the two clocks, derived from the synchronizers and
+checked by the random, core reset and fabric reset runs.
 
 .. table:: Table 4. Cycle counts
 

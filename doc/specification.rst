@@ -817,6 +817,9 @@ block, a core reset asserted up to the third ``core_clk`` edge after the
 request keeps the commit, one asserted at the fifth or later edge leaves the
 defaults, and one asserted at the fourth edge can leave either, with the
 phase of the two clocks. The length of the reset does not move that edge.
+The core reset run checks both bounds at the specified clock periods, and
+the 10 cycles to ``tri_ready`` high whenever the request stays high through
+the reset.
 
 9 Floorplan
 ===========

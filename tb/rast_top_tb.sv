@@ -12,6 +12,7 @@ module rast_top_tb;
   // Constants
   // ===========================================================================
 
+  localparam real CORE_PERIOD_NS   = 0.909;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam real CORE_DRIVE_NS    = 0.1;
   localparam real CORE_GUARD_NS    = 0.05;
@@ -21,6 +22,18 @@ module rast_top_tb;
   localparam int  GUARD_CYCLES     = 7;
   localparam int  HOLD_EDGE        = 4;
   localparam int  ACK_RESET_CYCLES = 24;
+  // tri_ready low for a COMMIT on an idle block (interface specification,
+  // Table 4), and the release of a core reset with the request high to
+  // tri_ready high, which includes the commit (specification, Section 8.6)
+  localparam int  COMMIT_LOW_CYCLES     = 4;
+  localparam int  COMMIT_RELEASE_CYCLES = 10;
+  // On an idle block, a core reset asserted up to the third core_clk edge
+  // after the request keeps the commit, and one asserted at the fifth or a
+  // later edge leaves the defaults (specification, Section 8.6). The edges
+  // are those of the specified clocks, 0.909 ns against 2.5 ns, and the
+  // bounds are checked only at those periods.
+  localparam int  RESET_KEEP_EDGE       = 3;
+  localparam int  RESET_DROP_EDGE       = 5;
   localparam int  DIRECTED_TARGETS = 6;
   localparam int  SLIVERS          = 24;
   localparam real SHIFT_PERIOD_NS  = 10.0;
@@ -59,7 +72,7 @@ module rast_top_tb;
   // Clocks
   // ===========================================================================
 
-  real     core_period_ns   = 0.909;
+  real     core_period_ns   = CORE_PERIOD_NS;
   real     core_high_ns     = 0.455;
   real     core_low_ns      = 0.454;
   real     fabric_period_ns = FABRIC_PERIOD_NS;
@@ -68,6 +81,7 @@ module rast_top_tb;
   logic    core_clk         = 1'b0;
   logic    fabric_clk       = 1'b0;
   realtime core_rise_time   = 0.0;
+  realtime core_edge_times  [$];
   realtime fabric_rise_time = 0.0;
 
   // The high phase is rounded to the picosecond, so the period itself is
@@ -615,15 +629,23 @@ module rast_top_tb;
     // old. tri_ready is low from the fourth until the commit is applied or
     // dropped, and every later transfer is new. A request cut by a fabric reset
     // can end the hold early, so only a capture accepts tri_ready high there.
+    // The switch is armed once the COMMIT write has returned, which can be a
+    // core_clk edge after the request was set, so the first count takes every
+    // recent edge after the request.
     if (switch_armed && commit_edges.size() >= switch_commit) begin
-      if (switch_edges == 0)
+      if (switch_edges == 0) begin
         switch_request = request_time(switch_commit);
-      if (core_rise_time > switch_request)
+        foreach (core_edge_times[i])
+          if (core_edge_times[i] > switch_request)
+            switch_edges = switch_edges + 1;
+        if (switch_edges >= HOLD_EDGE)
+          fail($sformatf("bench: switch armed at edge %0d after the COMMIT request", switch_edges));
+        if (switch_edges > 0) begin
+          switch_at_request = handover_count;
+          switch_met_stall  = !sampled_tri_ready && sampled_core_rst_n;
+        end
+      end else
         switch_edges = switch_edges + 1;
-      if (switch_edges == 1) begin
-        switch_at_request = handover_count;
-        switch_met_stall  = !sampled_tri_ready && sampled_core_rst_n;
-      end
       if (switch_edges < HOLD_EDGE) begin
         if (switch_ready_check && !sampled_tri_ready)
           fail($sformatf("tri_ready low %0.3f ns before the COMMIT request could be set",
@@ -787,6 +809,9 @@ module rast_top_tb;
     forever begin
       @(posedge core_clk);
       cycle = cycle + 1;
+      core_edge_times.push_back(core_rise_time);
+      if (core_edge_times.size() > HOLD_EDGE)
+        void'(core_edge_times.pop_front());
       if (checking)
         edge_transfers();
       #(CORE_DRIVE_NS);
@@ -1078,6 +1103,9 @@ module rast_top_tb;
     check_pending();
     wait_not_pending(200, what);
     wait_switch(what);
+    if (switch_low != COMMIT_LOW_CYCLES)
+      fail($sformatf("%s: tri_ready low for %0d cycles on an idle block, %0d expected", what,
+                     switch_low, COMMIT_LOW_CYCLES));
     $display("cycle %0d: %s applied", cycle, config_name(configuration));
   endtask
 
@@ -1495,6 +1523,9 @@ module rast_top_tb;
     core_wait(10);
     core_reset_release(cycles);
     $display("core reset with a commit pending: tri_ready high after %0d cycles", cycles);
+    if (cycles != COMMIT_RELEASE_CYCLES)
+      fail($sformatf("core reset with a commit pending: tri_ready rose %0d cycles after the release, %0d expected",
+                     cycles, COMMIT_RELEASE_CYCLES));
     if (!switch_done || active_config != other)
       fail("bench: commit across a core reset not tracked");
     wait_not_pending(200, "commit pending at a core reset");
@@ -1566,6 +1597,17 @@ module rast_top_tb;
       if (survived && cycles <= first_cycles)
         fail($sformatf("%s: request still high, but tri_ready rose %0d cycles after the release, before the commit could be applied",
                        what, cycles));
+      if (survived && cycles != COMMIT_RELEASE_CYCLES)
+        fail($sformatf("%s: request still high, tri_ready rose %0d cycles after the release, %0d expected",
+                       what, cycles, COMMIT_RELEASE_CYCLES));
+      if (core_period_ns == CORE_PERIOD_NS && fabric_period_ns == FABRIC_PERIOD_NS) begin
+        if (k <= RESET_KEEP_EDGE && !survived)
+          fail($sformatf("%s: the commit was lost, but a reset up to edge %0d must keep it", what,
+                         RESET_KEEP_EDGE));
+        if (k >= RESET_DROP_EDGE && survived)
+          fail($sformatf("%s: the commit was kept, but a reset from edge %0d on must leave the defaults",
+                         what, RESET_DROP_EDGE));
+      end
       wait_not_pending(200, what);
       $display("%s: PENDING %0d in the reset, %s configuration after it, tri_ready %0d cycles after the release",
                what, survived, survived ? "committed" : "default", cycles);
@@ -1777,6 +1819,9 @@ module rast_top_tb;
     if (!okay || !met)
       fail($sformatf("STATUS polling after an idle commit: okay %b, pending low %b", okay, met));
     wait_switch("idle commit");
+    if (switch_low != COMMIT_LOW_CYCLES)
+      fail($sformatf("idle commit: tri_ready low for %0d cycles, %0d expected", switch_low,
+                     COMMIT_LOW_CYCLES));
     $display("idle commit: tri_ready low for %0d cycles, STATUS.pending low %0d fabric cycles after the COMMIT data phase",
              switch_low, cycles);
 

@@ -238,6 +238,17 @@ landed after `d5813e6` and change no file that the build reads.
 ## Status
 
 Closed:
+- The commit handshake's counts are checked at the ports of `rast_top`:
+  the top's bench fails an idle commit whose `tri_ready` low stretch is not
+  the 4 cycles of the interface specification's Table 4, a core reset with
+  the request high through it whose `tri_ready` does not rise 10 cycles after
+  the release, and, at the specified clocks, a core reset up to the third
+  edge after the request that loses the commit or one from the fifth edge
+  that keeps it (specification, Section 8.6). With the apply test of
+  `rast_commit` inverted (`check_count != 2'd2`), the commit, core reset and
+  fabric reset runs fail; on the RTL as it is, all eleven runs pass, and the
+  commit, core reset and fabric reset runs also pass on the synthesized top
+  netlist. Not yet run in `make signoff` (gate-level simulation there).
 - Hold of `scan_en` into the fabric domain: the crossing exceptions start
   at registers, `scan_en`'s fabric multicycle has its hold half, and `make
   scan-en-hold` (in `make signoff`, with its negative run in `make
