@@ -3,7 +3,7 @@ STATUS.DRAINED: testbench reads and checks of STATUS bit 3, and of CORE_IDLE wit
 diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
 --- a/tb/rast_top_tb.sv
 +++ b/tb/rast_top_tb.sv
-@@ -37,6 +37,11 @@
+@@ -50,6 +50,11 @@
  
    localparam int STATUS_PENDING  = 0;
    localparam int STATUS_IN_RESET = 1;
@@ -15,7 +15,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
  
    localparam logic [1:0] HTRANS_IDLE   = 2'b00;
    localparam logic [1:0] HTRANS_BUSY   = 2'b01;
-@@ -449,6 +454,8 @@
+@@ -463,6 +468,8 @@
    longint  stamps_checked   = 0;
    longint  stamp_transfers  = 0;
    longint  cycle            = 0;
@@ -24,7 +24,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
  
    function automatic void push_records(input int configuration, input int index,
                                         input int order, input int target);
-@@ -478,6 +485,7 @@
+@@ -492,6 +499,7 @@
  
      index    = triangle_local[triangle];
      order = handover_count;
@@ -32,7 +32,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      handover_count = handover_count + 1;
      handover_cycle.push_back(cycle);
      if (capture_mode) begin
-@@ -500,6 +508,7 @@
+@@ -514,6 +522,7 @@
      // Stamps of triangles handed over before the switch point still come
      // first after it.
      stamp_transfers = stamp_transfers + 1;
@@ -40,7 +40,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      if (capture_mode && expect_queue[stream].size() == 0) begin
        observed_queue[stream].push_back(stamp);
        return;
-@@ -580,6 +589,13 @@
+@@ -594,6 +603,13 @@
    logic        held_tri_ready     = 1'b0;
    logic [7:0]  held_stamp_valid   = '0;
  
@@ -54,7 +54,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
    // stamps and triangles lost in a core reset
    function automatic void core_reset_flush();
      for (int t = 0; t < 8; t++) begin
-@@ -665,6 +681,16 @@
+@@ -687,6 +703,16 @@
  
      if (!sampled_core_rst_n && reset_cycles == RESET_EDGES)
        core_reset_flush();
@@ -71,7 +71,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
    endfunction
  
    // ===========================================================================
-@@ -709,6 +735,68 @@
+@@ -731,6 +757,68 @@
      fabric_rst_n_edge = fabric_rst_n;
    end
  
@@ -140,7 +140,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
    function automatic realtime request_time(input int number);
      realtime window_end;
  
-@@ -976,7 +1064,7 @@
+@@ -1001,7 +1089,7 @@
  
    task automatic read_status(output logic [31:0] status);
      reg_read(ADDR_STATUS, status);
@@ -149,7 +149,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
        fail($sformatf("STATUS reads %08h, unused bits set", status));
    endtask
  
-@@ -1191,8 +1279,397 @@
+@@ -1219,8 +1307,397 @@
      u_ahb.idle(6);
      check_staging("after reset");
      read_status(status);
@@ -549,7 +549,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
    endtask
  
    // ===========================================================================
-@@ -1343,7 +1820,7 @@
+@@ -1371,7 +1848,7 @@
                         link_stall_longest));
      end
      read_status(status);
@@ -558,7 +558,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
        fail($sformatf("STATUS reads %08h with the link stalled, expected busy", status));
  
      while (offer_queue.size() > 3 * case_size[id])
-@@ -1361,6 +1838,13 @@
+@@ -1389,6 +1866,13 @@
               withdrawals);
      if (withdrawals == 0)
        fail("bench: no offer withdrawn");
@@ -572,7 +572,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
    endtask
  
    // Streams 0 and 4 are held not ready until their queues, their tiles' entries
-@@ -1370,6 +1854,7 @@
+@@ -1398,6 +1882,7 @@
    // holds both for long spells between single transfers.
    task automatic run_stall();
      int id;
@@ -580,7 +580,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
  
      load_case("stall", id);
      start_up();
-@@ -1391,6 +1876,7 @@
+@@ -1419,6 +1904,7 @@
      $display("cycle %0d: link stalled for %0d cycles, %0d of %0d triangles handed over, %0d stamps waiting on streams 0 and 4",
               cycle, link_stall_run, handover_count, case_size[id],
               expect_queue[0].size() + expect_queue[4].size());
@@ -588,7 +588,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      stall_mode[0]  = READY_ALWAYS;
      stall_mode[4]  = READY_BURST;
      stall_low[4]   = 25;
-@@ -1408,6 +1894,12 @@
+@@ -1436,6 +1922,12 @@
      wait_source_idle(30000, "long stalls");
      streams(READY_ALWAYS, 0, 1, 1);
      drain(3000, "long stalls");
@@ -601,7 +601,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
    endtask
  
    task automatic run_core_reset();
-@@ -1424,6 +1916,8 @@
+@@ -1452,6 +1944,8 @@
      bit          survived;
      string       what;
      logic [31:0] status;
@@ -610,7 +610,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
  
      load_case("random", id);
      defaults = default_config_of(id);
-@@ -1443,15 +1937,26 @@
+@@ -1471,15 +1965,26 @@
      active_config = defaults;
      u_ahb.idle(5);
      read_status(status);
@@ -642,7 +642,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      u_ahb.idle(4);
      read_status(status);
      if (status[STATUS_IN_RESET] !== 1'b0)
-@@ -1468,6 +1973,7 @@
+@@ -1496,6 +2001,7 @@
      u_ahb.idle(2);
      fabric_reset_release_with_access(32'h5A5A_0F0F);
      check_staging("after core and fabric resets");
@@ -650,7 +650,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      $display("core reset: tri_ready and stamp_valid low at edge %0d after core_rst_n fell 0.3 ns after an edge, %0d after it fell 0.7 ns after one",
               first_edges, second_edges);
      $display("core reset: tri_ready high %0d cycles after the first edge with core_rst_n high, fabric running",
-@@ -1481,6 +1987,34 @@
+@@ -1509,6 +2015,34 @@
      streams(READY_ALWAYS, 0, 1, 1);
      drain(3000, "traffic after core resets");
  
@@ -685,7 +685,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      // Commit pending at a core reset. The reset falls before the core can see
      // the request, and a triangle waits on the link through it.
      stage_config(other);
-@@ -1628,6 +2162,7 @@
+@@ -1670,6 +2204,7 @@
      fabric_reset_release_with_access(32'hC3A5_7E01);
      if (stamp_transfers == mark)
        fail("no stamp flowed during the fabric reset");
@@ -693,7 +693,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
      check_staging("after a fabric reset");
      core_wait(200);
      wait_source_idle(20000, "traffic across a fabric reset");
-@@ -1651,6 +2186,12 @@
+@@ -1693,6 +2228,12 @@
      $display("COMMIT in the first cycle after a fabric reset: request %0.1f ns after the release, switch after hand-over %0d",
               switch_request - fabric_release_edge, switch_before);
      drain(6000, "traffic across a COMMIT after a fabric reset");
@@ -706,7 +706,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
    endtask
  
    // outcome of a cut commit, read from the stamps
-@@ -1874,7 +2415,7 @@
+@@ -1919,7 +2460,7 @@
      reg_expect_error(ADDR_COMMIT, 1'b1, HSIZE_WORD, 32'h0);
      u_ahb.idle(20);
      read_status(status);
@@ -715,7 +715,7 @@ diff -ru a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
        fail($sformatf("STATUS reads %08h with a commit held by a stalled stream", status));
      reg_expect_error(ADDR_COMMIT, 1'b1, HSIZE_WORD, 32'h0);
      check_staging("staging written while a commit is pending");
-@@ -2078,7 +2619,7 @@
+@@ -2123,7 +2664,7 @@
      reg_expect_error(ADDR_STATUS, 1'b1, HSIZE_WORD, 32'hFFFF_FFFF);
      check_staging("write to STATUS");
      read_status(status);
