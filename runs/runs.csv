@@ -146,3 +146,6 @@ m15x,2026-12-24,both,signoff,,,,,,,,"scan-en-hold on m15's routed top with the r
 m15h,2026-12-24,both,handoff,,,,,,,,"make handoff at dd10f4f on m15's build: 31 files with the ECO'd top, manifest clean, READBACK PASS; hand-off func SDC holds both scan_en hold multicycles and the hold false paths from registers"
 m15rec,2026-12-24,both,record,,,,,,,,"signoff run --only exceptions --record on m15's build at rast_top and rast_top_drained: exceptions 11, multicycles 28 written to runs/signoff.csv (6ff690d)"
 m15b,2026-12-24,both,signoff,22.6,0.0,7.2,0,0,5408.1,38957,"make signoff THREADS=8 at 6ff690d (new record) in m15's clone on m15's build, nothing rebuilt: 25 of 26 steps (5686 s); SIGNOFF PASS at rast_tile (28 checks), rast_top (30) and rast_top_drained (31, lock compared); eco-repeat COMPARE PASS; scan-en-hold PASS on both tops; eco-slack fails (257 setup, 30 hold, pending)"
+m16,2026-12-26,both,signoff,22.0,0.0,7.2,0,0,5398.9,,"figures of rast_top; top bench with the commit handshake's counts at 78b2411, clone whose build held only local CI's products: make signoff THREADS=8 17 of 26 steps (10376 s); SIGNOFF PASS at rast_tile (28 checks) and rast_top (30, gatesim 22 of 22, mutants, bench 15 of 15); own checks on tile and released top passed; the nine ECO steps failed: eco/drained/tb.patch applied with 22 offsets"
+m16e,2026-12-26,rast_top_drained,eco,,,,,,,,"make eco THREADS=8 at da1b142 (tb.patch renumbered) on m16's build: 5_eco.odb sha256 4797d446... equal to m14 and m15"
+m16d,2026-12-26,rast_top_drained,signoff,22.6,0.0,7.2,0,0,5408.1,,"signoff run signoff/rast_top_drained.toml at da1b142 on m16e's build: SIGNOFF PASS, 31 checks (bench, mutants, gatesim 22 of 22, frozen, goals, record)"

@@ -238,17 +238,21 @@ landed after `d5813e6` and change no file that the build reads.
 ## Status
 
 Closed:
-- The commit handshake's counts are checked at the ports of `rast_top`:
-  the top's bench fails an idle commit whose `tri_ready` low stretch is not
-  the 4 cycles of the interface specification's Table 4, a core reset with
-  the request high through it whose `tri_ready` does not rise 10 cycles after
-  the release, and, at the specified clocks, a core reset up to the third
-  edge after the request that loses the commit or one from the fifth edge
-  that keeps it (specification, Section 8.6). With the apply test of
-  `rast_commit` inverted (`check_count != 2'd2`), the commit, core reset and
-  fabric reset runs fail; on the RTL as it is, all eleven runs pass, and the
-  commit, core reset and fabric reset runs also pass on the synthesized top
-  netlist. Not yet run in `make signoff` (gate-level simulation there).
+- The commit handshake's counts are checked at the ports of `rast_top`
+  (`78b2411`): the top's bench fails an idle commit whose `tri_ready` low
+  stretch is not the 4 cycles of the interface specification's Table 4, a
+  core reset with the request high through it whose `tri_ready` does not
+  rise 10 cycles after the release, and, at the specified clocks, a core
+  reset up to the third edge after the request that loses the commit or one
+  from the fifth edge that keeps it (specification, Section 8.6). With the
+  apply test of `rast_commit` inverted (`check_count != 2'd2`), the commit,
+  core reset and fabric reset runs fail. In run m16 (`runs/m16.rst`, a
+  clone of `78b2411`), `rast_tile` and `rast_top` gave `SIGNOFF PASS` with
+  the new bench (bench, mutants and gate-level simulation included), and
+  every own check on the tile and the released top passed; its ECO steps
+  failed on the bench patch's line offsets, renumbered in `da1b142`, after
+  which `make eco` rebuilt the ECO'd top sha256-equal to m15's (m16e) and
+  `rast_top_drained` gave `SIGNOFF PASS` (31 checks, m16d).
 - Hold of `scan_en` into the fabric domain: the crossing exceptions start
   at registers, `scan_en`'s fabric multicycle has its hold half, and `make
   scan-en-hold` (in `make signoff`, with its negative run in `make
@@ -353,6 +357,10 @@ Closed:
   checker and the `scan_en` timing into the fabric.
 
 Open:
+- The own checks on the ECO'd top (eco-slack, eco-xcheck, eco-scan-sim-top,
+  eco-flat-timing, eco-scan-en-hold, eco-figures-top) and the ECO repeat
+  have not been run since `78b2411`; their last run is m15b at `6ff690d`,
+  whose ECO database m16e equals by sha256 (`runs/m16.rst`).
 - The ECO's bar that no endpoint of release 1.0.1 loses more than 2 ps is
   not met (`make eco-slack` fails). In m15, 257 endpoints lose more than
   2 ps of setup at SS and 30 of hold at FF; the 30th is a `scan_en` path
